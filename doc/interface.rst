@@ -175,7 +175,7 @@ After end_of_slice_segment_flag equal to 1 the rest of the segment up to ``last`
 Bitstream errors
 ~~~~~~~~~~~~~~~~
 
-An error sets its sticky bit in ERROR_STATUS, sends an ERROR record (with ``syn_out_last``), ends the segment and drops input up to the next parameter word. The next segment then decodes normally. A segment that ends in an error may leave coefficient blocks and records that stop part way through a CU.
+An error sets its sticky bit in ERROR_STATUS, sends an ERROR record (with ``syn_out_last``), ends the segment and drops input up to the next parameter word. The next segment then decodes normally. Errors are checked before each operation of the arithmetic decoder, and everything completed before the failing operation is sent. Records therefore can stop part way through a CU. A coefficient block becomes visible once its coded sub-block flags are all known, that is when its sub-block 0 starts. An error before that point drops the block. An error after it ends the block with sub-block 0 sent as zeros, so every block that leaves is whole.
 
 .. list-table:: Error causes
    :header-rows: 1

@@ -1,0 +1,81 @@
+Sagaing-CABAC design review
+===========================
+
+The plan was reviewed once before design work, against the requirements only, by hunting three kinds of failure across the whole design: ordinary operation, limits with errors and mode changes, and the budgets. Each finding below was worked through a concrete case, accepted, and fixed in the plan. The last column names the test or run that covers it; "bench run" refers to a run of the top-level testbench (tb/sagaing_cabac_tb.sv).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - Published bin mixes have bypass shares of 0.21 to 0.32. At a share of 0.264 and 4 lanes the ideal is 1.247 bins a cycle before any bubble, because a run of k bypass bins costs ceil(k/4) cycles, not k/4.
+     - high
+     - The workload is fixed at the 800 Mbit/s operating point (0.40 bits a luma sample at 8K60) from an independent encoder. The model prints bypass share, run lengths and ideal cycles at 2, 3 and 4 lanes before the RTL, and the specification budgets bubbles by kind.
+     - model/workload.py report; bench run ``test=workload`` with ``FIGURE bins_per_cycle`` and bubble counts
+   * - DR-02
+     - Choosing ``BYPASS_LANES`` by cell count alone (53,000 at 4, 50,500 at 3) picks 3, which gives 1.22 bins a cycle at a share of 0.27 and misses 1.25.
+     - high
+     - Lanes stay at 4 unless a lower count both comes nearer the planned size and still clears 1.25 on the workload; otherwise the planned size is corrected.
+     - first-synthesis cell count table in runs/; bench run ``test=workload`` at the chosen count
+   * - DR-03
+     - After the last-position suffix of a 32x32 block (x prefix 7), the suffix value chooses among significance contexts and a greater-1 context in the same cycle, which two candidates cannot cover.
+     - medium
+     - One bubble after a last-position suffix is allowed and counted.
+     - bench run on case ``last_suffix`` (every suffix value, luma and chroma); bubble count
+   * - DR-04
+     - Read ports split by context group cannot fetch both candidates when both lie in one group (the first greater-1 flag needs two greater-1 contexts).
+     - medium
+     - Ports by role (bin-0 and bin-1 candidate), each over all 154 contexts, built as group sub-multiplexers with a registered group select.
+     - placed timing of the loop; bench runs on random streams through every element pair
+   * - DR-05
+     - The coefficient FIFO's 128 bits are all data, so the block sideband has no room; per-beat tags would cost about 2,500 cells, and sending all-zero sub-blocks of a DC-only 32x32 block fills the FIFO.
+     - medium
+     - One header entry a block (block information and coded sub-block mask), then only coded sub-blocks, with a 1-bit tag an entry in flip-flops; the output stage expands the header into ``coef_out_info``.
+     - output checks against the model; bench run on case ``dc32`` with coefficient back-pressure
+   * - DR-06
+     - A ring write of the picture width lands mid-picture (3840 to 7680 at an IDR while the last 4K picture is in the FIFO), and a core-only reset drops the core's copy while the ring still reads the new values.
+     - high
+     - Width, height and CTB size live only in the ring registers; the core takes an atomic copy at each picture start and after its own reset, so a write takes effect at the next picture.
+     - bench run on case ``resolution``; bench core reset run followed by a decode
+   * - DR-07
+     - A truncated slice lets the window read the next slice's parameter word into the offset, and legal cabac_zero_words after end_of_slice_segment_flag are never dropped.
+     - high
+     - ``last`` is a hard stop with zeros past it; errors set a sticky bit, send an error record and drop input to the next parameter word; data after the end flag is dropped.
+     - bench run on case ``errors`` (truncated, corrupted, cut short and zero-word padded segments, each followed by one that must decode)
+   * - DR-08
+     - A register behind a closed clock gate never sees the synchronous reset: after a core reset with ``coef_out_ready`` low, the FIFO pointers keep stale values and present stale beats.
+     - high
+     - The clock gate opens on its enable or on the domain reset, and gates sit only on groups of 16 flip-flops or more.
+     - bench core reset run in mid-traffic with the outputs stalled; four-state reset simulation
+   * - DR-09
+     - With a two-stage synchronizer ``bs_in_ready`` is still 1 at the edge where the logic resets, so a word is taken and lost; in ring reset the node drops packets for other nodes.
+     - medium
+     - Three-stage ``reset_sync`` whose second stage closes the ports first; a ring forward path without reset that passes packets unchanged during ring reset.
+     - bench reset runs with an access on each edge around reset; ring traffic to another node during ring reset
+   * - DR-10
+     - A period limit of 1.1765 ns let an SDC of 1176.5 ps pass (849.98 MHz).
+     - medium
+     - The locked period is 1.17647 ns.
+     - sign-off sdc check against the locked limits
+   * - DR-11
+     - Static IR drop judged at TT reads about 0.6 points lower than at SS 0.63 V, where the targets stand.
+     - medium
+     - The power corner is SS in the locked limits.
+     - sign-off ir check
+   * - DR-12
+     - With every third M7 track reserved, each free track has a reserved neighbour at minimum spacing, so a double-spaced clock rule fits on no M7 track.
+     - medium
+     - Trunk legs on M7 at minimum width and spacing; any wider or double-spaced clock rule on M6 only.
+     - routing check and the trunk audit
+   * - DR-13
+     - An ICG on every small enable group (154 single contexts, 128 tag entries) makes about 280 gated leaves of 6 to 7 flip-flops, which the tree does not balance, and the sign-off skew figure leaves out macro pins.
+     - medium
+     - Gates only on groups of 16 or more; the project's skew script covers every ``core_clk`` sink, the nine macros' clock pins included.
+     - gate size count after synthesis; skew script after the clock tree
+
+One finding was not taken as written: the cell ceiling of 100,000 in the locked limits was questioned as too loose. It stays, because synthesis settings alone move the count by half, and the outline fixed at RTL freeze from the measured area holds the size.

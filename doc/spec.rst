@@ -1,0 +1,221 @@
+Sagaing-CABAC block specification
+==================================
+
+Sagaing-CABAC is the HEVC slice-data syntax decoder of one decode pipe of an 8K TV SoC, which carries two copies of it. It takes slice segment data with in-band slice parameter words on a 64-bit stream, removes emulation prevention bytes, decodes bins with a CABAC engine, and parses the coding-tree, prediction, transform-tree, SAO and residual syntax of the Main and Main 10 profiles (ITU-T H.265, clauses 7.3.8 and 9.3). Decoded syntax leaves as 64-bit records and decoded coefficients as 4x4 sub-blocks, eight 16-bit coefficients a beat. Picture width, height, CTB size, error status and counters sit in a register ring node on its own clock.
+
+The block is flat, about 50,000 standard cells and nine fakeram7 SRAM macros, and is signed off as one level named ``sagaing_cabac`` on ASAP7 at 850 MHz. Ports, records, registers and collision outcomes are in the interface note (doc/interface.rst). Unit ports and the core loop's timing contract are in the microarchitecture note (doc/microarchitecture.rst).
+
+Function
+--------
+
+The decoder covers the slice segment data of Main and Main 10 in 4:2:0:
+
+- coding quadtree with implicit splits at picture edges, CTB sizes 16, 32 and 64, minimum CU 8
+- every CU form: skip, intra 2Nx2N and NxN, inter with all eight partition modes (AMP included), PCM with 1 to 10 bit samples, cu_transquant_bypass
+- prediction units: merge, inter_pred_idc, reference indices, MVDs and MVP flags
+- transform tree with the inferred splits, cbf rules, cu_qp_delta, transform skip of 4x4 blocks
+- residual coding: last position, coded sub-block flags, significance, greater-1 and greater-2 flags, sign data hiding, Golomb-Rice remainders with the Main prefix limit
+- SAO of luma and chroma with merge flags
+- tiles (up to 20 columns and 22 rows), wavefront parallel processing (WPP), dependent slice segments, slices that start anywhere in the tile scan
+- pictures up to 8,192 by 4,352 luma samples
+
+The decoder parses. It derives only what parsing itself needs: neighbour availability, the CtDepth and skip history of the context selection, and the intra prediction modes (most probable mode derivation) that choose the coefficient scan of 4x4 and 8x8 blocks. Motion vector prediction, merge candidates, QP derivation and SAO parameter merging are left to the consumers of the records.
+
+Where the reference paper on coefficient coding (Transform Coefficient Coding in HEVC, describing the working draft 5 test model) differs from the final standard, the standard is followed. Examples are the sign data hiding rule, the fixed greater-1 limit of eight flags a sub-block, and the Rice parameter update.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Unit
+     - Module
+     - Job
+   * - Bitstream front end
+     - ``bs_frontend``
+     - input skid, emulation prevention removal on eight bytes a cycle, input FIFO (one 128x64 macro), parameter word port, 128-bit bit window with a registered pointer
+   * - Bin decode engine
+     - ``bin_engine``
+     - range and offset, one regular or terminate bin, or up to ``BYPASS_LANES`` bypass bins a cycle, raw reads for PCM and alignment
+   * - Context store
+     - ``ctx_store``
+     - 154 context variables of 7 bits in flip-flops, two read ports and one write port, slice-QP initializer, four 64x28 snapshot banks
+   * - Syntax sequencer
+     - ``syntax_seq``
+     - slice and CTU walk, SAO, quadtree, CU, PU, TU, intra mode derivation, above-row history in two 128x64 macros, syntax records
+   * - Residual decoder
+     - ``residual_dec``
+     - residual_coding(), sub-block buffer, coefficient FIFO in two 128x64 macros with its output stage
+   * - Syntax FIFO
+     - ``syn_fifo``
+     - 16 records in flip-flops and the output stage
+   * - Ring node
+     - ``ring_node``
+     - ring packets, registers, crossings to and from the core clock
+
+The core loop closes in one cycle. The context state of the bin in flight is a register in the engine. The active consumer (sequencer or residual decoder) gives from its registered state the two candidate contexts of the next bin, one for a bin of 0 and one for 1. Both are read through the context store's two read ports, the decoded bin picks one, and it is registered for the next cycle. The updated state of the current context is written back in the same cycle and forwarded when a candidate has the same index. Everything else that follows a bin (element values, counters, record assembly) is registered and used one cycle later.
+
+The read ports are assigned by role, port 0 to the bin-0 candidate and port 1 to the bin-1 candidate, so each reaches all 154 contexts. Each port is a set of 7-bit sub-multiplexers inside the context groups followed by a group select from registered state.
+
+Bypass bins are decoded up to ``BYPASS_LANES`` a cycle. The engine gives the offset after each lane, the consumer answers with the number of lanes it used, and a unary prefix can end inside a group. The bins of one sub-block's signs and remainders form one bypass run across coefficient boundaries, as do the intra mode bins of all PUs of a CU and the bypass bins of both MVD components.
+
+Throughput
+~~~~~~~~~~
+
+The sustained target is 1.25 bins a cycle on the workload, which covers an 800 Mbit/s stream. A bypass run of k bins takes ceil(k / B) cycles with B lanes, so the ideal cycle count of a stream is the number of regular and terminate bins plus the sum of ceil(k / B) over its bypass runs. Bubbles come on top of that. They are allowed only at these events:
+
+.. list-table:: Bubble budget by kind
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Event
+     - Cycles each
+     - Cause
+   * - slice segment start
+     - 16
+     - parameter words, context initialization (10 cycles of 16 contexts), INIT, first context load
+   * - context restore (WPP row start, dependent segment)
+     - 16
+     - snapshot read of 10 words and load
+   * - end of a substream (tile or WPP row)
+     - 3
+     - alignment, INIT, context load
+   * - CTU start
+     - 2
+     - address update and history read
+   * - CU start
+     - 1
+     - neighbour context selection for split and skip flags
+   * - last-position suffix of a block
+     - 1
+     - the suffix value selects the first significance and greater-1 contexts
+   * - PCM CU
+     - 2 plus the samples
+     - alignment, raw reads, INIT
+   * - output back-pressure
+     - as imposed
+     - not present in the workload run
+
+The workload is a stream at the 800 Mbit/s operating point, 0.40 bits a luma sample for 8K at 60 frames a second, coded by an independent encoder from pictures that the project generates. Its bin mix, ideal cycle counts at 2, 3 and 4 lanes and the resulting bubble allowance are given in tests/cases/README.rst and were computed by model/workload.py. ``BYPASS_LANES`` stays at 4 unless a lower count comes nearer the planned size and still clears 1.25 bins a cycle on the workload.
+
+Memories
+--------
+
+Each fakeram7 macro has one port and one cycle of read latency, so a read and a write never meet in one cycle and each memory has a fixed rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Instance
+     - Macro
+     - Use and arbitration
+   * - ``u_frontend/u_in_fifo``
+     - 128x64
+     - input FIFO after emulation prevention removal, with per-entry tags (parameter, last, byte count) in flip-flops. The window's read wins while it has fewer than two words ahead, otherwise the write. ``bs_in_ready`` comes from a registered free count
+   * - ``u_seq/u_above0``, ``u_seq/u_above1``
+     - 128x64
+     - CtDepth, skip flag and prediction mode of each 8-column unit of the CTU row above, 1,024 units for 8,192 columns, eight units a word. One macro is read and the other written during a CTU row; they swap at each row. Writes go out as whole words from an accumulating register
+   * - ``u_ctx/u_snap0`` to ``u_snap3``
+     - 64x28
+     - WPP row-sync snapshot (words 0 to 9) and dependent-slice snapshot (words 16 to 25), four contexts a word in each bank, 16 contexts a cycle. Save and restore never overlap
+   * - ``u_res/u_coef_fifo/u_ram_lo``, ``u_ram_hi``
+     - 128x64
+     - coefficient FIFO, 128 entries of 128 bits: one header entry a block (block information and coded sub-block mask), then its coded sub-blocks, two entries each. A 1-bit header tag an entry sits in flip-flops. Writes and reads alternate when both wait
+
+The snapshot banks hold 40 words of 28 bits a snapshot (1,120 bits for the 1,078 bits of 154 contexts). A restore reads 10 words from each bank in parallel and takes at most 16 cycles from the first read to a usable context set. The above-row macros hold 8,192 bits each, exactly 1,024 units of 8 bits. The coefficient FIFO holds a full 32x32 block (64 sub-blocks, 128 entries) only because the block becomes readable as soon as its coded sub-block flags are known, when sub-block 0 starts; at that point it occupies at most 127 entries.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 24 16 32
+
+   * - Clock
+     - Port edge
+     - Functional
+     - Scan shift
+     - Loads
+   * - ``core_clk``
+     - south
+     - 850 MHz (1,176.47 ps)
+     - 100 MHz
+     - everything but the ring half of the ring node, all nine macros
+   * - ``ring_clk``
+     - north
+     - 100 MHz, asynchronous
+     - 100 MHz
+     - ring half of the ring node
+
+- The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz with ``scan_en`` and ``scan_mode`` at 1.
+- Each domain has its own reset input, asynchronous at the port and synchronized by a three-stage ``reset_sync``. Flip-flops reset synchronously, since ASAP7's scan flip-flop has no reset pin. The second stage closes the domain's ports (every ready low, valids low, ring packets not taken) one cycle before the third resets the logic, and the ports open again one cycle after the logic leaves reset. The clock must run during reset for at least 8 edges.
+- ``clock_gate`` wraps the kit's ICG with its test enable on ``scan_en``. It opens on its enable or on the domain's reset, so every register behind a gate sees the synchronous reset. Gates sit on register groups of 16 flip-flops or more; smaller groups hold their value through a multiplexer.
+- A reset of one domain alone clears that domain and its half of each crossing. The other side sees the reset through a synchronized status bit, drops its pending request and starts again. During a ring reset the node's forward path, which has no reset, passes every packet unchanged and answers none.
+- Picture width, height and CTB size live only in the ring registers. The core takes one atomic copy over a request and acknowledge handshake with held data when it takes the parameter words of a segment that starts a picture, and after its own reset, and keeps it until the next picture. Counter snapshots cross from core to ring the same way, and the error causes cross as synchronized levels.
+- Full scan, with no chain over 500 flip-flops and no chain that mixes clocks, so no lockup latch is needed.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.4:1, wider than tall, so data flows west to east along the long side. Utilization counts standard-cell area after scan insertion plus macro area over the core area, at 52%. Padding, taps and fill are not counted.
+
+The macros take 2,156.9 um2: five 128x64 macros of 16.72 by 21.60 um (361.2 um2 each) and four 64x28 macros of 14.63 by 6.00 um (87.8 um2 each). With the planned 6,000 um2 of cells the core is 15,686 um2, about 148 by 106 um. The outline is fixed at RTL freeze from the measured cell area; the flow computes it from the synthesized area and the scan increase.
+
+- West band: the front end, with the input FIFO macro flush to the west edge in the south-west, mirrored so its pins face east. Bitstream pins are on the west edge north of it.
+- Center: window, bin engine and context store as one tight group, with the next-context logic of the sequencer and the residual decoder on either side.
+- South, under the context store: the four snapshot banks side by side, flush to the south edge.
+- North-east: the two above-row macros stacked flush to the north edge, pins facing west to the sequencer. The ring node sits on the north edge next to its pins.
+- South-east: the coefficient FIFO macros stacked flush to the east edge, pins facing west, with the residual decoder west of them. Coefficient pins are on the east edge above them and syntax pins north of those, with the output stages against the pins.
+- Macros keep a halo for hold buffers at their pins (all on M4, on the west side in R0) and sit flush to an edge or at least 15 um from one, so no narrow rows are left.
+
+The product's manufacturability rules are designed in from the first floorplan:
+
+- Signals route on M1 to M7, supplies on M8 and M9 with via stacks down to the M1 and M2 rails and to the macros' M4 supply pins. There are no supply straps on M3 to M7.
+- Every third M7 track across the block is blocked by a routing obstruction from the floorplan on, and no shape of ours, supply vias included, lands on those tracks.
+- Clock trunks, from the root to the last buffer level above the leaf clusters, route only on M6 and M7 on free tracks; only pin-access stubs go lower. Every free M7 track has a reserved neighbour at minimum spacing, so trunk legs on M7 are of minimum width and spacing, and any wider or double-spaced clock rule applies on M6 only.
+- Every cell with six or more signal pins and every clock gate gets one site of padding on each side, before every legalization.
+
+Derived budgets
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Item
+     - Value
+     - Derivation
+   * - core clock period
+     - 1,176.47 ps
+     - 850 MHz
+   * - internal budget of a bitstream input
+     - 611 ps
+     - 1,176.47 - 530 (outside) - 35 (setup uncertainty)
+   * - internal budget of a syntax output
+     - 551 ps
+     - 1,176.47 - 590 - 35
+   * - internal budget of a coefficient input or output
+     - 376 ps
+     - 1,176.47 - 765 - 35. ``coef_out_ready`` drives only the load enables of the two-beat output stage
+   * - ring input or output
+     - 5,965 ps
+     - 10,000 - 4,000 - 35
+   * - clock skew
+     - 80 ps
+     - over every ``core_clk`` sink, the nine macros' clock pins included
+   * - static IR drop
+     - 3% a rail at SS 0.63 V
+     - 18.9 mV, with each 128x64 macro at 1.5 mW and each 64x28 at 0.6 mW (estimates from abstract models)
+   * - SLVT share
+     - at most 35% of cells
+     -
+
+Verification
+------------
+
+The reference model in model/ is an encoder and decoder of the same syntax. It makes random streams that reach every feature and corner above, and its tables are checked on streams of Debian's x265 made from pictures that the project generates, each of whose slices must end with end_of_slice_segment_flag equal to 1 followed only by trailing bits and cabac_zero_words. The model writes the bench vectors in tests/cases/.
+
+The top-level testbench in tb/ is written from this specification. It checks both output streams against the model's vectors and runs the sustained workload, which prints ``FIGURE bins_per_cycle``. Other runs cover back-pressure, each reset alone in mid-traffic with an access in the first cycle after it, WPP and dependent slices, tiles, PCM and Main 10, bitstream errors, DC-only 32x32 blocks, every last-position suffix and a change of picture size.
