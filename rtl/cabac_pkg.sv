@@ -77,11 +77,13 @@ package cabac_pkg;
   function automatic logic [7:0] last_prefix_ctx(input logic [2:0] log2_size, input logic chroma, input logic [3:0] bin_index);
     logic [4:0] offset;
     logic [2:0] shift;
+    logic [4:0] size_step;
+    size_step = {2'b00, log2_size} - 5'd2;
     if (chroma) begin
       offset = 5'd15;
       shift = log2_size - 3'd2;
     end else begin
-      offset = 5'(3 * (log2_size - 3'd2)) + 5'((log2_size - 3'd1) >> 2);
+      offset = size_step + size_step + size_step + (({2'b00, log2_size} - 5'd1) >> 2);
       shift = (log2_size + 3'd1) >> 2;
     end
     return 8'(CTX_LAST_X_PREFIX) + 8'(offset) + 8'(bin_index >> shift);
