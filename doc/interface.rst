@@ -406,7 +406,7 @@ Resets
    * - Reset
      - Effect
    * - core alone
-     - clears the front end, the decoder, both FIFOs and the core counters. ``bs_in_ready``, ``syn_out_valid`` and ``coef_out_valid`` are low from the second synchronizer stage on. A segment in progress is lost: after reset the core waits for a new segment's parameter words and drops slice data words that come first. The ring node keeps its registers, shows STATUS bit 2 high, and answers every access; a pending snapshot or error clear is dropped. After reset the core takes a new copy of the picture size
+     - clears the front end, the decoder, both FIFOs and the core counters. ``bs_in_ready``, ``syn_out_valid`` and ``coef_out_valid`` are registered from the second synchronizer stage, so they are low at every edge at which the logic is in reset. A segment in progress is lost: after reset the core waits for a new segment's parameter words and drops slice data words that come first. The ring node keeps its registers, shows STATUS bit 2 high, and answers every access; a pending snapshot or error clear is dropped. After reset the core takes a new copy of the picture size
    * - ring alone
      - clears the ring registers to their reset values and the ring half of every crossing. The forward path has no reset and passes every packet unchanged, answering none, for the whole reset. The core keeps decoding with its copy of the picture size; a copy request that was pending is dropped and made again after the ring leaves reset
    * - both

@@ -90,10 +90,10 @@ Bin engine ports
      - Dir
      - Width
      - Function
-   * - ``clk``, ``reset``
+   * - ``clk``, ``reset``, ``test_enable``
      - in
      - 1
-     - core clock and reset
+     - core clock, reset and scan enable
    * - ``res_owner``
      - in
      - 1
@@ -176,6 +176,10 @@ Context store ports
      - Dir
      - Width
      - Function
+   * - ``clk``, ``reset``, ``test_enable``
+     - in
+     - 1
+     - core clock, reset and scan enable
    * - ``rd_idx0``, ``rd_idx1``, ``rd_state0``, ``rd_state1``
      - in, out
      - 8, 7
