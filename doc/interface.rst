@@ -382,7 +382,7 @@ Requests on one resource
    * - coefficient FIFO macros: write of a beat and read for the output stage
      - writes and reads alternate when both wait, so each gets at least every second cycle
    * - context store: write-back and read of the same context in one cycle
-     - the read returns the value written in that cycle
+     - the store returns the old value and the engine forwards the updated state, so the next bin uses the value written in that cycle
    * - ring write of PIC_WIDTH, PIC_HEIGHT or CTB_SIZE during a picture
      - the ring value changes at once, the core keeps its copy, and the new value is used from the next segment with first_slice_segment_in_pic_flag set. A write that meets a copy request already taken is not in that copy
    * - ring ERROR_CLEAR and a core error in the same core cycle
