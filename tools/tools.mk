@@ -1,0 +1,17 @@
+# Tools of the flow and how each is run. Other makefiles name only these variables.
+
+# Synthesis: gatesyn runs the synthesis script.
+SYNTH := gatesyn
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# Floorplan, power grid, scan, placement and the floorplan check: laypnr runs OpenROAD's Tcl.
+PNR := laypnr
+PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
+
+# Layout pictures: OpenROAD reads the placed DEF, since it can't read laypnr's databases.
+VIEWER := openroad
+VIEW_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
+
+# The kit, where the installed flow keeps it.
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
