@@ -1,0 +1,341 @@
+import argparse
+import os
+import sys
+from collections import Counter
+from dataclasses import replace
+
+import cabac
+import vectors
+from encoder import Generator, PictureSpec, SegmentSpec
+from params import SLICE_B, SLICE_I, SLICE_P, SequenceParams, SliceParams
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES_FOLDER = os.path.join(ROOT, "tests", "cases")
+CASE_BIN_LIMIT = 100_000
+TOTAL_BIN_LIMIT = 400_000
+
+
+def slice_params(slice_type, qp, **fields):
+    return SliceParams(slice_type=slice_type, slice_qp=qp, **fields)
+
+
+def picture(generator, width, height, ctb_log2, sequence, layout):
+    """Generate one picture; layout lists (first CTU, CTU count, dependent, slice parameters, zero words)."""
+    segments = []
+    for entry in layout:
+        first, count, dependent, slice_fields = entry[:4]
+        zero_words = entry[4] if len(entry) > 4 else 0
+        segments.append(SegmentSpec(first, count, dependent, slice_fields, zero_words))
+    return generator.picture(PictureSpec(width, height, ctb_log2, sequence, segments))
+
+
+# CASES
+
+def case_intra():
+    generator = Generator(1101, dict(huge_level=0.01, large_level=0.05, pcm=0.15, tq_bypass=0.15))
+    sequence_a = SequenceParams(log2_min_cb=3, log2_min_tb=2, log2_max_tb=5, max_depth_inter=1, max_depth_intra=2,
+                                pcm_enabled_flag=1, log2_min_pcm=3, log2_max_pcm=4,
+                                sign_data_hiding_enabled_flag=1, cu_qp_delta_enabled_flag=1,
+                                diff_cu_qp_delta_depth=1, transform_skip_enabled_flag=1,
+                                transquant_bypass_enabled_flag=1)
+    first = picture(generator, 200, 136, 5, sequence_a, [
+        (0, 18, 0, slice_params(SLICE_I, 30, slice_sao_luma_flag=1, slice_sao_chroma_flag=1)),
+        (18, 17, 0, slice_params(SLICE_I, 22, slice_sao_luma_flag=1)),
+    ])
+    sequence_b = SequenceParams(log2_min_cb=3, log2_min_tb=2, log2_max_tb=4, max_depth_inter=0, max_depth_intra=1,
+                                transform_skip_enabled_flag=1)
+    second = picture(generator, 128, 72, 4, sequence_b, [
+        (0, 40, 0, slice_params(SLICE_I, 37, slice_sao_chroma_flag=1)),
+    ])
+    return first + second
+
+
+def case_inter():
+    generator = Generator(1202, dict(huge_level=0.006, large_level=0.03, mvd_large=0.06, split_cu=0.55))
+    sequence_a = SequenceParams(log2_min_cb=3, log2_min_tb=2, log2_max_tb=5, max_depth_inter=2, max_depth_intra=1,
+                                amp_enabled_flag=1, sign_data_hiding_enabled_flag=1, cu_qp_delta_enabled_flag=1,
+                                diff_cu_qp_delta_depth=2, transform_skip_enabled_flag=1)
+    first = picture(generator, 256, 144, 6, sequence_a, [
+        (0, 6, 0, slice_params(SLICE_B, 32, slice_sao_luma_flag=1, slice_sao_chroma_flag=1,
+                               num_ref_idx_l0_active_minus1=3, num_ref_idx_l1_active_minus1=2,
+                               max_num_merge_cand=5)),
+        (6, 6, 0, slice_params(SLICE_P, 28, num_ref_idx_l0_active_minus1=1, max_num_merge_cand=2)),
+    ])
+    sequence_b = SequenceParams(log2_min_cb=4, log2_min_tb=2, log2_max_tb=4, max_depth_inter=0, max_depth_intra=1,
+                                amp_enabled_flag=1, transquant_bypass_enabled_flag=1)
+    second = picture(generator, 192, 112, 5, sequence_b, [
+        (0, 24, 0, slice_params(SLICE_P, 33, cabac_init_flag=1, max_num_merge_cand=1, slice_sao_luma_flag=1)),
+    ])
+    sequence_c = SequenceParams(log2_min_cb=3, log2_min_tb=2, log2_max_tb=3, max_depth_inter=1, max_depth_intra=0,
+                                sign_data_hiding_enabled_flag=1)
+    third = picture(generator, 128, 96, 4, sequence_c, [
+        (0, 48, 0, slice_params(SLICE_B, 40, cabac_init_flag=1, mvd_l1_zero_flag=1, max_num_merge_cand=3,
+                                num_ref_idx_l0_active_minus1=1, num_ref_idx_l1_active_minus1=4)),
+    ])
+    return first + second + third
+
+
+def case_wpp_dependent():
+    generator = Generator(1303, dict(split_cu=0.4))
+    sequence = SequenceParams(log2_min_cb=3, log2_min_tb=2, log2_max_tb=4, max_depth_inter=1, max_depth_intra=1,
+                              sign_data_hiding_enabled_flag=1, entropy_coding_sync_enabled_flag=1,
+                              dependent_slice_segments_enabled_flag=1)
+    # Rows of ten CTBs: slices that start inside a row end in that row, as WPP requires
+    first = picture(generator, 160, 96, 4, sequence, [
+        (0, 13, 0, slice_params(SLICE_P, 30, slice_sao_luma_flag=1, slice_sao_chroma_flag=1)),
+        (13, 7, 1, None),
+        (20, 15, 1, None),
+        (35, 5, 0, slice_params(SLICE_B, 35, slice_sao_chroma_flag=1)),
+        (40, 10, 0, slice_params(SLICE_I, 27)),
+        (50, 10, 1, None),
+    ])
+    # One CTB wide: the above-right CTB never exists, so every row start initializes
+    narrow = replace(sequence, log2_max_tb=5, max_depth_intra=2)
+    second = picture(generator, 64, 192, 6, narrow, [
+        (0, 1, 0, slice_params(SLICE_I, 32)),
+        (1, 1, 1, None),
+        (2, 1, 1, None),
+    ])
+    plain = replace(sequence, dependent_slice_segments_enabled_flag=0, log2_max_tb=5)
+    third = picture(generator, 96, 64, 5, plain, [
+        (0, 6, 0, slice_params(SLICE_B, 31, slice_sao_luma_flag=1, max_num_merge_cand=4)),
+    ])
+    return first + second + third
+
+
+def case_tiles():
+    generator = Generator(1404, dict(split_cu=0.45))
+    sequence_a = SequenceParams(log2_min_cb=3, log2_min_tb=2, log2_max_tb=5, max_depth_inter=1, max_depth_intra=1,
+                                tiles_enabled_flag=1, dependent_slice_segments_enabled_flag=1,
+                                column_starts=[0, 1, 4, 8], row_starts=[0, 2, 3])
+    first = picture(generator, 320, 192, 5, sequence_a, [
+        (0, 20, 0, slice_params(SLICE_I, 30, slice_sao_luma_flag=1, slice_sao_chroma_flag=1)),
+        (20, 1, 0, slice_params(SLICE_P, 31, slice_sao_luma_flag=1)),
+        (21, 2, 0, slice_params(SLICE_P, 29)),
+        (23, 1, 0, slice_params(SLICE_B, 33, slice_sao_chroma_flag=1)),
+        (24, 4, 0, slice_params(SLICE_P, 26, slice_sao_luma_flag=1, slice_sao_chroma_flag=1)),
+        (28, 2, 1, None),
+        (30, 3, 0, slice_params(SLICE_B, 34, max_num_merge_cand=3)),
+        (33, 9, 1, None),
+        (42, 6, 1, None),
+        (48, 6, 1, None),
+        (54, 6, 1, None),
+    ])
+    sequence_b = replace(sequence_a, entropy_coding_sync_enabled_flag=1, column_starts=[0, 1, 5],
+                         row_starts=[0, 2])
+    second = picture(generator, 256, 160, 5, sequence_b, [
+        (0, 16, 0, slice_params(SLICE_P, 30, slice_sao_luma_flag=1)),
+        (16, 3, 1, None),
+        (19, 21, 1, None),
+    ])
+    return first + second
+
+
+def case_main10_pcm():
+    generator = Generator(1505, dict(pcm=0.45, qp_delta_extreme=0.3, sao_max_offset=0.3, huge_level=0.01))
+    sequence_a = SequenceParams(log2_min_cb=3, log2_min_tb=2, log2_max_tb=5, max_depth_inter=1, max_depth_intra=1,
+                                pcm_enabled_flag=1, log2_min_pcm=3, log2_max_pcm=5, pcm_bit_depth_luma=10,
+                                pcm_bit_depth_chroma=10, bit_depth_luma=10, bit_depth_chroma=10,
+                                cu_qp_delta_enabled_flag=1, transquant_bypass_enabled_flag=1)
+    first = picture(generator, 128, 96, 5, sequence_a, [
+        (0, 12, 0, slice_params(SLICE_I, -12, slice_sao_luma_flag=1, slice_sao_chroma_flag=1)),
+    ])
+    sequence_b = replace(sequence_a, log2_max_pcm=4, pcm_bit_depth_luma=8, pcm_bit_depth_chroma=5,
+                         bit_depth_chroma=8, transform_skip_enabled_flag=1, sign_data_hiding_enabled_flag=1)
+    second = picture(generator, 96, 64, 4, sequence_b, [
+        (0, 24, 0, slice_params(SLICE_P, 20, slice_sao_luma_flag=1, slice_sao_chroma_flag=1)),
+    ])
+    sequence_c = replace(sequence_a, log2_min_pcm=5, log2_max_pcm=5, pcm_bit_depth_luma=8, pcm_bit_depth_chroma=8,
+                         bit_depth_luma=8, bit_depth_chroma=8)
+    third = picture(Generator(1506, dict(pcm=0.6, split_cu=0.3)), 64, 64, 6, sequence_c, [
+        (0, 1, 0, slice_params(SLICE_I, 34)),
+    ])
+    return first + second + third
+
+
+def case_dc32():
+    generator = Generator(1606, dict(dc_only=1.0, cbf_luma=0.9, cbf_chroma=0.8, tq_bypass=0.1, intra_nxn=0.0))
+    sequence = SequenceParams(log2_min_cb=5, log2_min_tb=2, log2_max_tb=5, max_depth_inter=0, max_depth_intra=0,
+                              transquant_bypass_enabled_flag=1)
+    pictures = []
+    for qp in (26, 38):
+        pictures += picture(generator, 416, 224, 5, sequence, [(0, 91, 0, slice_params(SLICE_I, qp))])
+    return pictures
+
+
+def case_last_suffix():
+    targets = [(5, 0, i, (7 * i + 3) % 32) for i in range(32)]
+    targets += [(4, 1, i % 16, (5 * i + 2) % 16) for i in range(32)]
+    generator = Generator(1707, dict(last_targets=targets, cbf_luma=1.0, cbf_chroma=1.0, sig=0.15, csbf=0.1,
+                                     dc_only=0.0, intra_nxn=0.0))
+    sequence = SequenceParams(log2_min_cb=5, log2_min_tb=2, log2_max_tb=5, max_depth_inter=0, max_depth_intra=0,
+                              sign_data_hiding_enabled_flag=1)
+    return picture(generator, 256, 128, 5, sequence, [(0, 32, 0, slice_params(SLICE_I, 32))])
+
+
+def case_resolution():
+    generator = Generator(1808)
+    sequence_a = SequenceParams(log2_min_cb=3, log2_min_tb=2, log2_max_tb=4, max_depth_inter=1, max_depth_intra=1)
+    first = picture(generator, 96, 64, 4, sequence_a, [(0, 24, 0, slice_params(SLICE_I, 30, slice_sao_luma_flag=1))])
+    sequence_b = replace(sequence_a, log2_max_tb=5, amp_enabled_flag=1)
+    second = picture(generator, 208, 120, 6, sequence_b, [
+        (0, 4, 0, slice_params(SLICE_P, 29, slice_sao_chroma_flag=1)),
+        (4, 4, 0, slice_params(SLICE_P, 31)),
+    ])
+    return first + second
+
+
+def case_short():
+    generator = Generator(1909)
+    sequence = SequenceParams(log2_min_cb=3, log2_min_tb=2, log2_max_tb=4, max_depth_inter=1, max_depth_intra=1)
+    return picture(generator, 64, 64, 4, sequence, [
+        (0, 5, 0, slice_params(SLICE_I, 30)),
+        (5, 6, 0, slice_params(SLICE_P, 31, slice_sao_luma_flag=1)),
+        (11, 5, 0, slice_params(SLICE_B, 32, max_num_merge_cand=2)),
+    ])
+
+
+# ERROR CASE
+
+def robust(segments):
+    """The outputs do not depend on how bypass bins are grouped for the error checks."""
+    first, _, _ = vectors.decode_case(segments)
+    second, _, _ = vectors.decode_case(segments, check_bypass_runs=True)
+    return all(a.records == b.records and a.beats == b.beats for a, b in zip(first, second))
+
+
+def truncate(segment, length, complete):
+    return replace(segment, data=segment.data[:length], complete=complete)
+
+
+def first_cut(segment, cause, step, complete):
+    """Shortest robust cut, from 60% of the data on, that ends the segment with the given cause."""
+    for length in range(len(segment.data) * 6 // 10 // step * step, len(segment.data), step):
+        cut = truncate(segment, length, complete)
+        results, _, _ = vectors.decode_case([cut])
+        if results[0].error == cause and len(results[0].records) > 2 and robust([cut]):
+            return cut
+    raise RuntimeError(f"no robust cut gives error cause {cause}")
+
+
+def case_errors():
+    sequence = SequenceParams(log2_min_cb=3, log2_min_tb=2, log2_max_tb=4, max_depth_inter=1, max_depth_intra=1,
+                              sign_data_hiding_enabled_flag=1)
+
+    def pair(seed, knobs=None, zero_words=0):
+        return picture(Generator(seed, knobs), 64, 64, 4, sequence, [
+            (0, 8, 0, slice_params(SLICE_P, 30, slice_sao_luma_flag=1), zero_words),
+            (8, 8, 0, slice_params(SLICE_I, 32)),
+        ])
+
+    overrun = pair(2001)
+    overrun[0] = first_cut(overrun[0], cabac.ERR_OVERRUN, 1, True)
+    value_range = pair(2002, dict(range_error_block=9))
+    early = pair(2003)
+    early[0] = first_cut(early[0], cabac.ERR_EARLY_PARAM, 8, False)
+    padded = pair(2004, zero_words=3)
+    segments = overrun + value_range + early + padded
+    if not robust(segments):
+        raise RuntimeError("error case outputs depend on the bypass check grouping")
+    return segments
+
+
+CASES = {
+    "intra": case_intra,
+    "inter": case_inter,
+    "wpp_dependent": case_wpp_dependent,
+    "tiles": case_tiles,
+    "main10_pcm": case_main10_pcm,
+    "errors": case_errors,
+    "dc32": case_dc32,
+    "last_suffix": case_last_suffix,
+    "resolution": case_resolution,
+    "short": case_short,
+}
+
+EXPECTED_ERRORS = {"errors": [1, 0, 4, 0, 2, 0, 0, 0]}
+
+
+# CHECKS
+
+def round_trip(name, segments, results):
+    """Every segment decodes to the generator's own outputs; an error segment to a prefix of them."""
+    expected_errors = EXPECTED_ERRORS.get(name, [0] * len(segments))
+    for index, (segment, result, cause) in enumerate(zip(segments, results, expected_errors)):
+        if result.error != cause:
+            raise RuntimeError(f"{name} segment {index}: error {result.error:#x}, expected {cause:#x}")
+        if cause == 0:
+            if result.records != segment.records or result.beats != segment.beats:
+                raise RuntimeError(f"{name} segment {index}: decoded outputs differ from the generator's")
+            continue
+        if cause == cabac.ERR_OVERRUN:
+            # The decoder reads zeros past the cut, so its last outputs are its own
+            continue
+        records = result.records[:-1]
+        if [record for record, _ in records] != [record for record, _ in segment.records[:len(records)]]:
+            raise RuntimeError(f"{name} segment {index}: records before the error differ from the generator's")
+        if result.beats != segment.beats[:len(result.beats)]:
+            raise RuntimeError(f"{name} segment {index}: beats before the error differ from the generator's")
+
+
+REQUIRED_COVERAGE = [
+    "implicit_split", "skip", "tq_bypass", "tq_bypass_block", "transform_skip", "sign_hidden", "dc_inferred",
+    "qp_delta", "qp_delta_extreme", "sao_merge", "sao_type1", "sao_type2", "sao_offset_max7", "sao_offset_max31",
+    "mpm", "rem", "mvd_large", "mvd_l1_zero", "inter_split", "chroma_4x4_parent", "level_large", "remaining_long",
+    "wpp_sync", "wpp_init", "dependent_restore", "pcm_depth10_10", "pcm_depth8_5", "pcm_depth8_8", "pcm_size3",
+    "pcm_size4", "pcm_size5",
+] + [f"intra_part{mode}" for mode in (0, 3)] + [f"inter_part{mode}" for mode in range(8)] + \
+    [f"chroma_syntax{k}" for k in range(5)] + [f"merge_idx{k}" for k in range(5)] + \
+    [f"inter_pred_idc{k}" for k in range(3)] + \
+    [f"scan{scan}_c{c}_s{size}" for scan in range(3) for c, size in ((0, 2), (0, 3), (1, 2))] + \
+    [f"last_c0_s5_{axis}{value}" for axis in "xy" for value in range(32)] + \
+    [f"last_c1_s4_{axis}{value}" for axis in "xy" for value in range(16)]
+
+
+def missing_coverage(coverage):
+    return [item for item in REQUIRED_COVERAGE if not coverage[item]]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases into tests/cases/.")
+    parser.add_argument("cases", nargs="*", help="cases to write (default all)")
+    parser.add_argument("--output", default=CASES_FOLDER, help="folder that holds the case folders")
+    args = parser.parse_args()
+    names = args.cases or list(CASES)
+    unknown = [name for name in names if name not in CASES]
+    if unknown:
+        print(f"unknown case {', '.join(unknown)}")
+        return 1
+
+    coverage = Counter()
+    total_bins = 0
+    failed = False
+    for name in names:
+        segments = CASES[name]()
+        results, statistics = vectors.write_case(os.path.join(args.output, name), segments)
+        round_trip(name, segments, results)
+        for result in results:
+            coverage.update(result.coverage)
+        total_bins += statistics.total
+        share = statistics.bypass / max(statistics.total, 1)
+        errors = sum(1 for result in results if result.error)
+        print(f"{name:14s} segments {statistics.segments:3d} CTUs {statistics.ctus:4d} CUs {statistics.cus:5d} "
+              f"bins {statistics.total:6d} bypass {share:.3f} records {sum(len(r.records) for r in results):6d} "
+              f"beats {sum(len(r.beats) for r in results):6d} errors {errors}")
+        if statistics.total > CASE_BIN_LIMIT:
+            print(f"FAIL {name}: {statistics.total} bins, above {CASE_BIN_LIMIT}")
+            failed = True
+    if not args.cases:
+        missing = missing_coverage(coverage)
+        if missing:
+            print(f"FAIL coverage: {' '.join(missing)}")
+            failed = True
+        if total_bins > TOTAL_BIN_LIMIT:
+            print(f"FAIL total: {total_bins} bins, above {TOTAL_BIN_LIMIT}")
+            failed = True
+        print(f"all cases: {total_bins} bins")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
