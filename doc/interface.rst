@@ -168,7 +168,7 @@ Every slice segment carries its full set of parameter words, dependent segments 
      - TILE_ROWS
      - 59:55 num_tile_rows_minus1, 54:50 index i of the first row in this word, 49:0 first CTB row of tiles i to i+4, 10 bits each. Sent only with tiles_enabled_flag
 
-Unused bits are zero. At most 20 tile columns and 22 tile rows are accepted. The picture width, height and CTB size are not sent in-band: they come from the ring registers (see below), and the core takes a copy of them when it takes the SLICE word of a segment with first_slice_segment_in_pic_flag set, and once after its own reset.
+Unused bits are zero. Sizes and bit depths are given as their values (for example 3 for log2_min_luma_coding_block_size of 8), not as the standard's minus-3 or minus-8 codes. In I slices the reference counts, mvd_l1_zero_flag and cabac_init_flag are zero and MaxNumMergeCand is 5. At most 20 tile columns and 22 tile rows are accepted. The picture width, height and CTB size are not sent in-band: they come from the ring registers (see below), and the core takes a copy of them when it takes the SLICE word of a segment with first_slice_segment_in_pic_flag set, and once after its own reset.
 
 After end_of_slice_segment_flag equal to 1 the rest of the segment up to ``last`` (rbsp_slice_segment_trailing_bits and any cabac_zero_words) is dropped. Past ``last`` the window supplies zero bits and counts them.
 
@@ -189,10 +189,10 @@ An error sets its sticky bit in ERROR_STATUS, sends an ERROR record (with ``syn_
      - the arithmetic decoder reads more than 32 bits past the last byte of the segment
    * - 1
      - EARLY_PARAM
-     - a parameter word arrives before the ``last`` word of the current segment
+     - the decoder needs more data, fewer than 32 bits of the segment remain ahead, no ``last`` word has come, and the next input word is a parameter word
    * - 2
      - RANGE
-     - a decoded value lies outside its range in Main and Main 10 (a coefficient level beyond 16 bits, a CuQpDeltaVal outside -(26 + QpBdOffsetY / 2) to 25 + QpBdOffsetY / 2, an MVD outside -2^15 to 2^15 - 1, a coeff_abs_level_remaining prefix longer than 32)
+     - a decoded value lies outside its range in Main and Main 10 (a TransCoeffLevel outside -32768 to 32767, a CuQpDeltaVal outside -(26 + QpBdOffsetY / 2) to 25 + QpBdOffsetY / 2, an MVD outside -2^15 to 2^15 - 1, a coeff_abs_level_remaining prefix longer than 32), or end_of_slice_segment_flag is 0 after the last CTU of the picture, or end_of_subset_one_bit is 0
    * - 3
      - PARAMETER
      - parameter words are missing, out of order or hold an unsupported value (a bit depth above 10, a CTB size other than 16, 32 or 64, more than 20 tile columns or 22 tile rows)
@@ -200,7 +200,7 @@ An error sets its sticky bit in ERROR_STATUS, sends an ERROR record (with ``syn_
 Syntax records
 --------------
 
-Bits 63:58 of a record give its type. Unused bits are zero. Positions are in luma samples. Records leave in bitstream order.
+Bits 63:58 of a record give its type. Unused bits are zero. Positions are in luma samples. Records leave in bitstream order: a record goes out after the last element that it carries. So the CTU record comes before the CTU's context initialization or restore, END_SUBSET follows end_of_subset_one_bit and comes before the byte alignment, the TU record follows cu_qp_delta and comes before the unit's residual data, the CU record follows part_mode and pcm_flag, INTRA follows intra_chroma_pred_mode, and a PU record and its MVD records follow the unit's last element. A segment whose parameter words fail the checks (PARAMETER) gives only its ERROR record.
 
 .. list-table:: Syntax records
    :header-rows: 1
@@ -217,13 +217,13 @@ Bits 63:58 of a record give its type. Unused bits are zero. Positions are in lum
      - 57:48 CTB column, 47:39 CTB row, 38:21 CtbAddrInTs. Sent at the start of each CTU
    * - 0x03
      - SAO
-     - 57:56 cIdx, 55 sao_merge_left_flag, 54 sao_merge_up_flag, 53:52 SaoTypeIdx (0 off, 1 band, 2 edge), 51:47 sao_band_position, 46:45 SaoEoClass, 23:0 four offsets as 6-bit two's complement values (offset 0 in 23:18), sign applied (edge offsets as +, +, -, -). One record for each component that the slice enables. With a merge flag set, the other fields are zero and the consumer copies the neighbour's parameters
+     - 57:56 cIdx, 55 sao_merge_left_flag, 54 sao_merge_up_flag, 53:52 SaoTypeIdx (0 off, 1 band, 2 edge), 51:47 sao_band_position, 46:45 SaoEoClass, 23:0 four offsets as 6-bit two's complement values (offset 0 in 23:18), sign applied (edge offsets as +, +, -, -). One record for each component that the slice enables, each with the CTU's merge flags; the Cr record repeats the Cb type and edge class. With a merge flag set, the other fields are zero and the consumer copies the neighbour's parameters
    * - 0x04
      - CU
      - 57:45 x0, 44:32 y0, 31:29 log2CbSize, 28 cu_transquant_bypass_flag, 27 cu_skip_flag, 26 CuPredMode is MODE_INTRA, 25:23 PartMode (0 PART_2Nx2N, 1 2NxN, 2 Nx2N, 3 NxN, 4 2NxnU, 5 2NxnD, 6 nLx2N, 7 nRx2N), 22 pcm_flag. Sent after part_mode and pcm_flag, ahead of the CU's other records
    * - 0x05
      - PU
-     - 57:56 partIdx, 55 merge_flag, 54:52 merge_idx, 51:50 inter_pred_idc (0 PRED_L0, 1 PRED_L1, 2 PRED_BI), 49:46 ref_idx_l0, 45:42 ref_idx_l1, 41 mvp_l0_flag, 40 mvp_l1_flag. One for each prediction unit of an inter or skipped CU, after the unit's last element. Its MVD records follow it
+     - 57:56 partIdx, 55 merge_flag, 54:52 merge_idx, 51:50 inter_pred_idc (0 PRED_L0, 1 PRED_L1, 2 PRED_BI), 49:46 ref_idx_l0, 45:42 ref_idx_l1, 41 mvp_l0_flag, 40 mvp_l1_flag. One for each prediction unit of an inter or skipped CU, after the unit's last element; a skipped CU's record has merge_flag 1. Its MVD records follow it
    * - 0x06
      - MVD
      - 57 list (0 L0, 1 L1), 56:41 MvdLX[0], 40:25 MvdLX[1], both 16-bit two's complement. Sent for each mvd_coding() of the preceding PU; an MVD of list 1 with mvd_l1_zero_flag set and inter_pred_idc PRED_BI is not sent
@@ -232,10 +232,10 @@ Bits 63:58 of a record give its type. Unused bits are zero. Positions are in lum
      - 57:54 prev_intra_luma_pred_flag of partIdx 0 to 3, 53:46 mpm_idx of partIdx 0 to 3 (2 bits each, partIdx 0 highest), 45:26 rem_intra_luma_pred_mode of partIdx 0 to 3 (5 bits each), 25:23 intra_chroma_pred_mode. One for each intra CU without PCM. Entries of absent partitions are zero
    * - 0x08
      - PCM
-     - 57:55 number of samples n (1 to 5), 49:0 up to five samples, 10 bits each, the first in 49:40, right aligned in its field. Samples follow pcm_sample() order (luma, then Cb, then Cr)
+     - 57:55 number of samples n (1 to 5), 49:0 up to five samples, 10 bits each, the first in 49:40, right aligned in its field. Samples follow pcm_sample() order (luma, then Cb, then Cr), packed five a record straight across the component boundaries
    * - 0x09
      - TU
-     - 57:45 x0, 44:32 y0, 31:29 log2TrafoSize, 28:26 trafoDepth, 25 cbf_luma, 24 cbf_cb, 23 cbf_cr, 22 cu_qp_delta_abs was decoded in this TU, 21:15 CuQpDeltaVal (two's complement). One for each leaf of transform_tree(). For 4x4 luma blocks of a split 8x8, the chroma flags are those of blkIdx 3 and are given on its record only
+     - 57:45 x0, 44:32 y0, 31:29 log2TrafoSize, 28:26 trafoDepth, 25 cbf_luma, 24 cbf_cb, 23 cbf_cr, 22 cu_qp_delta_abs was decoded in this TU, 21:15 CuQpDeltaVal of the quantization group (two's complement), repeated on later TUs of the group. One for each leaf of transform_tree(). For 4x4 luma blocks of a split 8x8, the chroma flags are those of blkIdx 3 and are given on its record only
    * - 0x0A
      - END_SUBSET
      - 57:40 CtbAddrInTs of the CTU that ends the subset. Sent after end_of_subset_one_bit
@@ -249,7 +249,7 @@ Bits 63:58 of a record give its type. Unused bits are zero. Positions are in lum
 Coefficient output
 ------------------
 
-Each coded transform block leaves as its coded 4x4 sub-blocks, in decoding order (reverse scan, the last sub-block first). A sub-block is two beats: rows 0 and 1, then rows 2 and 3. Coefficient (x, y) of the sub-block lies in bits 16i+15 to 16i of its beat, with i = x + 4 (y mod 2). Sub-blocks whose coded_sub_block_flag is 0 do not appear, and neither do blocks whose cbf is 0. Values are TransCoeffLevel, with sign data hiding applied. A block leaves in order and whole, and the blocks leave in bitstream order.
+Each coded transform block leaves as its coded 4x4 sub-blocks, in decoding order (reverse scan, the last sub-block first). A sub-block is two beats: rows 0 and 1, then rows 2 and 3. Coefficient (x, y) of the sub-block lies in bits 16i+15 to 16i of its beat, with i = x + 4 (y mod 2). Sub-blocks whose coded_sub_block_flag is 0 do not appear, and neither do blocks whose cbf is 0. Sub-block 0 always appears, even when all its coefficients are zero. Values are TransCoeffLevel, with sign data hiding applied. A block leaves in order and whole, and the blocks leave in bitstream order.
 
 .. list-table:: coef_out_info
    :header-rows: 1
