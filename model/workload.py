@@ -20,13 +20,13 @@ from cabac import BinStats
 
 TARGET = 800e6 / (7680 * 4320 * 60)
 TOLERANCE = 0.05
-BIN_LIMIT = 150_000
+BIN_LIMIT = 250_000
 LANES = (2, 3, 4)
 RUN_CLASSES = list(range(1, 17)) + [17, 33, 65, 129, 257]
 
 WORKLOAD = x265_check.Stream(
-    "workload", 416, 240, 3,
-    ["--preset", "slow", "--bframes", "1", "--b-adapt", "0"], fps=60)
+    "workload", 320, 192, 8,
+    ["--preset", "slow", "--bframes", "3", "--b-adapt", "0"], fps=60)
 
 CASE_FOLDER = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
                            "tests", "cases", "workload")
