@@ -98,7 +98,32 @@ The sustained target is 1.25 bins a cycle on the workload, which covers an 800 M
      - as imposed
      - not present in the workload run
 
-The workload is a stream at the 800 Mbit/s operating point, 0.40 bits a luma sample for 8K at 60 frames a second, coded by an independent encoder from pictures that the project generates. Its bin mix, ideal cycle counts at 2, 3 and 4 lanes and the resulting bubble allowance are given in tests/cases/README.rst and were computed by model/workload.py. ``BYPASS_LANES`` stays at 4 unless a lower count comes nearer the planned size and still clears 1.25 bins a cycle on the workload.
+The workload is a stream at the 800 Mbit/s operating point, 0.40 bits a luma sample for 8K at 60 frames a second, coded by an independent encoder (x265) from pictures that the project generates: eight pictures of 320x192 in the order I P B B B P B B, with WPP. model/workload.py made it and prints its figures (tests/cases/workload/report.txt):
+
+.. list-table:: Workload bin mix
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Value
+     - Note
+   * - bins
+     - 221,855
+     - 136,340 regular, 136 terminate, 85,379 bypass
+   * - bypass share
+     - 0.385
+     - I picture 0.51, P and B pictures 0.22 to 0.33
+   * - bypass runs
+     - 7,814
+     - mean length 10.9
+   * - ideal cycles at 2, 3, 4 lanes
+     - 181,429 / 168,015 / 161,470
+     - 1.223 / 1.320 / 1.374 bins a cycle
+   * - cycles allowed at 1.25 bins a cycle
+     - 177,484
+     - 16,014 cycles of bubbles at 4 lanes
+
+Two lanes cannot reach 1.25 even without bubbles. At four lanes the bubble events of the workload (8 segment starts, 16 restores, 16 substream ends, 120 CTUs and 2,154 CUs, plus the last-position suffixes) cost about 3,000 cycles at the rates of the table above before the suffix bubbles, well inside the 16,014 allowed. The I picture still carries 47% of the bits, more than in a long broadcast group of pictures, so the workload's bypass share is above a long-run average and its figure is somewhat optimistic. ``BYPASS_LANES`` stays at 4 unless a lower count comes nearer the planned size and still clears 1.25 bins a cycle on the workload.
 
 Memories
 --------
