@@ -1,0 +1,29 @@
+Runs
+====
+
+One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the specification's uncertainty; before the clock tree, clocks are ideal. Area is standard-cell area after scan, without macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 11 16 9 9 9 9 8 9 13
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - R01
+     - 85f01be
+     - detailed placement
+     - -0.9
+     - -0.9
+     - not run
+     - not run
+     - not run
+     - 51,378
+     - 7,421
