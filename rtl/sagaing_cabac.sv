@@ -286,7 +286,7 @@ module sagaing_cabac
     .rec_space           (rec_space),
     .err_set             (err_set),
     .cnt_busy            (cnt_busy),
-    .cnt_bubble          (cnt_bubble),
+    .cnt_bubble          (),
     .cnt_segment         (cnt_segment),
     .cnt_ctu             (cnt_ctu)
   );
@@ -341,6 +341,9 @@ module sagaing_cabac
     .syn_out_last  (syn_out_last),
     .syn_out_ready (syn_out_ready)
   );
+
+  // A busy cycle without a decoded bin is a bubble, whoever owns the engine
+  assign cnt_bubble = cnt_busy && bins_decoded == 3'd0;
 
   ring_node u_ring (
     .ring_clk          (ring_clk),

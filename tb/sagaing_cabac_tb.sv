@@ -1,0 +1,889 @@
+module sagaing_cabac_tb;
+  import tb_pkg::*;
+
+  localparam real RING_PERIOD     = 10.0;
+  localparam int  WATCHDOG_CYCLES = 20000;
+  localparam int  RESET_EDGES     = 12;
+
+  // RUN SETTINGS
+  string case_name;
+  string traffic;
+  string reset_kind;
+  int    seed;
+  real   core_period;
+  logic [5:0] node_id;
+
+  int gap_percent, gap_longest;
+  int syn_ready_percent, syn_stall_per_mille, syn_stall_longest;
+  int coef_ready_percent, coef_stall_per_mille, coef_stall_longest;
+  int foreign_percent;
+
+  initial begin
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = "workload";
+    if (!$value$plusargs("traffic=%s", traffic))
+      traffic = "full";
+    if (!$value$plusargs("reset=%s", reset_kind))
+      reset_kind = "none";
+    seed = run_seed();
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.17647;
+    node_id = 6'(5 + 11 * seed);
+    case (traffic)
+      "full": begin
+        gap_percent = 0;          gap_longest = 1;
+        syn_ready_percent = 100;  syn_stall_per_mille = 0;  syn_stall_longest = 1;
+        coef_ready_percent = 100; coef_stall_per_mille = 0; coef_stall_longest = 1;
+        foreign_percent = 0;
+      end
+      "random": begin
+        gap_percent = 15;         gap_longest = 24;
+        syn_ready_percent = 70;   syn_stall_per_mille = 2;  syn_stall_longest = 1500;
+        coef_ready_percent = 70;  coef_stall_per_mille = 2; coef_stall_longest = 1500;
+        foreign_percent = 30;
+      end
+      "coef_stall": begin
+        gap_percent = 5;          gap_longest = 8;
+        syn_ready_percent = 90;   syn_stall_per_mille = 0;  syn_stall_longest = 1;
+        coef_ready_percent = 8;   coef_stall_per_mille = 4; coef_stall_longest = 3000;
+        foreign_percent = 20;
+      end
+      default:
+        $fatal(1, "unknown traffic %s (full, random or coef_stall)", traffic);
+    endcase
+    if (reset_kind != "none" && reset_kind != "core" && reset_kind != "ring")
+      $fatal(1, "unknown reset %s (none, core or ring)", reset_kind);
+  end
+
+  // CLOCKS
+  logic core_clk;
+  logic ring_clk;
+  longint core_cycle;
+
+  initial begin
+    real period;
+    core_clk = 0;
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 1.17647;
+    forever #(period / 2.0) core_clk = ~core_clk;
+  end
+
+  // The ring clock starts at a phase of its own and drifts against the core clock.
+  initial begin
+    ring_clk = 0;
+    #(1.0 + 0.37 * (run_seed() % 13));
+    forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+  end
+
+  initial core_cycle = 0;
+  always @(posedge core_clk)
+    core_cycle <= core_cycle + 1;
+
+  // DESIGN
+  logic         core_rst_n;
+  logic         ring_rst_n;
+  logic         bs_in_valid;
+  logic         bs_in_ready;
+  logic [63:0]  bs_in_data;
+  logic         bs_in_param;
+  logic         bs_in_last;
+  logic [3:0]   bs_in_bytes;
+  logic         syn_out_valid;
+  logic         syn_out_ready;
+  logic [63:0]  syn_out_data;
+  logic         syn_out_last;
+  logic         coef_out_valid;
+  logic         coef_out_ready;
+  logic [127:0] coef_out_data;
+  logic [43:0]  coef_out_info;
+  logic         ring_in_valid;
+  logic [1:0]   ring_in_cmd;
+  logic [5:0]   ring_in_node;
+  logic [7:0]   ring_in_addr;
+  logic [31:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [1:0]   ring_out_cmd;
+  logic [5:0]   ring_out_node;
+  logic [7:0]   ring_out_addr;
+  logic [31:0]  ring_out_data;
+
+  sagaing_cabac dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .bs_in_valid    (bs_in_valid),
+    .bs_in_ready    (bs_in_ready),
+    .bs_in_data     (bs_in_data),
+    .bs_in_param    (bs_in_param),
+    .bs_in_last     (bs_in_last),
+    .bs_in_bytes    (bs_in_bytes),
+    .syn_out_valid  (syn_out_valid),
+    .syn_out_ready  (syn_out_ready),
+    .syn_out_data   (syn_out_data),
+    .syn_out_last   (syn_out_last),
+    .coef_out_valid (coef_out_valid),
+    .coef_out_ready (coef_out_ready),
+    .coef_out_data  (coef_out_data),
+    .coef_out_info  (coef_out_info),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_cmd    (ring_in_cmd),
+    .ring_in_node   (ring_in_node),
+    .ring_in_addr   (ring_in_addr),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_cmd   (ring_out_cmd),
+    .ring_out_node  (ring_out_node),
+    .ring_out_addr  (ring_out_addr),
+    .ring_out_data  (ring_out_data),
+    .ring_node_id   (node_id),
+    .scan_en        (1'b0),
+    .scan_mode      (1'b0),
+    .scan_in        ('0),
+    .scan_out       ()
+  );
+
+  // STREAMS AND RING
+  int   stop_line;
+  int   source_line;
+  int   stimulus_lines;
+  logic source_loaded;
+  int   syntax_matched;
+  int   records;
+  logic syntax_loaded;
+  int   coef_matched;
+  int   beats;
+  logic coef_loaded;
+  logic hold_outputs;
+  logic force_ready;
+  logic ring_checking;
+  int   ring_rule;
+  int   ring_foreign;
+  int   ring_answered;
+  int   ring_passed;
+
+  tb_bitstream_source u_source (
+    .clk         (core_clk),
+    .bs_in_valid (bs_in_valid),
+    .bs_in_ready (bs_in_ready),
+    .bs_in_data  (bs_in_data),
+    .bs_in_param (bs_in_param),
+    .bs_in_last  (bs_in_last),
+    .bs_in_bytes (bs_in_bytes),
+    .stop_line   (stop_line),
+    .hold_pictures (hold_pictures),
+    .gap_percent (gap_percent),
+    .gap_longest (gap_longest),
+    .line        (source_line),
+    .lines       (stimulus_lines),
+    .loaded      (source_loaded)
+  );
+
+  tb_syntax_checker u_syntax (
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .syn_out_valid   (syn_out_valid),
+    .syn_out_ready   (syn_out_ready),
+    .syn_out_data    (syn_out_data),
+    .syn_out_last    (syn_out_last),
+    .ready_percent   (syn_ready_percent),
+    .stall_per_mille (syn_stall_per_mille),
+    .stall_longest   (syn_stall_longest),
+    .hold            (hold_outputs),
+    .force_ready     (force_ready),
+    .matched         (syntax_matched),
+    .records         (records),
+    .loaded          (syntax_loaded)
+  );
+
+  tb_coef_checker u_coef (
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .coef_out_valid  (coef_out_valid),
+    .coef_out_ready  (coef_out_ready),
+    .coef_out_data   (coef_out_data),
+    .coef_out_info   (coef_out_info),
+    .ready_percent   (coef_ready_percent),
+    .stall_per_mille (coef_stall_per_mille),
+    .stall_longest   (coef_stall_longest),
+    .hold            (hold_outputs),
+    .force_ready     (force_ready),
+    .matched         (coef_matched),
+    .beats           (beats),
+    .loaded          (coef_loaded)
+  );
+
+  tb_ring_master u_ring (
+    .ring_clk        (ring_clk),
+    .node_id         (node_id),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_cmd     (ring_in_cmd),
+    .ring_in_node    (ring_in_node),
+    .ring_in_addr    (ring_in_addr),
+    .ring_in_data    (ring_in_data),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_cmd    (ring_out_cmd),
+    .ring_out_node   (ring_out_node),
+    .ring_out_addr   (ring_out_addr),
+    .ring_out_data   (ring_out_data),
+    .checking        (ring_checking),
+    .rule            (ring_rule),
+    .foreign_percent (ring_foreign),
+    .answered_count  (ring_answered),
+    .passed_count    (ring_passed)
+  );
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL: %s", message);
+    $error("%s", message);
+  endtask
+
+  // CASE TABLES
+  logic [71:0] segment_words [0:MAX_SEGMENTS-1];
+  logic [63:0] meta [0:META_WORDS];
+  logic [47:0] ring_words [0:MAX_RING-1];
+  int   segments;
+  int   segment_stimulus [0:MAX_SEGMENTS];
+  int   segment_syntax [0:MAX_SEGMENTS];
+  int   segment_coef [0:MAX_SEGMENTS];
+  logic segment_dependent [0:MAX_SEGMENTS-1];
+  int   segment_picture [0:MAX_SEGMENTS-1];
+  int   pictures;
+  int   picture_first_segment [0:MAX_PICTURES-1];
+  int   picture_first_line [0:MAX_PICTURES-1];
+  int   picture_started_line [0:MAX_PICTURES-1];  // record whose arrival shows the picture's size copy was taken
+  logic [31:0] picture_width [0:MAX_PICTURES-1];
+  logic [31:0] picture_height [0:MAX_PICTURES-1];
+  logic [31:0] picture_ctb [0:MAX_PICTURES-1];
+  logic picture_listed [0:MAX_PICTURES-1];        // ring.hex has entries for the picture
+  logic [3:0] segment_errors [0:MAX_SEGMENTS-1];
+  logic [3:0] case_error_bits;
+
+  function automatic logic [67:0] record_at(input int index);
+    return u_syntax.expected[index];
+  endfunction
+
+  function automatic logic [71:0] word_at(input int index);
+    return u_source.stimulus[index];
+  endfunction
+
+  function automatic logic [5:0] record_type(input int index);
+    return record_at(index)[63:58];
+  endfunction
+
+  function automatic logic [3:0] error_bits(input int first, input int last);
+    logic [3:0] bits;
+    bits = '0;
+    for (int i = first; i < last; i++)
+      if (record_type(i) == RECORD_ERROR)
+        bits |= record_at(i)[57:54];
+    return bits;
+  endfunction
+
+  function automatic int count_records(input int first, input int last, input bit ends);
+    int count;
+    count = 0;
+    for (int i = first; i < last; i++)
+      if (ends ? record_at(i)[64] : record_type(i) == RECORD_CTU)
+        count++;
+    return count;
+  endfunction
+
+  task automatic load_tables();
+    string folder;
+    string path;
+    int entries;
+    folder = case_folder();
+
+    path = {folder, "segments.hex"};
+    if (!file_exists(path))
+      $fatal(1, "cannot read %s", path);
+    for (int i = 0; i < MAX_SEGMENTS; i++)
+      segment_words[i] = '0;
+    $readmemh(path, segment_words);
+    segments = 0;
+    while (segments < MAX_SEGMENTS && !segment_words[segments][71]) begin
+      segment_stimulus[segments] = int'(segment_words[segments][71:48]);
+      segment_syntax[segments] = int'(segment_words[segments][47:24]);
+      segment_coef[segments] = int'(segment_words[segments][23:0]);
+      segments++;
+    end
+    if (segments == 0 || segments == MAX_SEGMENTS)
+      $fatal(1, "%s holds no segment or no end line", path);
+    segment_stimulus[segments] = stimulus_lines;
+    segment_syntax[segments] = records;
+    segment_coef[segments] = beats;
+
+    path = {folder, "meta.hex"};
+    if (!file_exists(path))
+      $fatal(1, "cannot read %s", path);
+    for (int i = 0; i <= META_WORDS; i++)
+      meta[i] = '0;
+    $readmemh(path, meta);
+    if (meta[META_WORDS] != 64'h8000000000000000)
+      $fatal(1, "%s does not hold %0d words and its end line", path, META_WORDS);
+
+    path = {folder, "ring.hex"};
+    if (!file_exists(path))
+      $fatal(1, "cannot read %s", path);
+    for (int i = 0; i < MAX_RING; i++)
+      ring_words[i] = '0;
+    $readmemh(path, ring_words);
+    entries = 0;
+    while (entries < MAX_RING && !ring_words[entries][47])
+      entries++;
+    if (entries == MAX_RING)
+      $fatal(1, "%s has no end line", path);
+
+    // segments and pictures
+    if (segment_stimulus[0] != 0 || segment_syntax[0] != 0 || segment_coef[0] != 0)
+      $fatal(1, "the first segment does not start every file at line 0");
+    pictures = 0;
+    for (int s = 0; s < segments; s++) begin
+      logic [71:0] word;
+      if (segment_stimulus[s + 1] <= segment_stimulus[s] || segment_syntax[s + 1] < segment_syntax[s]
+          || segment_coef[s + 1] < segment_coef[s])
+        $fatal(1, "segment %0d does not start after segment %0d in every file", s + 1, s);
+      word = word_at(segment_stimulus[s]);
+      if (!word[69] || word[63:60] != 4'd1)
+        $fatal(1, "segment %0d does not start with a SLICE parameter word (stimulus line %0d)", s, segment_stimulus[s]);
+      segment_dependent[s] = word[58];
+      if (word[59] || s == 0) begin
+        if (pictures == MAX_PICTURES)
+          $fatal(1, "more than %0d pictures", MAX_PICTURES);
+        picture_first_segment[pictures] = s;
+        picture_first_line[pictures] = segment_stimulus[s];
+        pictures++;
+      end
+      segment_picture[s] = pictures - 1;
+      if (segment_syntax[s + 1] > segment_syntax[s] && !record_at(segment_syntax[s + 1] - 1)[64])
+        $fatal(1, "the records of segment %0d do not end with syn_out_last", s);
+    end
+    for (int i = 0; i < records; i++)
+      if (record_at(i)[64] && record_type(i) != RECORD_END_SEGMENT && record_type(i) != RECORD_ERROR)
+        $fatal(1, "syntax line %0d has syn_out_last on a record of type %h", i, record_type(i));
+    for (int p = 0; p < pictures; p++) begin
+      int first;
+      int last;
+      first = segment_syntax[picture_first_segment[p]];
+      last = segment_syntax[picture_first_segment[p] + 1];
+      picture_started_line[p] = last - 1;
+      for (int i = last - 1; i >= first; i--)
+        if (record_type(i) == RECORD_CTU)
+          picture_started_line[p] = i;
+    end
+    case_error_bits = '0;
+    for (int s = 0; s < segments; s++) begin
+      segment_errors[s] = error_bits(segment_syntax[s], segment_syntax[s + 1]);
+      case_error_bits |= segment_errors[s];
+    end
+
+    // picture sizes
+    for (int p = 0; p < pictures; p++) begin
+      picture_width[p] = (p == 0) ? RESET_PIC_WIDTH : picture_width[p - 1];
+      picture_height[p] = (p == 0) ? RESET_PIC_HEIGHT : picture_height[p - 1];
+      picture_ctb[p] = (p == 0) ? RESET_CTB_SIZE : picture_ctb[p - 1];
+      picture_listed[p] = 0;
+      for (int i = 0; i < entries; i++)
+        if (int'(ring_words[i][47:40]) == p) begin
+          picture_listed[p] = 1;
+          case (ring_words[i][39:32])
+            REG_PIC_WIDTH:  picture_width[p] = ring_words[i][31:0];
+            REG_PIC_HEIGHT: picture_height[p] = ring_words[i][31:0];
+            REG_CTB_SIZE:   picture_ctb[p] = ring_words[i][31:0];
+            default: $fatal(1, "%s line %0d names register %h, not a picture size", path, i, ring_words[i][39:32]);
+          endcase
+        end
+    end
+    for (int i = 0; i < entries; i++)
+      if (int'(ring_words[i][47:40]) >= pictures)
+        $fatal(1, "%s line %0d is for picture %0d of %0d", path, i, ring_words[i][47:40], pictures);
+  endtask
+
+  // FLOW CONTROL OF THE SOURCE
+  logic started;
+  int   picture_allowed;   // the last picture whose size is in the ring registers
+  int   gate_line;         // error status check at a segment boundary
+  logic hold_pictures;     // no picture start during a ring reset
+  int   picture_accepted;  // the last picture whose first word the core took
+
+  function automatic int smallest(input int first, input int second);
+    return (first < second) ? first : second;
+  endfunction
+
+  initial begin
+    started = 0;
+    picture_allowed = 0;
+    gate_line = NONE;
+    hold_pictures = 0;
+    picture_accepted = -1;
+    stop_line = 0;
+  end
+
+  always @(posedge core_clk)
+    stop_line <= !started ? 0
+                 : smallest(gate_line, (picture_allowed + 1 < pictures) ? picture_first_line[picture_allowed + 1] : NONE);
+
+  // TRANSFERS
+  longint first_param_cycle;
+  longint last_output_cycle;
+  longint last_progress_cycle;
+  realtime first_param_time;
+  realtime last_output_time;
+  int ring_progress;
+
+  initial begin
+    first_param_cycle = -1;
+    last_output_cycle = -1;
+    last_progress_cycle = 0;
+    ring_progress = 0;
+  end
+
+  always @(posedge core_clk) begin
+    if (bs_in_valid && bs_in_ready && u_source.picture_start(source_line))
+      for (int p = 0; p < pictures; p++)
+        if (picture_first_line[p] == source_line)
+          picture_accepted = p;
+    if (bs_in_valid && bs_in_ready && bs_in_param && first_param_cycle < 0) begin
+      first_param_cycle = core_cycle;
+      first_param_time = $realtime;
+    end
+    if ((syn_out_valid && syn_out_ready) || (coef_out_valid && coef_out_ready)) begin
+      last_output_cycle = core_cycle;
+      last_output_time = $realtime;
+    end
+    if ((bs_in_valid && bs_in_ready) || (syn_out_valid && syn_out_ready) || (coef_out_valid && coef_out_ready)
+        || ring_answered + ring_passed != ring_progress) begin
+      last_progress_cycle = core_cycle;
+      ring_progress = ring_answered + ring_passed;
+    end
+  end
+
+  // WATCHDOG
+  always @(posedge core_clk)
+    if (core_cycle - last_progress_cycle > WATCHDOG_CYCLES) begin
+      $display("BENCH FAIL: watchdog, no transfer for %0d core cycles", WATCHDOG_CYCLES);
+      $display("stimulus line %0d of %0d (stop at %0d), record %0d of %0d, beat %0d of %0d",
+               source_line, stimulus_lines, stop_line, syntax_matched, records, coef_matched, beats);
+      $error("no progress for %0d core cycles", WATCHDOG_CYCLES);
+    end
+
+  // PORTS CLOSED IN RESET
+  // The logic is in reset from the fourth edge after the reset input falls to the third after it rises, and the
+  // ports, registered from the second synchronizer stage, are closed at each of those edges.
+  int core_low_edges;
+  int core_high_edges;
+  int ring_low_edges;
+  int ring_high_edges;
+
+  initial begin
+    core_low_edges = 0;
+    core_high_edges = 0;
+    ring_low_edges = 0;
+    ring_high_edges = 0;
+  end
+
+  always @(posedge core_clk) begin
+    if ((!core_rst_n && core_low_edges + 1 >= 4) || (core_rst_n && core_high_edges + 1 <= 3))
+      if (bs_in_ready || syn_out_valid || coef_out_valid)
+        fail($sformatf("core port open in reset (%0d edges after %s): bs_in_ready %0d syn_out_valid %0d coef_out_valid %0d",
+                       core_rst_n ? core_high_edges + 1 : core_low_edges + 1, core_rst_n ? "release" : "assertion",
+                       bs_in_ready, syn_out_valid, coef_out_valid));
+    if (!core_rst_n) begin
+      core_low_edges <= core_low_edges + 1;
+      core_high_edges <= 0;
+    end else begin
+      core_high_edges <= core_high_edges + 1;
+      core_low_edges <= 0;
+    end
+  end
+
+  always @(posedge ring_clk)
+    if (!ring_rst_n) begin
+      ring_low_edges <= ring_low_edges + 1;
+      ring_high_edges <= 0;
+    end else begin
+      ring_high_edges <= ring_high_edges + 1;
+      ring_low_edges <= 0;
+    end
+
+  assign ring_rule = !ring_rst_n ? ((ring_low_edges + 1 <= 3) ? RULE_CLOSING : RULE_PASS)
+                     : (ring_high_edges + 1 <= 3) ? RULE_PASS
+                     : (ring_high_edges + 1 <= 7) ? RULE_OPENING : RULE_ANSWER;
+
+  // RING SEQUENCES
+  task automatic write_picture_size(input int picture);
+    u_ring.write(REG_PIC_WIDTH, picture_width[picture]);
+    u_ring.write(REG_PIC_HEIGHT, picture_height[picture]);
+    u_ring.write(REG_CTB_SIZE, picture_ctb[picture]);
+    u_ring.read_expect(REG_PIC_WIDTH, picture_width[picture]);
+    u_ring.read_expect(REG_PIC_HEIGHT, picture_height[picture]);
+    u_ring.read_expect(REG_CTB_SIZE, picture_ctb[picture]);
+  endtask
+
+  // Requests back to back from the first ring edge after a reset ends: the first is answered within the
+  // synchronizer's delay, and every one after it.
+  task automatic first_accesses_after_ring_reset(input logic [31:0] width);
+    int tags [0:9];
+    logic answered;
+    logic [31:0] data;
+    int first_answered;
+    for (int i = 0; i < 10; i++)
+      u_ring.post(CMD_READ, REG_PIC_WIDTH, '0, tags[i]);
+    first_answered = -1;
+    for (int i = 0; i < 10; i++) begin
+      u_ring.collect(tags[i], answered, data);
+      if (answered && first_answered < 0)
+        first_answered = i;
+      if (answered && data !== width)
+        fail($sformatf("PIC_WIDTH read %h right after the ring reset, expected %h", data, width));
+    end
+    if (first_answered < 0)
+      fail("no ring request was answered in the first 10 ring cycles after the reset");
+  endtask
+
+  task automatic check_reset_values(input bit core_in_reset);
+    u_ring.read_expect(REG_NODE_INFO, NODE_INFO_BASE | 32'(node_id));
+    u_ring.read_expect(REG_PIC_WIDTH, RESET_PIC_WIDTH);
+    u_ring.read_expect(REG_PIC_HEIGHT, RESET_PIC_HEIGHT);
+    u_ring.read_expect(REG_CTB_SIZE, RESET_CTB_SIZE);
+    u_ring.read_expect(REG_BIN_COUNT, 0);
+    u_ring.read_expect(REG_BUSY_COUNT, 0);
+    u_ring.read_expect(REG_BUBBLE_COUNT, 0);
+    u_ring.read_expect(REG_SEGMENT_COUNT, 0);
+    u_ring.read_expect(REG_CTU_COUNT, 0);
+    u_ring.read_expect(8'h0D, 0);
+    u_ring.read_expect(8'hFF, 0);
+    if (core_in_reset)
+      u_ring.poll(REG_STATUS, 32'hF, 32'(1 << STATUS_CORE_RESET), 20, "STATUS to show only the core in reset");
+    else
+      u_ring.poll(REG_STATUS, 32'hF, 0, 20, "STATUS to clear");
+  endtask
+
+  // Unused addresses answer and ignore writes, and read-only registers keep their value.
+  task automatic check_unused_writes();
+    u_ring.write(8'h0D, 32'hFFFFFFFF);
+    u_ring.write(8'h80, 32'h12345678);
+    u_ring.write(REG_NODE_INFO, 32'h0);
+    u_ring.write(REG_BIN_COUNT, 32'h5A5A5A5A);
+    u_ring.read_expect(8'h0D, 0);
+    u_ring.read_expect(8'h80, 0);
+    u_ring.read_expect(REG_NODE_INFO, NODE_INFO_BASE | 32'(node_id));
+    u_ring.read_expect(REG_BIN_COUNT, 0);
+  endtask
+
+  logic [31:0] count_bins, count_busy, count_bubbles, count_segments, count_ctus;
+
+  task automatic take_snapshot();
+    u_ring.write(REG_SNAPSHOT, 32'h1);
+    u_ring.poll(REG_STATUS, 32'(1 << STATUS_SNAPSHOT), 0, 100, "the counter snapshot");
+    u_ring.read(REG_BIN_COUNT, count_bins);
+    u_ring.read(REG_BUSY_COUNT, count_busy);
+    u_ring.read(REG_BUBBLE_COUNT, count_bubbles);
+    u_ring.read(REG_SEGMENT_COUNT, count_segments);
+    u_ring.read(REG_CTU_COUNT, count_ctus);
+  endtask
+
+  // ERROR STATUS
+  int error_clear_line;   // errors of records from here on are not cleared yet
+
+  task automatic check_and_clear_errors(input int line);
+    logic [3:0] bits;
+    logic [31:0] status;
+    bits = error_bits(error_clear_line, line);
+    for (int i = 0; i < 10; i++) begin
+      u_ring.read(REG_ERROR_STATUS, status);
+      if ((status & ~32'(bits)) != 0)
+        fail($sformatf("ERROR_STATUS reads %h with records %0d to %0d showing only %h", status, error_clear_line, line - 1, bits));
+      if (status == 32'(bits))
+        break;
+    end
+    if (status != 32'(bits))
+      fail($sformatf("ERROR_STATUS reads %h, expected %h from records %0d to %0d", status, bits, error_clear_line, line - 1));
+    if (bits != 0) begin
+      u_ring.write(REG_ERROR_CLEAR, 32'h1);
+      u_ring.poll(REG_STATUS, 32'(1 << STATUS_CLEAR), 0, 50, "the error clear");
+      u_ring.poll(REG_ERROR_STATUS, 32'hF, 0, 10, "ERROR_STATUS to clear");
+      $display("ERROR_STATUS %h after records %0d to %0d, cleared", bits, error_clear_line, line - 1);
+    end
+    error_clear_line = line;
+  endtask
+
+  // Before a segment that follows an error, the source waits until every output of the stream so far has
+  // arrived, so the core is idle and ERROR_STATUS has exactly one value. An error found only when the next
+  // segment's parameter words arrive (EARLY_PARAM) is checked at the next boundary instead.
+  task automatic error_gates();
+    logic [3:0] pending;
+    pending = '0;
+    for (int s = 1; s < segments; s++) begin
+      int last_record;
+      last_record = segment_syntax[s] - 1;
+      pending |= segment_errors[s - 1];
+      if (pending == 0)
+        continue;
+      if (last_record >= 0 && record_type(last_record) == RECORD_ERROR && record_at(last_record)[54 + ERROR_EARLY_PARAM])
+        continue;
+      gate_line = segment_stimulus[s];
+      while (source_line < gate_line || syntax_matched < segment_syntax[s] || coef_matched < segment_coef[s]) begin
+        @(posedge core_clk);
+        if (source_line >= gate_line && core_cycle - last_output_cycle > 4000)
+          break;
+      end
+      if (syntax_matched >= segment_syntax[s] && coef_matched >= segment_coef[s]) begin
+        u_ring.acquire();
+        check_and_clear_errors(segment_syntax[s]);
+        u_ring.release_ring();
+        pending = '0;
+      end else
+        $display("note: the outputs of segment %0d did not arrive before segment %0d was sent; ERROR_STATUS is checked later",
+                 s - 1, s);
+      gate_line = NONE;
+    end
+  endtask
+
+  // PICTURE SIZE
+  // Picture p's size is written while picture p - 1 is decoded, once its copy has been taken, and the source
+  // holds picture p's first SLICE word until then. A core reset may move picture_allowed back.
+  task automatic picture_writer();
+    forever begin
+      int p;
+      @(posedge core_clk);
+      p = picture_allowed + 1;
+      if (p >= pictures)
+        continue;
+      if (!picture_listed[p]) begin
+        picture_allowed = p;
+        continue;
+      end
+      if (syntax_matched <= picture_started_line[p - 1] || syntax_matched <= reset_copy_line)
+        continue;
+      u_ring.acquire();
+      if (picture_allowed + 1 == p && syntax_matched > picture_started_line[p - 1] && syntax_matched > reset_copy_line) begin
+        u_ring.poll(REG_STATUS, 32'(1 << STATUS_COPY), 0, 50, "the picture size copy");
+        write_picture_size(p);
+        picture_allowed = p;
+      end
+      u_ring.release_ring();
+    end
+  endtask
+
+  // CORE RESET
+  int  restart_segment;
+  int  core_resets;
+  int  reset_copy_line;   // record whose arrival shows the copy taken after the last core reset
+
+  task automatic core_reset_in_traffic(input int at_percent, input bit stall_outputs);
+    int s;
+    longint asserted_cycle;
+    while (syntax_matched < records * at_percent / 100)
+      @(posedge core_clk);
+
+    // Fill both FIFOs first, so the reset meets every enable low.
+    if (stall_outputs) begin
+      hold_outputs = 1;
+      repeat (1500) @(posedge core_clk);
+    end
+    @(posedge core_clk);
+    #(core_period * 0.1 * (1 + (seed + at_percent) % 8));
+    core_rst_n = 0;
+    asserted_cycle = core_cycle;
+    $display("core reset at record %0d, beat %0d, stimulus line %0d", syntax_matched, coef_matched, source_line);
+
+    u_ring.acquire();
+    u_ring.poll(REG_STATUS, 32'(1 << STATUS_CORE_RESET), 32'(1 << STATUS_CORE_RESET), 40, "STATUS to show the core in reset");
+    u_ring.write(REG_SNAPSHOT, 32'h1);
+    while (core_cycle - asserted_cycle < 200)
+      @(posedge core_clk);
+
+    // Resend from the last independent segment whose outputs have not all arrived.
+    s = 0;
+    for (int i = 0; i < segments; i++)
+      if (segment_syntax[i] <= syntax_matched && segment_coef[i] <= coef_matched && segment_stimulus[i] <= source_line)
+        s = i;
+    while (s > 0 && segment_dependent[s])
+      s--;
+    restart_segment = s;
+    core_resets++;
+    reset_copy_line = segment_syntax[s + 1] - 1;
+    for (int i = segment_syntax[s + 1] - 1; i >= segment_syntax[s]; i--)
+      if (record_type(i) == RECORD_CTU)
+        reset_copy_line = i;
+    error_clear_line = segment_syntax[s];
+    // The core takes a copy of the picture size when it leaves reset.
+    write_picture_size(segment_picture[s]);
+    picture_allowed = segment_picture[s];
+    u_source.restart(segment_stimulus[s]);
+    u_syntax.restart(segment_syntax[s]);
+    u_coef.restart(segment_coef[s]);
+    hold_outputs = 0;
+    force_ready = 1;
+    $display("resending from segment %0d: stimulus line %0d, record %0d, beat %0d",
+             s, segment_stimulus[s], segment_syntax[s], segment_coef[s]);
+    #(core_period * 0.13 * (1 + seed % 7));
+    core_rst_n = 1;
+
+    // The snapshot asked for during the reset was dropped.
+    u_ring.poll(REG_STATUS, 32'((1 << STATUS_CORE_RESET) | (1 << STATUS_SNAPSHOT)), 0, 60,
+                "STATUS to show the core out of reset with no snapshot pending");
+    u_ring.release_ring();
+    repeat (200) @(posedge core_clk);
+    force_ready = 0;
+  endtask
+
+  // RING RESET
+  task automatic ring_reset_in_traffic(input int at_percent);
+    while (syntax_matched < records * at_percent / 100)
+      @(posedge core_clk);
+    u_ring.acquire();
+
+    // No picture may start while the ring is in reset, and every started one has its copy.
+    hold_pictures = 1;
+    while (bs_in_valid && u_source.picture_start(source_line))
+      @(posedge core_clk);
+    while (picture_accepted >= 0 && (syntax_matched <= picture_started_line[picture_accepted] || syntax_matched <= reset_copy_line))
+      @(posedge core_clk);
+    u_ring.poll(REG_STATUS, 32'(1 << STATUS_COPY), 0, 50, "no picture size copy pending");
+
+    // Every slot carries a packet during the reset, mostly for other nodes.
+    ring_foreign = 100;
+    @(posedge ring_clk);
+    #(1.3 + 0.7 * (seed % 5));
+    ring_rst_n = 0;
+    $display("ring reset at record %0d, beat %0d", syntax_matched, coef_matched);
+    for (int i = 0; i < 40; i++) begin
+      @(posedge ring_clk);
+      if (i % 4 == 1) begin
+        int tag;
+        u_ring.post(i % 8 == 1 ? CMD_READ : CMD_WRITE, REG_PIC_HEIGHT, 32'h00001000 + i, tag);
+      end
+    end
+    #(2.9 + 0.3 * (seed % 7));
+    ring_rst_n = 1;
+    first_accesses_after_ring_reset(RESET_PIC_WIDTH);
+    ring_foreign = foreign_percent;
+
+    check_reset_values(0);
+    write_picture_size(picture_allowed);
+    hold_pictures = 0;
+    u_ring.release_ring();
+  endtask
+
+  // MAIN
+  initial begin
+    core_rst_n = 0;
+    ring_rst_n = 0;
+    hold_outputs = 0;
+    force_ready = 0;
+    ring_checking = 0;
+    ring_foreign = 0;
+    core_resets = 0;
+    reset_copy_line = -1;
+    restart_segment = 0;
+    error_clear_line = 0;
+    wait (source_loaded && syntax_loaded && coef_loaded);
+    load_tables();
+    $display("case %s, traffic %s, reset %s, seed %0d: %0d segments, %0d pictures, %0d words, %0d records, %0d beats",
+             case_name, traffic, reset_kind, seed, segments, pictures, stimulus_lines, records, beats);
+
+    // Both resets, then the ring alone, with its first access in its first cycle.
+    repeat (RESET_EDGES) @(posedge ring_clk);
+    ring_checking = 1;
+    #(3.1);
+    ring_rst_n = 1;
+    first_accesses_after_ring_reset(RESET_PIC_WIDTH);
+    ring_foreign = foreign_percent;
+    check_reset_values(1);
+    check_unused_writes();
+    write_picture_size(0);
+
+    @(posedge core_clk);
+    #(core_period * 0.3);
+    core_rst_n = 1;
+    u_ring.poll(REG_STATUS, 32'((1 << STATUS_CORE_RESET) | (1 << STATUS_COPY)), 0, 60, "the core to leave reset and take its size copy");
+    u_ring.read_expect(REG_ERROR_STATUS, 0);
+
+    started = 1;
+    fork
+      picture_writer();
+      error_gates();
+      if (reset_kind == "core") begin
+        core_reset_in_traffic(25, 1);
+        core_reset_in_traffic(60, 0);
+      end
+      if (reset_kind == "ring")
+        ring_reset_in_traffic(40);
+    join_none
+
+    // Mid-run snapshot: the counters have seen at least what has left the block.
+    if (reset_kind == "none") begin
+      int ended;
+      int ctus;
+      while (syntax_matched < records / 2)
+        @(posedge core_clk);
+      u_ring.acquire();
+      ended = count_records(0, syntax_matched, 1);
+      ctus = count_records(0, syntax_matched, 0);
+      take_snapshot();
+      u_ring.release_ring();
+      if (count_segments < ended || count_ctus < ctus)
+        fail($sformatf("mid-run SEGMENT_COUNT %0d and CTU_COUNT %0d are below the %0d segments and %0d CTUs already out",
+                       count_segments, count_ctus, ended, ctus));
+    end
+
+    while (source_line < stimulus_lines || syntax_matched < records || coef_matched < beats
+           || (reset_kind == "core" && core_resets < 2))
+      @(posedge core_clk);
+
+    // Nothing more may leave the block.
+    force_ready = 1;
+    repeat (500) @(posedge core_clk);
+    if (syntax_matched != records || coef_matched != beats)
+      fail($sformatf("outputs after the end: %0d of %0d records, %0d of %0d beats", syntax_matched, records, coef_matched, beats));
+
+    // End of run: error status, counters.
+    u_ring.acquire();
+    check_and_clear_errors(records);
+    take_snapshot();
+    u_ring.release_ring();
+    begin
+      int first;
+      int ended;
+      int ctus;
+      first = (core_resets > 0) ? segment_syntax[restart_segment] : 0;
+      ended = count_records(first, records, 1);
+      ctus = count_records(first, records, 0);
+      if (count_segments != 32'(ended))
+        fail($sformatf("SEGMENT_COUNT reads %0d, expected %0d", count_segments, ended));
+      if (count_ctus != 32'(ctus))
+        fail($sformatf("CTU_COUNT reads %0d, expected %0d", count_ctus, ctus));
+      if (core_resets == 0 && case_error_bits == 0 && count_bins != meta[0][31:0])
+        fail($sformatf("BIN_COUNT reads %0d, expected %0d", count_bins, meta[0]));
+      if (count_bubbles > count_busy || count_bins < count_busy - count_bubbles || count_bins > 4 * (count_busy - count_bubbles))
+        fail($sformatf("BIN_COUNT %0d does not fit BUSY_COUNT %0d and BUBBLE_COUNT %0d", count_bins, count_busy, count_bubbles));
+    end
+
+    if (case_name == "workload") begin
+      longint cycles;
+      cycles = last_output_cycle - first_param_cycle;
+      $display("workload: %0d bins in %0d core cycles, ideal at 4 lanes %0d, bubbles %0d",
+               meta[0], cycles, meta[7], cycles - longint'(meta[7]));
+      $display("workload bins: regular %0d, terminate %0d, bypass %0d in %0d runs; ideal cycles at 2, 3, 4 lanes %0d, %0d, %0d",
+               meta[1], meta[2], meta[3], meta[4], meta[5], meta[6], meta[7]);
+      $display("bubble opportunities: segments %0d, CTUs %0d, CUs %0d, restores %0d, initializations %0d, PCM CUs %0d, last suffixes %0d",
+               meta[8], meta[9], meta[10], meta[11], meta[12], meta[13], meta[14]);
+      $display("ring counters: BIN_COUNT %0d, BUSY_COUNT %0d, BUBBLE_COUNT %0d, SEGMENT_COUNT %0d, CTU_COUNT %0d",
+               count_bins, count_busy, count_bubbles, count_segments, count_ctus);
+      $display("FIGURE bins_per_cycle %.4f", real'(meta[0]) / real'(cycles));
+      $display("FIGURE cycles %0d", cycles);
+      $display("FIGURE workload_start_ns %.3f", first_param_time);
+      $display("FIGURE workload_end_ns %.3f", last_output_time);
+    end else
+      $display("counters: BIN_COUNT %0d, BUSY_COUNT %0d, BUBBLE_COUNT %0d, SEGMENT_COUNT %0d, CTU_COUNT %0d",
+               count_bins, count_busy, count_bubbles, count_segments, count_ctus);
+    $display("checked %0d records, %0d beats and %0d ring answers in %0d core cycles",
+             records, beats, ring_answered, core_cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
