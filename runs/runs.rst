@@ -27,3 +27,13 @@ One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 1
      - not run
      - 51,378
      - 7,421
+   * - R02
+     - 3b700c3
+     - synthesis at 2, 3, 4 lanes
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 48,918 / 50,544 / 51,600
+     - not measured
