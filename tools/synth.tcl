@@ -29,7 +29,8 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
-synthesize
+# The stages guide the equivalence check and leave the netlist as it is.
+synthesize -stages $out/stages
 report_results
 
 # RESULTS
