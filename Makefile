@@ -10,7 +10,7 @@ FLOW_SETTINGS := flow/settings.tcl
 
 export THREADS BUILD_DIR PLATFORM_DIR RTL_FILES
 
-.PHONY: synth floorplan pdn global-place place picture ci-flow clean-flow
+.PHONY: synth floorplan pdn global-place place picture ci-flow equiv early bench model-test test clean-flow
 
 # FLOW
 synth: $(BUILD_DIR)/synth/$(DESIGN).v
@@ -44,8 +44,46 @@ $(BUILD_DIR)/place.def: $(BUILD_DIR)/place.odb
 $(BUILD_DIR)/place.png: $(BUILD_DIR)/place.def flow/picture.tcl
 	$(VIEW_RUN) flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 || { tail -40 $(LOG_DIR)/picture.log; exit 1; }
 
+# CHECKS
+SIGNOFF := signoff
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+PYTHON ?= python3
+
+# The scan-stitched netlist after global placement, proved against the RTL.
+$(BUILD_DIR)/global_place.v $(BUILD_DIR)/global_place_func.v &: $(BUILD_DIR)/global_place.odb scripts/write_netlist.tcl | $(LOG_DIR)
+	$(PNR_RUN) scripts/write_netlist.tcl > $(LOG_DIR)/write_netlist.log 2>&1 || { tail -40 $(LOG_DIR)/write_netlist.log; exit 1; }
+
+equiv: $(BUILD_DIR)/global_place_func.v
+	$(EQUIV_RUN) $< > $(LOG_DIR)/equiv.log 2>&1 || { tail -20 $(LOG_DIR)/equiv.log; exit 1; }
+	cat $(LOG_DIR)/equiv.log
+
+# Constraints and taps on the placed DEF. An early run gives SIGNOFF PARTIAL at best.
+$(BUILD_DIR)/global_place.def: $(BUILD_DIR)/global_place.odb
+
+early: $(BUILD_DIR)/global_place.def | $(LOG_DIR)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out $(BUILD_DIR)/signoff/early -j $(THREADS) > $(LOG_DIR)/early.log 2>&1; \
+		status=$$?; cat $(LOG_DIR)/early.log; \
+		test $$status -eq 0 && tail -n 1 $(LOG_DIR)/early.log | grep -q '^SIGNOFF PARTIAL '
+
+# Bench runs on the RTL, with the lock and the design description checked first.
+bench: | $(LOG_DIR)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff/bench -j $(THREADS) > $(LOG_DIR)/bench.log 2>&1; \
+		status=$$?; cat $(LOG_DIR)/bench.log; \
+		test $$status -eq 0 && tail -n 1 $(LOG_DIR)/bench.log | grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS) '
+
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model
+
+# CI: the quick checks first, so that a failure shows early.
+test:
+	$(MAKE) model-test
+	$(MAKE) bench
+	$(MAKE) ci-flow
+	$(MAKE) early
+	$(MAKE) equiv
+
 $(LOG_DIR):
 	mkdir -p $@ $(BUILD_DIR)/reports
 
 clean-flow:
-	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(BUILD_DIR)/*.png $(BUILD_DIR)/reports $(LOG_DIR)
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(BUILD_DIR)/*.v $(BUILD_DIR)/equiv $(BUILD_DIR)/*.png $(BUILD_DIR)/reports $(LOG_DIR)
