@@ -484,9 +484,11 @@ Signals keep their names from one unit to the next, so the top level is plain wi
    * - ``rec_valid``, ``rec_data[63:0]``, ``rec_last``; ``rec_space[4:0]``
      - out; in
      - syn_fifo
-   * - ``err_set[3:0]``, ``cnt_busy``, ``cnt_bubble``, ``cnt_segment``, ``cnt_ctu``
+   * - ``err_set[3:0]``, ``cnt_busy``, ``cnt_segment``, ``cnt_ctu``
      - out
      - ring node
+
+The ring's bubble count is formed in the top level from ``cnt_busy`` and the engine's ``bins_decoded``, so that a cycle stalled by the residual decoder counts too.
 
 .. list-table:: residual_dec (parameter ``BYPASS_LANES``)
    :header-rows: 1

@@ -286,7 +286,6 @@ module sagaing_cabac
     .rec_space           (rec_space),
     .err_set             (err_set),
     .cnt_busy            (cnt_busy),
-    .cnt_bubble          (),
     .cnt_segment         (cnt_segment),
     .cnt_ctu             (cnt_ctu)
   );

@@ -63,19 +63,18 @@ module seq_ctu_walk (
   logic [8:0]  tile_row_first;
   logic [8:0]  tile_row_end;
   logic [17:0] above_ts;
+  logic [9:0]  tile_width;
   logic [8:0]  column_start_next;
   logic [8:0]  column_start_here;
   logic [8:0]  row_start_next;
   logic [8:0]  row_start_here;
   logic [8:0]  column_start_last;
   logic [8:0]  row_start_last;
-  logic [13:0] ctb_size;
   logic        step_column;
   logic        step_row;
 
   assign columns_minus1 = tiles_enabled ? tile_columns_minus1 : 5'd0;
   assign rows_minus1 = tiles_enabled ? tile_rows_minus1 : 5'd0;
-  assign ctb_size = 14'd1 << log2_ctb;
   assign ready = phase == PHASE_READY;
 
   // TILE START LOOKUP
@@ -213,11 +212,27 @@ module seq_ctu_walk (
   end
 
   // PICTURE SIZE IN CTBS
-  logic [13:0] width_round;
-  logic [13:0] height_round;
+  // Rounded up per CTB size in parallel, because an adder ahead of a
+  // variable shift is too deep from the ring node's registers.
+  logic [9:0] width_ctbs_next;
+  logic [8:0] height_ctbs_next;
 
-  assign width_round = pic_width + ctb_size - 14'd1;
-  assign height_round = {1'b0, pic_height} + ctb_size - 14'd1;
+  always_comb begin
+    case (log2_ctb)
+      3'd4: begin
+        width_ctbs_next = 10'(pic_width[13:4]) + 10'(|pic_width[3:0]);
+        height_ctbs_next = 9'(pic_height[12:4]) + 9'(|pic_height[3:0]);
+      end
+      3'd5: begin
+        width_ctbs_next = 10'(pic_width[13:5]) + 10'(|pic_width[4:0]);
+        height_ctbs_next = 9'(pic_height[12:5]) + 9'(|pic_height[4:0]);
+      end
+      default: begin
+        width_ctbs_next = 10'(pic_width[13:6]) + 10'(|pic_width[5:0]);
+        height_ctbs_next = 9'(pic_height[12:6]) + 9'(|pic_height[5:0]);
+      end
+    endcase
+  end
 
   logic size_clk;
 
@@ -230,8 +245,8 @@ module seq_ctu_walk (
   );
 
   always_ff @(posedge size_clk) begin
-    width_ctbs <= 10'(width_round >> log2_ctb);
-    height_ctbs <= 9'(height_round >> log2_ctb);
+    width_ctbs <= width_ctbs_next;
+    height_ctbs <= height_ctbs_next;
   end
 
   // TILE BOUNDS
@@ -250,6 +265,7 @@ module seq_ctu_walk (
     tile_column_end <= column_tile == columns_minus1 ? width_ctbs : {1'b0, column_start_next};
     tile_row_first <= row_start_here;
     tile_row_end <= row_tile == rows_minus1 ? height_ctbs : row_start_next;
+    tile_width <= (column_tile == columns_minus1 ? width_ctbs : {1'b0, column_start_next}) - {1'b0, column_start_here};
   end
 
   // CTU OFFSET
@@ -272,7 +288,7 @@ module seq_ctu_walk (
   always_ff @(posedge offset_clk) begin
     ctb_x <= 13'({4'd0, column} << log2_ctb);
     ctb_y <= 13'({4'd0, row} << log2_ctb);
-    above_ts <= address_ts - 18'(tile_column_end - tile_column_first);
+    above_ts <= address_ts - 18'(tile_width);
   end
 
   // AVAILABILITY AND POSITION FLAGS

@@ -1,110 +1,67 @@
-// Neighbour history of the syntax sequencer: above-row words and CTU line buffers.
+// Split depth and skip history of the syntax sequencer: above-row words and CTU line buffers.
 module seq_history (
   input  logic        clk,
   input  logic        reset,
   input  logic        test_enable,
 
   input  logic [2:0]  log2_ctb,
-  input  logic [12:3] ctb_x,
+
+  // coding unit header
+  input  logic        cu_write,
+  input  logic [5:3]  cu_x,
+  input  logic [5:3]  cu_y,
+  input  logic [2:0]  cu_log2,
+  input  logic [1:0]  cu_depth,
+  input  logic        cu_skip,
+
+  // current CTU
+  input  logic        ctu_adopt,         // the next CTU becomes the current one
+  input  logic        ctu_store,         // the current CTU ends
+  input  logic [12:6] ctb_word,          // above-row word of the current CTU
+  input  logic [5:3]  ctb_unit,          // first 8-column unit of the current CTU in its word
   input  logic        row_parity,
-  input  logic        avail_left,
-  input  logic        ctu_load,
-  input  logic        ctu_store,
-  input  logic        word_last,
-  output logic        load_busy,
+  input  logic        word_last,         // no later CTU of this row writes the word
+
+  // next CTU, read ahead
+  input  logic        next_valid,
+  input  logic [12:6] next_word,
+  input  logic [5:3]  next_unit,
+  input  logic        next_row_parity,
+  output logic        next_ready,
 
   // above-row macros
   output logic [1:0]  above_ce,
   output logic        above_we,
-  output logic [6:0]  above_addr,
+  output logic [6:0]  above_addr0,
+  output logic [6:0]  above_addr1,
   output logic [63:0] above_wdata,
   input  logic [63:0] above_rdata0,
   input  logic [63:0] above_rdata1,
 
-  // coding unit
-  input  logic        cu_write,
-  input  logic [5:0]  cu_x,
-  input  logic [5:0]  cu_y,
-  input  logic [2:0]  cu_log2,
-  input  logic [1:0]  cu_depth,
-  input  logic        cu_skip,
-  input  logic        cu_intra,
-
-  // luma intra modes
-  input  logic        mode_write,
-  input  logic        mode_nxn,
-  input  logic [5:0]  mode_pu0,
-  input  logic [5:0]  mode_pu1,
-  input  logic [5:0]  mode_pu2,
-  input  logic [5:0]  mode_pu3,
-
-  // neighbours of a quadtree node
-  input  logic [5:3]  query_x,
-  input  logic [5:3]  query_y,
-  output logic [1:0]  depth_left,
-  output logic [1:0]  depth_above,
-  output logic        skip_left,
-  output logic        skip_above,
-
-  // MPM candidates of a coding unit (cu_x, cu_y, cu_log2)
-  output logic [5:0]  cand_left0,
-  output logic [5:0]  cand_left2,
-  output logic [5:0]  cand_above0,
-  output logic [5:0]  cand_above1
+  // depth (1:0) and skip flag (2) of each 8-sample unit
+  output logic [23:0] top_units,         // the row above the next node, unit 0 in 2:0
+  output logic [23:0] left_units,        // the column left of it
+  output logic [2:0]  next_top_first     // unit 0 of the row above the next CTU
 );
 
-  localparam logic [5:0] INTRA_DC = 6'd1;
-
-  logic [3:0] top_unit [8];    // depth, skip, intra of each 8-column unit
-  logic [3:0] left_unit [8];   // the same for each 8-row unit
-  logic [5:0] top_mode [16];
-  logic [5:0] left_mode [16];
-  logic [2:0] first_unit;
+  logic [2:0] top_unit [8];
+  logic [2:0] left_unit [8];
+  logic [2:0] next_unit_info [8];
   logic [3:0] unit_count;
-  logic       read_pending;
-  logic       write_pending;
-  logic       write_select;
-  logic [6:0] write_addr;
-  logic [63:0] word;
-  logic [63:0] word_merged;
-  logic [63:0] read_word;
 
-  assign first_unit = ctb_x[5:3];
   assign unit_count = 4'd1 << (log2_ctb - 3'd3);
-  assign load_busy = read_pending;
-
-  // ABOVE-ROW MACROS
-  // Row r writes macro r mod 2 and reads the other one, which holds row r-1.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      read_pending <= 1'b0;
-      write_pending <= 1'b0;
-    end else begin
-      read_pending <= ctu_load;
-      write_pending <= ctu_store && word_last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ctu_store) begin
-      write_select <= row_parity;
-      write_addr <= ctb_x[12:6];
-    end
-  end
-
-  assign above_ce[0] = write_pending ? !write_select : ctu_load && row_parity;
-  assign above_ce[1] = write_pending ? write_select : ctu_load && !row_parity;
-  assign above_we = write_pending;
-  assign above_addr = write_pending ? write_addr : ctb_x[12:6];
-  assign above_wdata = word;
-  assign read_word = row_parity ? above_rdata0 : above_rdata1;
 
   // WORD ACCUMULATOR
+  // The macro has no bit mask, so the units of the CTUs of one word are
+  // collected here and written as a whole word after the last of them.
+  logic [63:0] word;
+  logic [63:0] word_merged;
+
   always_comb begin
     word_merged = word;
     for (int u = 0; u < 8; u++) begin
       if (4'(u) < unit_count) begin
-        word_merged[8 * (3'(u) + first_unit) +: 8] = {4'd0, top_unit[u]};
+        word_merged[8 * (3'(u) + ctb_unit) +: 8] = {5'd0, top_unit[u]};
       end
     end
   end
@@ -123,78 +80,119 @@ module seq_history (
     word <= word_merged;
   end
 
-  // SPLIT DEPTH, SKIP AND MODE LINE BUFFERS
+  // ABOVE-ROW MACROS
+  // Row r writes macro r mod 2 and reads the other one, which holds row r - 1.
+  // A CTU that starts a row reads the macro of the row before, and the word
+  // still in the accumulator is taken from it directly.
+  logic       write_pending;
+  logic       write_select;
+  logic [6:0] write_addr;
+  logic       fetched;
+  logic       stored;
+  logic       same_word;
+  logic       read_pending;
+  logic       read_select;
+  logic       read_want;
+  logic       read_now;
+  logic       forward;
+
+  assign same_word = next_row_parity != row_parity && next_word == ctb_word;
+  assign forward = ctu_store && next_valid && !fetched && same_word;
+  assign read_want = next_valid && !fetched && !read_pending && !(same_word && !stored) && !ctu_store;
+  assign read_now = read_want && !(write_pending && write_select == !next_row_parity) && !ctu_adopt;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pending <= 1'b0;
+      read_pending <= 1'b0;
+      fetched <= 1'b0;
+      stored <= 1'b0;
+    end else begin
+      write_pending <= ctu_store && word_last;
+      read_pending <= read_now;
+      if (ctu_adopt) begin
+        fetched <= 1'b0;
+        stored <= 1'b0;
+      end else begin
+        if (read_now || forward) begin
+          fetched <= 1'b1;
+        end
+        if (ctu_store) begin
+          stored <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ctu_store) begin
+      write_select <= row_parity;
+      write_addr <= ctb_word;
+    end
+    if (read_now) begin
+      read_select <= !next_row_parity;
+    end
+  end
+
+  assign above_we = write_pending;
+  assign above_ce[0] = (write_pending && !write_select) || (read_now && next_row_parity);
+  assign above_ce[1] = (write_pending && write_select) || (read_now && !next_row_parity);
+  assign above_addr0 = write_pending && !write_select ? write_addr : next_word;
+  assign above_addr1 = write_pending && write_select ? write_addr : next_word;
+  assign above_wdata = word;
+
+  // READ-AHEAD REGISTER
+  logic [63:0] read_word;
+  logic        prefetch_load;
+
+  assign read_word = forward ? word_merged : read_select ? above_rdata1 : above_rdata0;
+  assign prefetch_load = read_pending || forward;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      next_ready <= 1'b0;
+    end else if (ctu_adopt) begin
+      next_ready <= 1'b0;
+    end else if (prefetch_load) begin
+      next_ready <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prefetch_load) begin
+      for (int u = 0; u < 8; u++) begin
+        next_unit_info[u] <= read_word[8 * (3'(u) + next_unit) +: 3];
+      end
+    end
+  end
+
+  // LINE BUFFERS
   logic [3:0] cu_units;
-  logic [3:0] cu_info;
+  logic [2:0] cu_info;
 
   assign cu_units = 4'd1 << (cu_log2 - 3'd3);
-  assign cu_info = {cu_intra, cu_skip, cu_depth};
+  assign cu_info = {cu_skip, cu_depth};
 
   always_ff @(posedge clk) begin
     for (int u = 0; u < 8; u++) begin
-      if (read_pending) begin
-        top_unit[u] <= read_word[8 * (3'(u) + first_unit) +: 4];
-      end else if (cu_write && 4'(u) >= {1'b0, cu_x[5:3]} && 4'(u) < {1'b0, cu_x[5:3]} + cu_units) begin
+      if (ctu_adopt) begin
+        top_unit[u] <= next_unit_info[u];
+      end else if (cu_write && 4'(u) >= {1'b0, cu_x} && 4'(u) < {1'b0, cu_x} + cu_units) begin
         top_unit[u] <= cu_info;
       end
-      if (cu_write && 4'(u) >= {1'b0, cu_y[5:3]} && 4'(u) < {1'b0, cu_y[5:3]} + cu_units) begin
+      if (cu_write && 4'(u) >= {1'b0, cu_y} && 4'(u) < {1'b0, cu_y} + cu_units) begin
         left_unit[u] <= cu_info;
       end
     end
   end
 
-  // INTRA MODE LINE BUFFERS
-  // Only the left column crosses a CTU edge; the above neighbour outside the
-  // CTU is never used by the MPM derivation.
-  logic [4:0] mode_units;
-  logic [4:0] mode_half;
-
-  assign mode_units = 5'd1 << (cu_log2 - 3'd2);
-  assign mode_half = mode_units >> 1;
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 16; i++) begin
-      if (mode_write && 5'(i) >= {1'b0, cu_x[5:2]} && 5'(i) < {1'b0, cu_x[5:2]} + mode_units) begin
-        if (!mode_nxn) begin
-          top_mode[i] <= mode_pu0;
-        end else if (5'(i) < {1'b0, cu_x[5:2]} + mode_half) begin
-          top_mode[i] <= mode_pu2;
-        end else begin
-          top_mode[i] <= mode_pu3;
-        end
-      end
-      if (mode_write && 5'(i) >= {1'b0, cu_y[5:2]} && 5'(i) < {1'b0, cu_y[5:2]} + mode_units) begin
-        if (!mode_nxn) begin
-          left_mode[i] <= mode_pu0;
-        end else if (5'(i) < {1'b0, cu_y[5:2]} + mode_half) begin
-          left_mode[i] <= mode_pu1;
-        end else begin
-          left_mode[i] <= mode_pu3;
-        end
-      end
-    end
-  end
-
-  // NODE NEIGHBOURS
-  assign depth_left = left_unit[query_y][1:0];
-  assign skip_left = left_unit[query_y][2];
-  assign depth_above = top_unit[query_x][1:0];
-  assign skip_above = top_unit[query_x][2];
-
-  // MPM CANDIDATES
-  logic [5:2] half_size;
-
-  assign half_size = 4'(5'd1 << (cu_log2 - 3'd3));
+  assign next_top_first = next_unit_info[0];
 
   always_comb begin
-    logic [5:2] lower_y;
-    logic [5:2] right_x;
-    lower_y = cu_y[5:2] + half_size;
-    right_x = cu_x[5:2] + half_size;
-    cand_left0 = cu_x == 6'd0 && !avail_left ? INTRA_DC : left_mode[cu_y[5:2]];
-    cand_left2 = cu_x == 6'd0 && !avail_left ? INTRA_DC : left_mode[lower_y];
-    cand_above0 = cu_y == 6'd0 ? INTRA_DC : top_mode[cu_x[5:2]];
-    cand_above1 = cu_y == 6'd0 ? INTRA_DC : top_mode[right_x];
+    for (int u = 0; u < 8; u++) begin
+      top_units[3 * u +: 3] = top_unit[u];
+      left_units[3 * u +: 3] = left_unit[u];
+    end
   end
 
 endmodule

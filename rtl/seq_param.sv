@@ -131,24 +131,30 @@ module seq_param
   // Tile starts must rise from zero; a word covers tiles i to i+4.
   assign tile_limit_minus1 = expect_kind == EXPECT_COLUMNS ? 5'd19 : 5'd21;
 
+  // The starts of one word form a prefix of its five fields, so each field
+  // is compared with the one before it in parallel.
   always_comb begin
-    logic [8:0] last_start;
+    logic [8:0] prior;
     tile_ok = word_index == next_index && tile_count_minus1 <= tile_limit_minus1;
     if (next_index != 5'd0 && tile_count_minus1 != (expect_kind == EXPECT_COLUMNS ? tile_columns_minus1 : tile_rows_minus1)) begin
       tile_ok = 1'b0;
     end
-    last_start = previous_start;
     for (int k = 0; k < 5; k++) begin
       field[k] = param_data[40 - 10 * k +: 9];
+    end
+    for (int k = 0; k < 5; k++) begin
+      prior = k == 0 ? previous_start : field[k == 0 ? 0 : k - 1];
       if (5'(k) + word_index <= tile_count_minus1) begin
-        if (5'(k) + word_index == 5'd0) begin
-          if (field[k] != 9'd0 || param_data[49 - 10 * k] != 1'b0) begin
-            tile_ok = 1'b0;
-          end
-        end else if (field[k] <= last_start || param_data[49 - 10 * k] != 1'b0) begin
+        if (param_data[49 - 10 * k] != 1'b0) begin
           tile_ok = 1'b0;
         end
-        last_start = field[k];
+        if (k == 0 && word_index == 5'd0) begin
+          if (field[k] != 9'd0) begin
+            tile_ok = 1'b0;
+          end
+        end else if (field[k] <= prior) begin
+          tile_ok = 1'b0;
+        end
       end
     end
     tile_last = word_index + 5'd5 > tile_count_minus1;
