@@ -3,7 +3,7 @@ module sagaing_cabac
   import cabac_pkg::*;
 #(
   parameter int  BYPASS_LANES = 4,
-  localparam int SCAN_CHAINS = 20
+  localparam int SCAN_CHAINS = 22
 ) (
   input  logic                   core_clk,
   input  logic                   core_rst_n,
