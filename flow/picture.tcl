@@ -11,4 +11,4 @@ set hidden {}
 foreach layer {M1 M2 M3 M6 M7 V1 V2 V3 V4 V5 V6 V7} {
     lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -width 1600 {*}$hidden -display_option {Misc/Instances/Names false} $build_dir/place.png
+save_image -width 800 {*}$hidden -display_option {Misc/Instances/Names false} $build_dir/place.png
