@@ -37,3 +37,13 @@ One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 1
      - not run
      - 48,918 / 50,544 / 51,600
      - not measured
+   * - R03
+     - 7effad5
+     - detailed placement
+     - +46.9
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 50,262
+     - 7,522
