@@ -16,47 +16,47 @@ The plan was reviewed once before design work, against the requirements only, by
      - Published bin mixes have bypass shares of 0.21 to 0.32. At a share of 0.264 and 4 lanes the ideal is 1.247 bins a cycle before any bubble, because a run of k bypass bins costs ceil(k/4) cycles, not k/4.
      - high
      - The workload is fixed at the 800 Mbit/s operating point (0.40 bits a luma sample at 8K60) from an independent encoder. The model prints bypass share, run lengths and ideal cycles at 2, 3 and 4 lanes before the RTL, and the specification budgets bubbles by kind.
-     - model/workload.py report; bench run ``test=workload`` with ``FIGURE bins_per_cycle`` and bubble counts
+     - model/workload.py report (tests/cases/workload/report.txt); bench run ``case=workload,traffic=full``, which prints ``FIGURE bins_per_cycle`` and the bubble counts by kind
    * - DR-02
      - Choosing ``BYPASS_LANES`` by cell count alone (53,000 at 4, 50,500 at 3) picks 3, which gives 1.22 bins a cycle at a share of 0.27 and misses 1.25.
      - high
      - Lanes stay at 4 unless a lower count both comes nearer the planned size and still clears 1.25 on the workload; otherwise the planned size is corrected.
-     - first-synthesis cell count table in runs/; bench run ``test=workload`` at the chosen count
+     - run record R02 (cell counts at 2, 3 and 4 lanes and the workload figure at 3 and 4); bench run ``case=workload,traffic=full``
    * - DR-03
      - After the last-position suffix of a 32x32 block (x prefix 7), the suffix value chooses among significance contexts and a greater-1 context in the same cycle, which two candidates cannot cover.
      - medium
      - One bubble after a last-position suffix is allowed and counted.
-     - bench run on case ``last_suffix`` (every suffix value, luma and chroma); bubble count
+     - bench run ``case=last_suffix,traffic=random,seed=9`` (every suffix value, luma and chroma); bubble count of the workload run
    * - DR-04
      - Read ports split by context group cannot fetch both candidates when both lie in one group (the first greater-1 flag needs two greater-1 contexts).
      - medium
      - Ports by role (bin-0 and bin-1 candidate), each over all 154 contexts, built as group sub-multiplexers with a registered group select.
-     - placed timing of the loop; bench runs on random streams through every element pair
+     - placed timing (run R03); bench runs on the cases ``intra``, ``inter``, ``wpp_dependent``, ``tiles`` and ``main10_pcm``
    * - DR-05
      - The coefficient FIFO's 128 bits are all data, so the block sideband has no room; per-beat tags would cost about 2,500 cells, and sending all-zero sub-blocks of a DC-only 32x32 block fills the FIFO.
      - medium
      - One header entry a block (block information and coded sub-block mask), then only coded sub-blocks, with a 1-bit tag an entry in flip-flops; the output stage expands the header into ``coef_out_info``.
-     - output checks against the model; bench run on case ``dc32`` with coefficient back-pressure
+     - bench run ``case=dc32,traffic=coef_stall,seed=8``
    * - DR-06
      - A ring write of the picture width lands mid-picture (3840 to 7680 at an IDR while the last 4K picture is in the FIFO), and a core-only reset drops the core's copy while the ring still reads the new values.
      - high
      - Width, height and CTB size live only in the ring registers; the core takes an atomic copy at each picture start and after its own reset, so a write takes effect at the next picture.
-     - bench run on case ``resolution``; bench core reset run followed by a decode
+     - bench runs ``case=resolution,traffic=random,seed=10`` and ``case=inter,traffic=random,reset=core,seed=3``
    * - DR-07
      - A truncated slice lets the window read the next slice's parameter word into the offset, and legal cabac_zero_words after end_of_slice_segment_flag are never dropped.
      - high
      - ``last`` is a hard stop with zeros past it; errors set a sticky bit, send an error record and drop input to the next parameter word; data after the end flag is dropped.
-     - bench run on case ``errors`` (truncated, corrupted, cut short and zero-word padded segments, each followed by one that must decode)
+     - bench runs ``case=errors,traffic=random,seed=7`` and ``case=errors,traffic=coef_stall,reset=ring,seed=12`` (truncated, out-of-range, cut short and zero-word padded segments, each followed by one that must decode)
    * - DR-08
      - A register behind a closed clock gate never sees the synchronous reset: after a core reset with ``coef_out_ready`` low, the FIFO pointers keep stale values and present stale beats.
      - high
      - The clock gate opens on its enable or on the domain reset, and gates sit only on groups of 16 flip-flops or more.
-     - bench core reset run in mid-traffic with the outputs stalled; four-state reset simulation
+     - bench runs ``case=inter,traffic=random,reset=core,seed=3`` (a core reset with both FIFOs full) and ``case=short,traffic=coef_stall,reset=core,seed=11``; the four-state reset simulation
    * - DR-09
      - With a two-stage synchronizer ``bs_in_ready`` is still 1 at the edge where the logic resets, so a word is taken and lost; in ring reset the node drops packets for other nodes.
      - medium
      - Three-stage ``reset_sync`` whose second stage closes the ports first; a ring forward path without reset that passes packets unchanged during ring reset.
-     - bench reset runs with an access on each edge around reset; ring traffic to another node during ring reset
+     - bench runs with ``reset=core`` and ``reset=ring`` (ready and valid checked on every edge around reset, packets for other nodes during ring reset)
    * - DR-10
      - A period limit of 1.1765 ns let an SDC of 1176.5 ps pass (849.98 MHz).
      - medium
