@@ -7,6 +7,7 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 # Floorplan, power grid, scan, placement and the floorplan check: laypnr runs OpenROAD's Tcl.
 PNR := laypnr
 PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
+export PNR_HOOKS := tools/pnr_hooks.tcl
 
 # Layout pictures: OpenROAD reads the placed DEF, since it can't read laypnr's databases.
 VIEWER := openroad
