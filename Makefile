@@ -10,7 +10,7 @@ FLOW_SETTINGS := flow/settings.tcl
 
 export THREADS BUILD_DIR PLATFORM_DIR RTL_FILES
 
-.PHONY: synth floorplan pdn global-place place picture ci-flow equiv early bench model-test test clean-flow
+.PHONY: synth floorplan pdn global-place place picture cts route route-timing gds audit ci-flow equiv early bench model-test test clean-flow
 
 # FLOW
 synth: $(BUILD_DIR)/synth/$(DESIGN).v
@@ -19,6 +19,10 @@ pdn: $(BUILD_DIR)/pdn.odb
 global-place: $(BUILD_DIR)/global_place.odb
 place: $(BUILD_DIR)/place.odb
 picture: $(BUILD_DIR)/place.png
+cts: $(BUILD_DIR)/cts.odb
+route: $(BUILD_DIR)/route.odb
+route-timing: $(BUILD_DIR)/route.spef
+gds: $(BUILD_DIR)/$(DESIGN).gds $(BUILD_DIR)/route.png
 
 # Synthesis through global placement, then the floorplan and scan check.
 ci-flow: $(BUILD_DIR)/global_place.odb
@@ -34,6 +38,8 @@ $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth/$(DESIGN).v flow/floorplan.tcl fl
 $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/floorplan.odb flow/pdn.tcl
 $(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/pdn.odb flow/global_place.tcl flow/scan.tcl flow/checks.tcl
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/global_place.odb flow/place.tcl flow/checks.tcl
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl flow/clock.tcl flow/reports.tcl flow/checks.tcl $(PNR_HOOKS)
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl flow/clock.tcl flow/reports.tcl flow/checks.tcl $(PNR_HOOKS)
 
 # Each stage starts from the database of the one before and writes its own.
 $(BUILD_DIR)/%.odb: $(SDC) $(FLOW_SETTINGS) | $(LOG_DIR)
@@ -44,10 +50,31 @@ $(BUILD_DIR)/place.def: $(BUILD_DIR)/place.odb
 $(BUILD_DIR)/place.png: $(BUILD_DIR)/place.def flow/picture.tcl
 	$(VIEW_RUN) flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 || { tail -40 $(LOG_DIR)/picture.log; exit 1; }
 
+$(BUILD_DIR)/route.def: $(BUILD_DIR)/route.odb
+
+# Setup, hold and skew at both corners on extracted parasitics.
+$(BUILD_DIR)/route.spef: $(BUILD_DIR)/route.odb flow/route_timing.tcl flow/clock.tcl flow/reports.tcl $(SDC)
+	$(PNR_RUN) flow/route_timing.tcl > $(LOG_DIR)/route_timing.log 2>&1 || { tail -40 $(LOG_DIR)/route_timing.log; exit 1; }
+	cat $(BUILD_DIR)/reports/route_timing.rpt $(BUILD_DIR)/reports/route_skew.rpt
+
+$(BUILD_DIR)/$(DESIGN).gds: $(BUILD_DIR)/route.def flow/gds.py design.json
+	$(LAYOUT_PYTHON) flow/gds.py --def $< --out $@ --design design.json --platform $(PLATFORM_DIR) \
+		> $(LOG_DIR)/gds.log 2>&1 || { tail -40 $(LOG_DIR)/gds.log; exit 1; }
+	tail -1 $(LOG_DIR)/gds.log
+
+$(BUILD_DIR)/route.png: $(BUILD_DIR)/route.def flow/route_picture.tcl
+	$(VIEW_RUN) flow/route_picture.tcl > $(LOG_DIR)/route_picture.log 2>&1 || { tail -40 $(LOG_DIR)/route_picture.log; exit 1; }
+
+# Clock trunk layers, padding and reserved M7 tracks on the routed database.
+audit: $(BUILD_DIR)/route.odb scripts/audit.tcl
+	$(PNR_RUN) scripts/audit.tcl > $(LOG_DIR)/audit.log 2>&1 || { tail -60 $(LOG_DIR)/audit.log; exit 1; }
+	grep -E '^(Audit|Clock trunks|Padding|Reserved tracks|AUDIT)' $(LOG_DIR)/audit.log
+
 # CHECKS
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 PYTHON ?= python3
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # The scan-stitched netlist after global placement, proved against the RTL.
 $(BUILD_DIR)/global_place.v $(BUILD_DIR)/global_place_func.v &: $(BUILD_DIR)/global_place.odb scripts/write_netlist.tcl | $(LOG_DIR)
@@ -86,4 +113,5 @@ $(LOG_DIR):
 	mkdir -p $@ $(BUILD_DIR)/reports
 
 clean-flow:
-	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(BUILD_DIR)/*.v $(BUILD_DIR)/equiv $(BUILD_DIR)/*.png $(BUILD_DIR)/reports $(LOG_DIR)
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(BUILD_DIR)/*.v $(BUILD_DIR)/equiv $(BUILD_DIR)/*.png \
+		$(BUILD_DIR)/*.spef $(BUILD_DIR)/*.gds $(BUILD_DIR)/reports $(LOG_DIR)

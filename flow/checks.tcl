@@ -90,7 +90,13 @@ proc padded_masters {} {
                     incr signal_pins
                 }
             }
-            if {$signal_pins >= $::padding_pin_count || [lsearch -glob $::clock_gate_masters [$master getName]] >= 0} {
+            set gate 0
+            foreach pattern $::clock_gate_masters {
+                if {[string match $pattern [$master getName]]} {
+                    set gate 1
+                }
+            }
+            if {$signal_pins >= $::padding_pin_count || $gate} {
                 lappend padded [$master getName]
             }
         }

@@ -90,7 +90,8 @@ foreach {group pattern orientation edge stacking} $macro_groups {
             set y 0
         }
     }
-    set step [expr {$stacking eq "north" ? $height : -$height}]
+    set gap [to_dbu $macro_stack_gap]
+    set step [expr {$stacking eq "north" ? $height + $gap : -$height - $gap}]
     foreach inst $members {
         $inst setOrient $orientation
         $inst setLocation $x $y
@@ -166,6 +167,29 @@ foreach {side names} $pin_groups {
         incr right_index
     } else {
         set_io_pin_constraint -pin_names $ports -region $side:*
+    }
+}
+
+# The via stacks from the M9 fingers to the rails reach the die's edges. North and south pins keep
+# clear of every finger, and west and east pins of the rails under a finger at their edge. The
+# fingers lie as the power grid places them, VSS first in each pair.
+set reserved_pitch [expr {$reserved_period * 0.064}]
+set die_width [expr {$core_right / double($dbu)}]
+set die_height [expr {$core_top / double($dbu)}]
+for {set x [expr {0.016 + $reserved_pitch / 2}]} {$x < $die_width} {set x [expr {$x + $m9_pair_pitch}]} {
+    foreach finger [list $x [expr {$x + $reserved_pitch}]] first_rail {0 1} {
+        foreach side {top bottom} {
+            lappend excluded -exclude $side:[expr {max(0, $finger - $finger_pin_space)}]-[expr {min($die_width, $finger + $finger_pin_space)}]
+        }
+        foreach side {left right} distance [list $finger [expr {$die_width - $finger}]] {
+            if {$distance >= $finger_pin_space} {
+                continue
+            }
+            for {set rail $first_rail} {$rail * $row_height <= $die_height} {incr rail 2} {
+                set y [expr {$rail * $row_height}]
+                lappend excluded -exclude $side:[expr {max(0, $y - $finger_pin_space)}]-[expr {min($die_height, $y + $finger_pin_space)}]
+            }
+        }
     }
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$excluded

@@ -64,6 +64,7 @@ set macro_edge_space 15.0               ;# least distance to an edge that a macr
 set above_row_east_space 20.0           ;# room for the syntax output stages east of the above-row macros
 set pin_keepout 5.0                     ;# hold buffers in front of the macro pins
 set macro_row_halo 1.0                  ;# rows and taps stay this far from a macro
+set macro_stack_gap 0.48                ;# between stacked macros, whose pins come within spacing of the edge
 
 # Pins by edge
 set pin_layer_horizontal M4
@@ -76,6 +77,7 @@ set pin_groups {
     bottom {core_clk core_rst_n scan_*}
 }
 set pin_edge_space 2.0                  ;# pins stay this far from a macro's edge
+set finger_pin_space 0.2                ;# pins stay this far from the via stacks of an M9 finger to the edge rails
 
 # Signals stay below the supply layers, and M1 is left to the cells' pins.
 # Every third M7 track is kept free for the video partition's feedthroughs.
@@ -111,3 +113,27 @@ set padding_pin_count 6
 set padding_sites 1
 set clock_gate_masters {ICG*}
 set placement_density 0.65
+
+# CORNERS
+# The fast corner takes the same cells at FF. The SRAM views are typical only and serve both.
+set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
+
+# CLOCK TREE
+set clock_ports {core_clk ring_clk}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_trunk_layers M6-M7
+set clock_trunk_rule clock_trunk
+set macro_clock_buffer_gap 1.5          ;# from the macro's pin edge to its own clock buffer
+set trunk_stub_reach 0.5                ;# um from a pin within which trunk wire below M6 is a pin-access stub
+set hold_margin 5.0                     ;# ps at the fast corner, for the change from estimated to extracted wires
+
+# ROUTING
+# Decaps go in before detailed routing: added after it, they can break spacing to the wires.
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+set extraction_rules $platform_dir/rcx_patterns.rules

@@ -1,0 +1,33 @@
+source flow/settings.tcl
+source flow/clock.tcl
+source flow/reports.tcl
+set_thread_count $::env(THREADS)
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+define_corners slow fast
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+}
+read_db $build_dir/route.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+
+# EXTRACTION
+# Extraction refuses a layout with shorts or opens, and so does this step.
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/route.spef
+read_spef $build_dir/route.spef
+
+# TIMING AND SKEW
+write_timing_summary $build_dir/reports/route_timing.rpt "after detailed route, extracted parasitics, derates and uncertainty of the constraints"
+write_skew_summary $build_dir/reports/route_skew.rpt $clock_ports
+tee -quiet -file $build_dir/reports/route_clocks.rpt {report_clock_skew}
+tee -quiet -append -file $build_dir/reports/route_clocks.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -quiet -append -file $build_dir/reports/route_clocks.rpt {report_checks -path_delay max -group_path_count 5 -format end}
