@@ -39,8 +39,20 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $height_step) * $height_step}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+# The height comes in steps, so the width follows the aspect ratio and the utilization moves a
+# little: take the neighbouring step whose utilization lies nearer the target.
+set steps [expr {sqrt($core_area / $aspect_ratio) / $height_step}]
+set best_error 1.0
+foreach count [list [expr {int(floor($steps))}] [expr {int(ceil($steps))}]] {
+    set height [expr {$count * $height_step}]
+    set width [expr {round($aspect_ratio * $height / $site_width) * $site_width}]
+    set error [expr {abs(($cell_area + $macro_area) / ($width * $height) - $utilization)}]
+    if {$error < $best_error} {
+        set best_error $error
+        set core_height $height
+        set core_width $width
+    }
+}
 puts [format "Floorplan: cells %.1f um2 after scan, macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%" \
     $cell_area $macro_area $core_width $core_height \
     [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

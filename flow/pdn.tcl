@@ -32,6 +32,9 @@ add_pdn_connect -grid core -layers {M2 M9}
 # Each M8 strap runs right above a rail of its own net (VSS at even multiples of the row height,
 # VDD at odd ones), so it never covers the via stack of a rail of the other net. The straps form
 # a grid of their own: in the rail grid they would count as a layer that the rails must reach.
+# A strap meets the fingers of its net only where a rail's via stack already rises to M9, so the
+# stack's M8 landing joins them; a via array of the strap grid there would put a second set of
+# V8 cuts next to the stack's and break the cut spacing.
 set strap_offset [expr {5 * $row_height}]
 set strap_spacing [expr {3 * $row_height - $m8_strap_width}]
 define_pdn_grid -name straps -voltage_domains CORE
@@ -39,7 +42,6 @@ add_pdn_stripe -grid straps -layer M9 -width $m9_finger_width -spacing $finger_s
     -pitch $m9_pair_pitch -offset $finger_offset
 add_pdn_stripe -grid straps -layer M8 -width $m8_strap_width -spacing $strap_spacing \
     -pitch $m8_strap_pitch -offset $strap_offset -starts_with POWER
-add_pdn_connect -grid straps -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
 # The SRAM supply stripes on M4 take via stacks up to the M9 fingers that cross them.
