@@ -11,7 +11,8 @@ model = ["tb/models/fakeram7_64x28.sv"]
 
 [files]
 synth = "build/synth/sagaing_cabac.v"
-def = "build/place.def"
+def = "build/route.def"
+gds = "build/sagaing_cabac.gds"
 
 # MODES
 # One SDC serves both modes, and sdc_mode picks the clocks, case analysis and port budgets.
