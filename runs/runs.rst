@@ -47,3 +47,13 @@ One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 1
      - not run
      - 50,262
      - 7,522
+   * - R04
+     - 90439c4
+     - routed, extracted
+     - +21.3
+     - 0.0
+     - +13.2 SS, -0.8 FF
+     - 0
+     - 0 (router)
+     - 50,262
+     - 7,522
