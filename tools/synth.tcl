@@ -29,6 +29,13 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
+# The reset synchronizers' bypass gates stay as they are, so that case analysis on scan_mode
+# can cut the raw resets off the logic.
+set bypass_gates [get_cells -hierarchical -quiet *u_test_gate*]
+if {[llength $bypass_gates]} {
+    set_dont_touch $bypass_gates
+}
+
 # The stages guide the equivalence check and leave the netlist as it is.
 synthesize -stages $out/stages
 report_results
