@@ -67,7 +67,8 @@
       "tb/sagaing_cabac_tb.sv",
       "tb/models/fakeram7_128x64.sv",
       "tb/models/fakeram7_64x28.sv",
-      "tb/models/ICGx1_ASAP7_75t_R.sv"
+      "tb/models/ICGx1_ASAP7_75t_R.sv",
+      "tb/models/AND2x2_ASAP7_75t_R.sv"
     ],
     "inc": [],
     "data": [

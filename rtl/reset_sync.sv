@@ -16,7 +16,20 @@ module reset_sync (
   end
 
   // TEST BYPASS
-  assign reset = scan_mode ? ~rst_n : stage[2];
-  assign ports_closed = scan_mode ? ~rst_n : (stage[1] | stage[2]);
+  // The raw reset passes a kept kit gate whose other input is scan_mode, so that case
+  // analysis in functional mode holds the gate at 0 and cuts the raw reset off the logic.
+  logic raw_reset;
+  logic bypass_reset;
+
+  assign raw_reset = ~rst_n;
+
+  AND2x2_ASAP7_75t_R u_test_gate (
+    .A (scan_mode),
+    .B (raw_reset),
+    .Y (bypass_reset)
+  );
+
+  assign reset = bypass_reset | (stage[2] & ~scan_mode);
+  assign ports_closed = bypass_reset | ((stage[1] | stage[2]) & ~scan_mode);
 
 endmodule
