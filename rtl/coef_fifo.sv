@@ -250,7 +250,8 @@ module coef_fifo (
 
   // BLOCK HEADER AND SUB-BLOCK WALK
   // The walk visits the coded sub-blocks from the highest scan index down,
-  // so uncoded ones cost no cycle.
+  // so uncoded ones cost no cycle. mask keeps the coded sub-blocks not yet
+  // visited, the current one excluded.
   logic [34:0] info;
   logic [63:0] mask;
   logic [5:0]  current;
@@ -259,24 +260,22 @@ module coef_fifo (
   logic        half;
   logic        first;
   logic [63:0] read_mask;
-  logic [63:0] below;
   logic [5:0]  read_top;
-  logic [5:0]  below_top;
+  logic [5:0]  mask_top;
   logic        info_clk;
 
   assign read_mask = read_high;
   assign header_take = read_ready && read_is_header;
-  assign below = mask & ((64'd1 << current) - 64'd1);
 
   always_comb begin
     read_top = 6'd0;
-    below_top = 6'd0;
+    mask_top = 6'd0;
     for (int i = 0; i < 64; i++) begin
       if (read_mask[i]) begin
         read_top = 6'(i);
       end
-      if (below[i]) begin
-        below_top = 6'(i);
+      if (mask[i]) begin
+        mask_top = 6'(i);
       end
     end
   end
@@ -291,7 +290,6 @@ module coef_fifo (
 
   always_ff @(posedge info_clk) begin
     info <= read_low[34:0];
-    mask <= read_mask;
   end
 
   always_ff @(posedge clk) begin
@@ -308,14 +306,30 @@ module coef_fifo (
     end else if (move) begin
       if (!half) begin
         half <= 1'b1;
-        more <= below != 64'd0;
-        following <= below_top;
+        more <= mask != 64'd0;
+        following <= mask_top;
       end else begin
         half <= 1'b0;
         first <= 1'b0;
         current <= following;
       end
     end
+  end
+
+  // The mask loses the top sub-block when the header is taken and each
+  // following one as the walk reaches it.
+  logic mask_clk;
+
+  clock_gate u_gate_mask (
+    .clk         (clk),
+    .enable      (header_take || (move && half)),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clk   (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk) begin
+    mask <= header_take ? read_mask & ~(64'd1 << read_top) : mask & ~(64'd1 << following);
   end
 
   // Sub-block column and row of the beat

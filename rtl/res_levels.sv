@@ -15,7 +15,6 @@ module res_levels (
   input  logic [15:0]  rec_signs,      // coeff_sign_flag by rank
   input  logic [15:0]  rem_mask,
   input  logic [15:0]  rem_long,
-  input  logic [15:0]  rem_over,
   input  logic [3:0]   rem_count [16],
   input  logic [2:0]   rem_rice [16],
   input  logic [13:0]  rem_suffix [16],
@@ -28,7 +27,6 @@ module res_levels (
   output logic         take_zero,
   output logic         stage_busy,
   output logic         pipe_empty,
-  output logic         range_error,
   // coefficient FIFO
   output logic         wr_valid,
   output logic         wr_data_valid,
@@ -51,8 +49,7 @@ module res_levels (
   logic        a_header;
   logic [1:0]  a_scan_idx;
   logic [1:0]  a_base [16];
-  logic [15:0] a_remaining [16];
-  logic [15:0] a_over;
+  logic [14:0] a_remaining [16];
   logic [15:0] a_sign;
   logic [15:0] a_hide;
 
@@ -69,46 +66,43 @@ module res_levels (
   assign stage_busy = a_valid;
 
   logic [1:0]  base [16];
-  logic [15:0] remaining [16];
+  logic [14:0] remaining [16];
   logic [15:0] sign;
   logic [15:0] hide;
-  logic [15:0] significant;
+  logic [15:0] greater1;
+  logic [15:0] first_greater1;
 
-  // A zero token ends a visible block whose sub-block 0 was cut short.
-  assign significant = take_zero ? 16'd0 : rec_sig;
-
+  // Flags and signs by position, from each position's rank among the
+  // significant ones, counted for every position at once.
   always_comb begin
     logic [4:0] rank;
-    logic       seen;
-    logic       greater1;
-    rank = 5'd0;
-    seen = 1'b0;
-    for (int n = 15; n >= 0; n--) begin
-      greater1 = significant[n] && rank < 5'd8 && rec_greater1[rank[2:0]];
-      base[n] = !significant[n] ? 2'd0 : 2'd1 + {1'b0, greater1} + {1'b0, greater1 && !seen && rec_greater2};
-      sign[n] = rec_signs[rank[3:0]];
-      seen = seen || greater1;
-      rank = rank + {4'd0, significant[n]};
+    for (int n = 0; n < 16; n++) begin
+      rank = 5'($countones(rec_sig & ~((16'd2 << n) - 16'd1)));
+      greater1[n] = rec_sig[n] && rank < 5'd8 && rec_greater1[rank[2:0]];
+      sign[n] = rec_sig[n] && rec_signs[rank[3:0]];
+    end
+    for (int n = 0; n < 16; n++) begin
+      first_greater1[n] = greater1[n] && (greater1 & ~((16'd2 << n) - 16'd1)) == 16'd0;
+      base[n] = !rec_sig[n] ? 2'd0 : 2'd1 + {1'b0, greater1[n]} + {1'b0, first_greater1[n] && rec_greater2};
     end
   end
 
   // The hidden sign belongs to firstSigScanPos, the lowest significant position.
   always_comb begin
-    logic found;
-    found = 1'b0;
     for (int n = 0; n < 16; n++) begin
-      hide[n] = rec_sign_hidden && significant[n] && !found;
-      found = found || significant[n];
+      hide[n] = rec_sign_hidden && rec_sig[n] && (rec_sig & ((16'd1 << n) - 16'd1)) == 16'd0;
     end
   end
 
+  // A level reaches the pipeline only when it fits in 16 bits, so that a
+  // remaining value fits in 15.
   for (genvar n = 0; n < 16; n++) begin : g_remaining
-    logic [15:0] long_value;
-    logic [15:0] short_value;
+    logic [14:0] long_value;
+    logic [14:0] short_value;
 
-    assign long_value = (16'd1 << rem_count[n]) + (16'd2 << rem_rice[n]) + {2'b00, rem_suffix[n]};
-    assign short_value = ({12'd0, rem_count[n]} << rem_rice[n]) | {2'b00, rem_suffix[n]};
-    assign remaining[n] = !(rem_mask[n] && significant[n]) ? 16'd0 : rem_long[n] ? long_value : short_value;
+    assign long_value = (15'd1 << rem_count[n]) + (15'd2 << rem_rice[n]) + {1'b0, rem_suffix[n]};
+    assign short_value = ({11'd0, rem_count[n]} << rem_rice[n]) | {1'b0, rem_suffix[n]};
+    assign remaining[n] = !(rem_mask[n] && rec_sig[n]) ? 15'd0 : rem_long[n] ? long_value : short_value;
   end
 
   logic a_clk;
@@ -126,12 +120,13 @@ module res_levels (
     a_first <= take_header ? header_first : take_record && rec_first;
     a_header <= take_header || (take_record && rec_header);
     a_scan_idx <= rec_scan_idx;
-    a_over <= rem_over & rem_mask & significant;
-    a_sign <= sign & significant & ~hide;
+    a_sign <= sign & ~hide;
     a_hide <= hide;
+
+    // A zero token ends a visible block whose sub-block 0 was cut short.
     for (int n = 0; n < 16; n++) begin
-      a_base[n] <= base[n];
-      a_remaining[n] <= remaining[n];
+      a_base[n] <= take_zero ? 2'd0 : base[n];
+      a_remaining[n] <= take_zero ? 15'd0 : remaining[n];
     end
   end
 
@@ -147,7 +142,6 @@ module res_levels (
   // The parity of the sum of absolute levels is the XOR of their LSBs.
   logic        parity;
   logic [15:0] value [16];
-  logic [15:0] beyond;
 
   always_comb begin
     parity = 1'b0;
@@ -157,13 +151,12 @@ module res_levels (
   end
 
   for (genvar n = 0; n < 16; n++) begin : g_value
-    logic [16:0] level;
+    logic [15:0] level;
     logic        negative;
 
     assign negative = a_hide[n] ? parity : a_sign[n];
-    assign level = {15'd0, a_base[n]} + {1'b0, a_remaining[n]};
-    assign beyond[n] = a_over[n] || level > 17'd32768 || (level == 17'd32768 && !negative);
-    assign value[n] = negative ? 16'd0 - level[15:0] : level[15:0];
+    assign level = {14'd0, a_base[n]} + {1'b0, a_remaining[n]};
+    assign value[n] = negative ? 16'd0 - level : level;
   end
 
   logic [255:0] raster;
@@ -191,10 +184,8 @@ module res_levels (
     .gated_clk   (w_clk)
   );
 
-  // A sub-block with a level out of range leaves as zeros, so no wrapped
-  // value reaches the port before the sequencer aborts.
   always_ff @(posedge w_clk) begin
-    wr_data <= beyond != 16'd0 ? 256'd0 : raster;
+    wr_data <= raster;
     wr_data_valid <= a_data_valid;
     wr_first <= a_first;
     wr_header <= a_header;
@@ -203,14 +194,12 @@ module res_levels (
   always_ff @(posedge clk) begin
     if (reset) begin
       w_valid <= 1'b0;
-      range_error <= 1'b0;
     end else begin
       if (w_load) begin
         w_valid <= 1'b1;
       end else if (wr_done) begin
         w_valid <= 1'b0;
       end
-      range_error <= w_load && a_data_valid && beyond != 16'd0;
     end
   end
 

@@ -21,8 +21,7 @@ module res_parse
   input  logic                    res_sdh_enabled,
   input  logic [7:0]              seq_resume_idx,
   input  logic                    res_abort,
-  input  logic                    level_error,
-  output logic                    prefix_error,
+  output logic                    range_error,
   // engine
   output logic                    res_owner,
   output logic [2:0]              res_op,
@@ -44,7 +43,6 @@ module res_parse
   output logic [15:0]             rem_mask,
   output logic [15:0]             rec_signs,
   output logic [15:0]             rem_long,
-  output logic [15:0]             rem_over,
   output logic [3:0]              rem_count [16],
   output logic [2:0]              rem_rice [16],
   output logic [13:0]             rem_suffix [16],
@@ -69,15 +67,19 @@ module res_parse
 );
 
   // TABLES
-  // Raster index (y * 4 + x) of a 4x4 scan position and back, ITU-T H.265, clause 6.5.3 to 6.5.5
-  localparam logic [3:0] SCAN4 [3][16] = '{
+  // Raster index (y * 4 + x) of a 4x4 scan position and back, ITU-T H.265,
+  // clause 6.5.3 to 6.5.5. scanIdx 3 does not occur; its row repeats the
+  // diagonal so that every index reads a defined entry.
+  localparam logic [3:0] SCAN4 [4][16] = '{
     '{4'd0, 4'd4, 4'd1, 4'd8, 4'd5, 4'd2, 4'd12, 4'd9, 4'd6, 4'd3, 4'd13, 4'd10, 4'd7, 4'd14, 4'd11, 4'd15},
     '{4'd0, 4'd1, 4'd2, 4'd3, 4'd4, 4'd5, 4'd6, 4'd7, 4'd8, 4'd9, 4'd10, 4'd11, 4'd12, 4'd13, 4'd14, 4'd15},
-    '{4'd0, 4'd4, 4'd8, 4'd12, 4'd1, 4'd5, 4'd9, 4'd13, 4'd2, 4'd6, 4'd10, 4'd14, 4'd3, 4'd7, 4'd11, 4'd15}};
-  localparam logic [3:0] INVERSE4 [3][16] = '{
+    '{4'd0, 4'd4, 4'd8, 4'd12, 4'd1, 4'd5, 4'd9, 4'd13, 4'd2, 4'd6, 4'd10, 4'd14, 4'd3, 4'd7, 4'd11, 4'd15},
+    '{4'd0, 4'd4, 4'd1, 4'd8, 4'd5, 4'd2, 4'd12, 4'd9, 4'd6, 4'd3, 4'd13, 4'd10, 4'd7, 4'd14, 4'd11, 4'd15}};
+  localparam logic [3:0] INVERSE4 [4][16] = '{
     '{4'd0, 4'd2, 4'd5, 4'd9, 4'd1, 4'd4, 4'd8, 4'd12, 4'd3, 4'd7, 4'd11, 4'd14, 4'd6, 4'd10, 4'd13, 4'd15},
     '{4'd0, 4'd1, 4'd2, 4'd3, 4'd4, 4'd5, 4'd6, 4'd7, 4'd8, 4'd9, 4'd10, 4'd11, 4'd12, 4'd13, 4'd14, 4'd15},
-    '{4'd0, 4'd4, 4'd8, 4'd12, 4'd1, 4'd5, 4'd9, 4'd13, 4'd2, 4'd6, 4'd10, 4'd14, 4'd3, 4'd7, 4'd11, 4'd15}};
+    '{4'd0, 4'd4, 4'd8, 4'd12, 4'd1, 4'd5, 4'd9, 4'd13, 4'd2, 4'd6, 4'd10, 4'd14, 4'd3, 4'd7, 4'd11, 4'd15},
+    '{4'd0, 4'd2, 4'd5, 4'd9, 4'd1, 4'd4, 4'd8, 4'd12, 4'd3, 4'd7, 4'd11, 4'd14, 4'd6, 4'd10, 4'd13, 4'd15}};
 
   // Sub-block {yS, xS} by scan index for 16x16 and 32x32 blocks, and back
   localparam logic [5:0] DIAGONAL4 [16] = '{6'd0, 6'd8, 6'd1, 6'd16, 6'd9, 6'd2, 6'd24, 6'd17,
@@ -109,8 +111,7 @@ module res_parse
     PH_SIG,
     PH_GREATER1,
     PH_GREATER2,
-    PH_RUN,
-    PH_HALT
+    PH_RUN
   } phase_t;
 
   // A candidate is a context index, or the sequencer's context when resume is set.
@@ -125,7 +126,9 @@ module res_parse
     logic [3:0] x_prefix;
     logic [3:0] y_prefix;
     logic [2:0] suffix_left;
-    logic [5:0] suffix_bits;
+    logic [4:0] last_x;         // LastSignificantCoeffX, completed by the suffix bins
+    logic [4:0] last_y;
+    logic [1:0] load_pick;      // first context after a suffixed last position, of load_option
     cand_t      cand0;          // contexts of the next bin for this bin equal to 0 and 1
     cand_t      cand1;
     logic [5:0] cur_idx;        // sub-block scan index i
@@ -184,11 +187,10 @@ module res_parse
   logic        visible;
   logic        owner;
 
-  logic        chroma;
+  logic        chroma;          // blk_cidx is not 0, kept apart for its fan-out
   logic [3:0]  cmax;
   logic        sdh_active;
 
-  assign chroma = blk_cidx != 2'd0;
   assign cmax = {blk_log2, 1'b0} - 4'd1;
   assign sdh_active = tu_sdh_enabled && !tu_tq_bypass;
 
@@ -204,13 +206,17 @@ module res_parse
   assign nb_ts = tu_ts_enabled && !tu_tq_bypass && nb_log2 == 3'd2;
 
   // CONTEXT HELPERS
+  // The context is a base, chosen from block-level flags alone, plus a small
+  // position-dependent increment, so that only one short adder follows the
+  // position decode.
   function automatic logic [7:0] sig_ctx(input logic [3:0] n, input logic [1:0] prev, input logic sb_zero,
                                          input logic [2:0] log2_size, input logic [1:0] scan, input logic is_chroma);
     logic [3:0] raster;
     logic [1:0] xp;
     logic [1:0] yp;
     logic [1:0] pattern;
-    logic [4:0] inc;
+    logic       eight;
+    logic [7:0] region;
     raster = SCAN4[scan][n];
     xp = raster[1:0];
     yp = raster[3:2];
@@ -221,14 +227,20 @@ module res_parse
       default: pattern = 2'd2;
     endcase
     if (log2_size == 3'd2) begin
-      inc = {1'b0, CTX_IDX_MAP[raster]};
-    end else if (sb_zero && raster == 4'd0) begin
-      inc = 5'd0;
-    end else begin
-      inc = {3'd0, pattern} + ((!is_chroma && !sb_zero) ? 5'd3 : 5'd0)
-          + (log2_size == 3'd3 ? (scan == 2'd0 ? 5'd9 : 5'd15) : (is_chroma ? 5'd12 : 5'd21));
+      return (is_chroma ? 8'(CTX_SIG_COEFF + 27) : 8'(CTX_SIG_COEFF)) + {4'd0, CTX_IDX_MAP[raster]};
     end
-    return 8'(CTX_SIG_COEFF) + {3'd0, inc} + (is_chroma ? 8'd27 : 8'd0);
+    if (sb_zero && raster == 4'd0) begin
+      return is_chroma ? 8'(CTX_SIG_COEFF + 27) : 8'(CTX_SIG_COEFF);
+    end
+    eight = log2_size == 3'd3;
+    if (is_chroma) begin
+      region = eight ? (scan == 2'd0 ? 8'(CTX_SIG_COEFF + 27 + 9) : 8'(CTX_SIG_COEFF + 27 + 15)) : 8'(CTX_SIG_COEFF + 27 + 12);
+    end else if (sb_zero) begin
+      region = eight ? (scan == 2'd0 ? 8'(CTX_SIG_COEFF + 9) : 8'(CTX_SIG_COEFF + 15)) : 8'(CTX_SIG_COEFF + 21);
+    end else begin
+      region = eight ? (scan == 2'd0 ? 8'(CTX_SIG_COEFF + 12) : 8'(CTX_SIG_COEFF + 18)) : 8'(CTX_SIG_COEFF + 24);
+    end
+    return region + {6'd0, pattern};
   endfunction
 
   function automatic logic [7:0] greater1_base(input logic [1:0] set, input logic is_chroma);
@@ -243,26 +255,40 @@ module res_parse
     return '{resume: 1'b0, idx: idx};
   endfunction
 
-  // Contexts of the first bin after the last position (first) and of the
-  // bin after it (second), for the last sub-block at its first processing.
-  function automatic logic [15:0] after_last(input logic [3:0] raster, input logic sb_zero,
+  // Contexts of the first bin after the last position and of the bin after
+  // it, for the last sub-block at its first processing
+  function automatic logic [7:0] first_after(input logic [3:0] raster, input logic sb_zero,
                                              input logic [2:0] log2_size, input logic [1:0] scan,
                                              input logic is_chroma);
     logic [3:0] n_last;
+    n_last = INVERSE4[scan][raster];
+    if (n_last == 4'd0) begin
+      return greater1_base((sb_zero || is_chroma) ? 2'd0 : 2'd2, is_chroma) + 8'd1;
+    end
+    return sig_ctx(n_last - 4'd1, 2'd0, sb_zero, log2_size, scan, is_chroma);
+  endfunction
+
+  function automatic logic [7:0] second_after(input logic [3:0] raster, input logic sb_zero,
+                                              input logic [2:0] log2_size, input logic [1:0] scan,
+                                              input logic is_chroma);
+    logic [3:0] n_last;
     logic [1:0] set;
-    logic [7:0] first;
-    logic [7:0] second;
     n_last = INVERSE4[scan][raster];
     set = (sb_zero || is_chroma) ? 2'd0 : 2'd2;
     if (n_last == 4'd0) begin
-      first = greater1_base(set, is_chroma) + 8'd1;
-      second = greater2_ctx(set, is_chroma);
-    end else begin
-      first = sig_ctx(n_last - 4'd1, 2'd0, sb_zero, log2_size, scan, is_chroma);
-      second = n_last == 4'd1 ? greater1_base(set, is_chroma) + 8'd1
-                              : sig_ctx(n_last - 4'd2, 2'd0, sb_zero, log2_size, scan, is_chroma);
+      return greater2_ctx(set, is_chroma);
     end
-    return {first, second};
+    if (n_last == 4'd1) begin
+      return greater1_base(set, is_chroma) + 8'd1;
+    end
+    return sig_ctx(n_last - 4'd2, 2'd0, sb_zero, log2_size, scan, is_chroma);
+  endfunction
+
+  function automatic logic [15:0] after_last(input logic [3:0] raster, input logic sb_zero,
+                                             input logic [2:0] log2_size, input logic [1:0] scan,
+                                             input logic is_chroma);
+    return {first_after(raster, sb_zero, log2_size, scan, is_chroma),
+            second_after(raster, sb_zero, log2_size, scan, is_chroma)};
   endfunction
 
   // Raster index in sub-block 0 of a last position without suffix
@@ -373,53 +399,71 @@ module res_parse
   // LAST POSITION AFTER THE SUFFIX
   logic [2:0]  len_x;
   logic [2:0]  len_y;
-  logic [4:0]  last_x;
-  logic [4:0]  last_y;
   logic [4:0]  pos_x;
   logic [4:0]  pos_y;
   logic [5:0]  load_pos;
   logic [5:0]  load_idx;
   logic [3:0]  load_raster;
   logic        load_zero;
-  logic [15:0] load_after;
+  logic [7:0]  load_second;
 
   assign len_x = s.x_prefix > 4'd3 ? 3'(s.x_prefix[3:1] - 3'd1) : 3'd0;
   assign len_y = s.y_prefix > 4'd3 ? 3'(s.y_prefix[3:1] - 3'd1) : 3'd0;
 
-  always_comb begin
-    logic [5:0] suffix_x;
-    logic [5:0] suffix_y;
-    suffix_x = s.suffix_bits >> len_y;
-    suffix_y = s.suffix_bits & ((6'd1 << len_y) - 6'd1);
-    last_x = s.x_prefix > 4'd3 ? 5'(({3'd0, 2'b01, s.x_prefix[0]} << len_x) + suffix_x) : {1'b0, s.x_prefix};
-    last_y = s.y_prefix > 4'd3 ? 5'(({3'd0, 2'b01, s.y_prefix[0]} << len_y) + suffix_y) : {1'b0, s.y_prefix};
-  end
+  // Position of a last_sig_coeff prefix with its suffix bits still zero
+  function automatic logic [4:0] prefix_base(input logic [3:0] prefix);
+    logic [2:0] length;
+    length = prefix > 4'd3 ? 3'(prefix[3:1] - 3'd1) : 3'd0;
+    return prefix > 4'd3 ? 5'({3'd0, 2'b01, prefix[0]} << length) : {1'b0, prefix};
+  endfunction
 
-  assign pos_x = blk_scan == 2'd2 ? last_y : last_x;
-  assign pos_y = blk_scan == 2'd2 ? last_x : last_y;
+  assign pos_x = blk_scan == 2'd2 ? s.last_y : s.last_x;
+  assign pos_y = blk_scan == 2'd2 ? s.last_x : s.last_y;
   assign load_pos = {pos_y[4:2], pos_x[4:2]};
   assign load_idx = sb_index(load_pos, blk_log2, blk_scan);
   assign load_raster = {pos_y[1:0], pos_x[1:0]};
   assign load_zero = load_pos == 6'd0;
-  assign load_after = after_last(load_raster, load_zero, blk_log2, blk_scan, chroma);
+  assign load_second = second_after(load_raster, load_zero, blk_log2, blk_scan, chroma);
+
+  // First context after a last position with a suffix, from registers alone
+  // because it goes straight to the engine in the LOAD cycle. Such a position
+  // never lies in sub-block 0 and the block is 8x8 or larger.
+  function automatic logic [1:0] pattern_before(input logic [3:0] raster, input logic [1:0] scan);
+    logic [3:0] previous;
+    logic [2:0] sum;
+    previous = SCAN4[scan][INVERSE4[scan][raster] - 4'd1];
+    sum = {1'b0, previous[1:0]} + {1'b0, previous[3:2]};
+    return sum == 3'd0 ? 2'd2 : sum < 3'd3 ? 2'd1 : 2'd0;
+  endfunction
+
+  function automatic logic [1:0] load_choice(input logic [1:0] x, input logic [1:0] y, input logic [1:0] scan);
+    logic [3:0] raster;
+    raster = scan == 2'd2 ? {x, y} : {y, x};
+    return raster == 4'd0 ? 2'd0 : 2'd1 + pattern_before(raster, scan);
+  endfunction
+
+  logic [7:0] load_sig_base;
+  logic [7:0] load_option [4];  // greater-1 context, then significance for patterns 0 to 2
+
+  assign load_sig_base = 8'(CTX_SIG_COEFF) + (chroma ? 8'd27 : 8'd3)
+                       + (blk_log2 == 3'd3 ? (blk_scan == 2'd0 ? 8'd9 : 8'd15) : (chroma ? 8'd12 : 8'd21));
+  assign load_option[0] = 8'(CTX_GREATER1) + (chroma ? 8'd17 : 8'd9);
+  assign load_option[1] = load_sig_base;
+  assign load_option[2] = load_sig_base + 8'd1;
+  assign load_option[3] = load_sig_base + 8'd2;
 
   // Lookahead for last positions without suffix
   logic [15:0] near_x0;    // after_last for (x, 0) at the end of the x prefix, bin 0 and 1
   logic [15:0] near_x1;
   logic [15:0] near_y0;    // for (x, k) and (x, k + 1) in the y prefix
   logic [15:0] near_y1;
-  // verilator lint_off UNUSEDSIGNAL
-  logic [15:0] near_y2_pair;    // only the first context is needed two bins ahead
-  // verilator lint_on UNUSEDSIGNAL
-  logic [7:0]  near_y2;
+  logic [7:0]  near_y2;         // only the first context is needed two bins ahead
 
   assign near_x0 = after_last(near_raster(s.count[1:0], 2'd0, blk_scan), 1'b1, blk_log2, blk_scan, chroma);
   assign near_x1 = after_last(near_raster(s.count[1:0] + 2'd1, 2'd0, blk_scan), 1'b1, blk_log2, blk_scan, chroma);
   assign near_y0 = after_last(near_raster(s.x_prefix[1:0], s.count[1:0], blk_scan), 1'b1, blk_log2, blk_scan, chroma);
   assign near_y1 = after_last(near_raster(s.x_prefix[1:0], s.count[1:0] + 2'd1, blk_scan), 1'b1, blk_log2, blk_scan, chroma);
-  assign near_y2_pair = after_last(near_raster(s.x_prefix[1:0], s.count[1:0] + 2'd2, blk_scan), 1'b1, blk_log2, blk_scan, chroma);
-
-  assign near_y2 = near_y2_pair[15:8];
+  assign near_y2 = first_after(near_raster(s.x_prefix[1:0], s.count[1:0] + 2'd2, blk_scan), 1'b1, blk_log2, blk_scan, chroma);
 
   // SIGNIFICANCE LOOKAHEAD
   logic [7:0] sig_next2;    // sig_ctx of n - 2
@@ -452,11 +496,12 @@ module res_parse
   logic       run_step;
   logic [2:0] run_used;
   logic       run_end;
-  logic       run_prefix_error;
+  logic       run_fault;
   logic [4:0] start_signs;
   logic [4:0] start_values;
   logic       start_base3;
   logic [4:0] start_base2_end;
+  logic       start_parity;
 
   res_run #(
     .BYPASS_LANES (BYPASS_LANES)
@@ -469,15 +514,19 @@ module res_parse
     .start_values    (start_values),
     .start_base3     (start_base3),
     .start_base2_end (start_base2_end),
+    .start_parity    (start_parity),
+    .start_hidden    (s.hidden),
+    .greater1_flags  (rec_greater1),
+    .greater1_total  (s.g1_total),
+    .greater2_flag   (rec_greater2),
     .rem_mask        (rem_mask),
     .step            (run_step),
     .lane_bins       (bypass_bins),
     .used            (run_used),
     .run_end         (run_end),
-    .prefix_error    (run_prefix_error),
+    .fault           (run_fault),
     .signs           (rec_signs),
     .rem_long        (rem_long),
-    .rem_over        (rem_over),
     .rem_count       (rem_count),
     .rem_rice        (rem_rice),
     .rem_suffix      (rem_suffix)
@@ -492,7 +541,8 @@ module res_parse
   logic       ok_claim_a;
   logic       ok_claim_b;
   logic [2:0] suffix_used;
-  logic       prefix_fault;
+  logic       fault;
+  logic       halted;
 
   always_comb begin
     case (s.phase)
@@ -506,7 +556,7 @@ module res_parse
   // A sealed record that the level pipeline does not take in this cycle
   // must not be overwritten.
   assign record_phase = s.phase == PH_SIG || s.phase == PH_GREATER1 || s.phase == PH_GREATER2 || s.phase == PH_RUN;
-  assign stall = res_abort
+  assign stall = res_abort || halted
               || (s.claim_a && !ok_claim_a)
               || (s.claim_b && !ok_claim_b)
               || (record_phase && rec_full && (stage_busy || (header_pending && !header_behind)));
@@ -516,13 +566,18 @@ module res_parse
   assign suffix_used = {1'b0, s.suffix_left} > 4'(BYPASS_LANES) ? 3'(BYPASS_LANES) : s.suffix_left;
   assign res_bypass_used = s.phase == PH_RUN ? run_used : suffix_used;
   assign run_step = advance && s.phase == PH_RUN;
-  assign prefix_fault = run_step && run_prefix_error;
+
+  // A level or prefix out of range stops the bin loop at the edge of the bin
+  // that completed it: the sub-block is not sealed and no block becomes
+  // visible. The fault only feeds flip-flops, so the lane logic to
+  // res_bypass_used stays as short as without it.
+  assign fault = run_step && run_fault;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      prefix_error <= 1'b0;
+      range_error <= 1'b0;
     end else begin
-      prefix_error <= prefix_fault;
+      range_error <= fault;
     end
   end
 
@@ -539,7 +594,7 @@ module res_parse
     if (s.phase == PH_RUN) begin
       out0 = after_run;
     end else if (s.phase == PH_LOAD) begin
-      out0 = ctx(load_after[15:8]);
+      out0 = ctx(load_option[s.load_pick]);
     end else begin
       out0 = s.cand0;
     end
@@ -568,6 +623,7 @@ module res_parse
       logic [1:0] g1c;
       logic [3:0] count;
       logic [15:0] near_pick;
+      logic [2:0]  bit_index;
 
       t = s;
       one = b == 1;
@@ -581,6 +637,7 @@ module res_parse
       g1c = 2'd0;
       count = 4'd0;
       near_pick = 16'd0;
+      bit_index = 3'd0;
       dc_inferred[b] = 1'b0;
       t.claim_a = 1'b0;
       t.claim_b = 1'b0;
@@ -620,7 +677,8 @@ module res_parse
             if (s.x_prefix > 4'd3 || t.y_prefix > 4'd3) begin
               t.phase = PH_SUFFIX;
               t.suffix_left = len_x + (t.y_prefix > 4'd3 ? 3'(t.y_prefix[3:1] - 3'd1) : 3'd0);
-              t.suffix_bits = 6'd0;
+              t.last_x = prefix_base(s.x_prefix);
+              t.last_y = prefix_base(t.y_prefix);
             end else begin
               // last position in sub-block 0, which is the only coded one
               near_pick = one ? near_y1 : near_y0;
@@ -656,13 +714,19 @@ module res_parse
           end
         end
 
+        // The x suffix comes first, most significant bit first, then the y suffix.
         PH_SUFFIX: begin
-          t.suffix_bits = s.suffix_bits;
           for (int j = 0; j < BYPASS_LANES; j++) begin
             if (j < 32'(suffix_used)) begin
-              t.suffix_bits = {t.suffix_bits[4:0], bypass_bins[j]};
+              bit_index = s.suffix_left - 3'(j + 1);
+              if (bit_index >= len_y) begin
+                t.last_x[bit_index - len_y] = bypass_bins[j];
+              end else begin
+                t.last_y[bit_index] = bypass_bins[j];
+              end
             end
           end
+          t.load_pick = load_choice(t.last_x[1:0], t.last_y[1:0], blk_scan);
           t.suffix_left = s.suffix_left - suffix_used;
           if (t.suffix_left == 3'd0) begin
             t.phase = PH_LOAD;
@@ -686,7 +750,7 @@ module res_parse
           t.top_sig = value;
           t.low_sig = value;
           t.num_sig = 5'd1;
-          t.cand0 = ctx(load_after[7:0]);
+          t.cand0 = ctx(load_second);
           t.cand1 = t.cand0;
           if (value == 4'd0) begin
             t.phase = PH_GREATER1;
@@ -861,98 +925,148 @@ module res_parse
   assign select = op == OP_REGULAR && bin;
   assign chosen = next[select];
 
+  // Decisions that follow the bin are made for both outcomes from registered
+  // state, so that the bin, which comes late from the engine, only selects.
+  logic [1:0]  to_block;        // the next block starts
+  logic [1:0]  to_idle;
+  logic [1:0]  to_last;         // the last sub-block of the block is entered
+  logic [1:0]  to_run;
+  logic [1:0]  to_zero;         // sub-block 0 is entered from sub-block 1
+  logic [1:0]  ends_sig;        // a sub-block ends in its significance pass
+  logic [63:0] last_map [2];
+  logic [63:0] last_mask [2];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      to_block[b] = (next[b].phase == PH_TS || next[b].phase == PH_LAST_X)
+                 && s.phase != PH_TS && s.phase != PH_LAST_X;
+      to_idle[b] = next[b].phase == PH_IDLE;
+      to_last[b] = s.phase == PH_LOAD
+                || (s.phase == PH_LAST_Y && next[b].phase != PH_LAST_Y && next[b].phase != PH_SUFFIX);
+      to_run[b] = next[b].phase == PH_RUN && s.phase != PH_RUN;
+      to_zero[b] = next[b].claim_b;
+      ends_sig[b] = s.phase == PH_SIG && next[b].phase != PH_SIG && next[b].phase != PH_GREATER1;
+      last_map[b] = 64'd1 << next[b].cur_pos;
+      last_mask[b] = 64'd1 << next[b].cur_idx;
+    end
+  end
+
   // Block of a new transform unit
+  // res_start and res_cbf come late in the sequencer's cycle, so both the
+  // luma and the chroma start are prepared and res_cbf only selects.
   logic [1:0] start_cidx;
-  logic [2:0] start_log2;
-  logic       start_ts;
+  logic [2:0] start_chroma_log2;
+  state_t     start_luma;
+  state_t     start_chroma;
   state_t     start_value;
 
   assign start_cidx = res_cbf[0] ? 2'd0 : res_cbf[1] ? 2'd1 : 2'd2;
-  assign start_log2 = start_cidx == 2'd0 ? res_log2_size : res_chroma_parent ? 3'd2 : res_log2_size - 3'd1;
-  assign start_ts = res_ts_enabled && !res_tq_bypass && start_log2 == 3'd2;
+  assign start_chroma_log2 = res_chroma_parent ? 3'd2 : res_log2_size - 3'd1;
 
-  always_comb begin
-    start_value = '0;
-    start_value.phase = start_ts ? PH_TS : PH_LAST_X;
-    if (start_ts) begin
-      start_value.cand0 = ctx(last_x_ctx(4'd0, start_log2, start_cidx != 2'd0));
-      start_value.cand1 = start_value.cand0;
+  function automatic state_t block_entry(input logic [2:0] log2_size, input logic is_chroma, input logic ts_enabled,
+                                         input logic tq_bypass);
+    state_t value;
+    logic   ts;
+    ts = ts_enabled && !tq_bypass && log2_size == 3'd2;
+    value = '0;
+    value.phase = ts ? PH_TS : PH_LAST_X;
+    if (ts) begin
+      value.cand0 = ctx(last_x_ctx(4'd0, log2_size, is_chroma));
+      value.cand1 = value.cand0;
     end else begin
-      start_value.cand0 = ctx(last_y_ctx(4'd0, start_log2, start_cidx != 2'd0));
-      start_value.cand1 = ctx(last_x_ctx(4'd1, start_log2, start_cidx != 2'd0));
+      value.cand0 = ctx(last_y_ctx(4'd0, log2_size, is_chroma));
+      value.cand1 = ctx(last_x_ctx(4'd1, log2_size, is_chroma));
     end
-    start_value.need = 8'd3;
-  end
+    value.need = 8'd3;
+    return value;
+  endfunction
 
-  logic halt;
+  assign start_luma = block_entry(res_log2_size, 1'b0, res_ts_enabled, res_tq_bypass);
+  assign start_chroma = block_entry(start_chroma_log2, 1'b1, res_ts_enabled, res_tq_bypass);
+  assign start_value = res_cbf[0] ? start_luma : start_chroma;
+
   logic block_start;
 
-  assign halt = (prefix_fault || level_error) && owner;
-  assign block_start = advance && (chosen.phase == PH_TS || chosen.phase == PH_LAST_X)
-                    && s.phase != PH_TS && s.phase != PH_LAST_X;
+  assign block_start = advance && to_block[select];
+
+  logic state_clk;
+
+  clock_gate u_gate_state (
+    .clk         (clk),
+    .enable      (res_abort || res_start || advance),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
+    if (reset) begin
+      s <= '0;
+    end else if (res_abort) begin
+      s <= '{phase: PH_IDLE, claim_a: 1'b0, claim_b: 1'b0, default: '0};
+    end else if (res_start) begin
+      s <= start_value;
+    end else begin
+      s <= chosen;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      s <= '0;
       owner <= 1'b0;
     end else if (res_abort) begin
-      s.phase <= PH_IDLE;
-      s.claim_a <= 1'b0;
-      s.claim_b <= 1'b0;
       owner <= 1'b0;
     end else if (res_start) begin
-      s <= start_value;
       owner <= 1'b1;
-    end else if (halt) begin
-      s.phase <= PH_HALT;
-    end else if (advance) begin
-      s <= chosen;
-      if (chosen.phase == PH_IDLE) begin
-        owner <= 1'b0;
-      end
+    end else if (advance && to_idle[select]) begin
+      owner <= 1'b0;
+    end
+  end
+
+  // After a fault the loop issues NONE until the sequencer aborts, or until
+  // the next transform unit if the faulting bin was the last one.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      halted <= 1'b0;
+    end else if (res_abort || res_start) begin
+      halted <= 1'b0;
+    end else if (fault) begin
+      halted <= 1'b1;
     end
   end
 
   assign res_owner = owner;
 
   // TRANSFORM UNIT AND BLOCK REGISTERS
-  always_ff @(posedge clk) begin
-    if (res_start) begin
-      tu_x0 <= res_x0;
-      tu_y0 <= res_y0;
-      tu_log2 <= res_log2_size;
-      tu_parent <= res_chroma_parent;
-      tu_scan_luma <= res_scan_idx_luma;
-      tu_scan_chroma <= res_scan_idx_chroma;
-      tu_tq_bypass <= res_tq_bypass;
-      tu_ts_enabled <= res_ts_enabled;
-      tu_sdh_enabled <= res_sdh_enabled;
-    end
+  logic tu_clk;
+
+  clock_gate u_gate_tu (
+    .clk         (clk),
+    .enable      (res_start),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clk   (tu_clk)
+  );
+
+  always_ff @(posedge tu_clk) begin
+    tu_x0 <= res_x0;
+    tu_y0 <= res_y0;
+    tu_log2 <= res_log2_size;
+    tu_parent <= res_chroma_parent;
+    tu_scan_luma <= res_scan_idx_luma;
+    tu_scan_chroma <= res_scan_idx_chroma;
+    tu_tq_bypass <= res_tq_bypass;
+    tu_ts_enabled <= res_ts_enabled;
+    tu_sdh_enabled <= res_sdh_enabled;
   end
 
-  logic [1:0]  load_cidx;
-  logic [12:0] load_x;
-  logic [12:0] load_y;
-
-  always_comb begin
-    logic [12:0] x0;
-    logic [12:0] y0;
-    logic        parent;
-    x0 = res_start ? res_x0 : tu_x0;
-    y0 = res_start ? res_y0 : tu_y0;
-    parent = res_start ? res_chroma_parent : tu_parent;
-    load_cidx = res_start ? start_cidx : nb_cidx;
-    if (load_cidx == 2'd0) begin
-      load_x = x0;
-      load_y = y0;
-    end else if (parent) begin
-      load_x = {1'b0, x0[12:3], 2'b00};
-      load_y = {1'b0, y0[12:3], 2'b00};
-    end else begin
-      load_x = {1'b0, x0[12:1]};
-      load_y = {1'b0, y0[12:1]};
+  // Position of a block in its own component's samples
+  function automatic logic [12:0] block_coordinate(input logic [12:0] luma, input logic is_chroma, input logic parent);
+    if (!is_chroma) begin
+      return luma;
     end
-  end
+    return parent ? {1'b0, luma[12:3], 2'b00} : {1'b0, luma[12:1]};
+  endfunction
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -960,20 +1074,42 @@ module res_parse
     end else if (res_abort) begin
       tu_pending <= 3'd0;
     end else if (res_start) begin
-      tu_pending <= res_cbf & ~(3'd1 << start_cidx);
+      tu_pending <= {res_cbf[2] && res_cbf[1:0] != 2'd0, res_cbf[1] && res_cbf[0], 1'b0};
     end else if (block_start) begin
       tu_pending <= tu_pending & ~(3'd1 << nb_cidx);
     end
   end
 
+  logic block_clk;
+
+  clock_gate u_gate_block (
+    .clk         (clk),
+    .enable      (res_start || block_start),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    if (res_start) begin
+      blk_cidx <= start_cidx;
+      chroma <= !res_cbf[0];
+      blk_log2 <= res_cbf[0] ? res_log2_size : start_chroma_log2;
+      blk_scan <= res_cbf[0] ? res_scan_idx_luma : res_scan_idx_chroma;
+      blk_x <= res_cbf[0] ? res_x0 : block_coordinate(res_x0, 1'b1, res_chroma_parent);
+      blk_y <= res_cbf[0] ? res_y0 : block_coordinate(res_y0, 1'b1, res_chroma_parent);
+    end else begin
+      blk_cidx <= nb_cidx;
+      chroma <= nb_cidx != 2'd0;
+      blk_log2 <= nb_log2;
+      blk_scan <= nb_cidx == 2'd0 ? tu_scan_luma : tu_scan_chroma;
+      blk_x <= block_coordinate(tu_x0, nb_cidx != 2'd0, tu_parent);
+      blk_y <= block_coordinate(tu_y0, nb_cidx != 2'd0, tu_parent);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (res_start || block_start) begin
-      blk_cidx <= load_cidx;
-      blk_log2 <= res_start ? start_log2 : nb_log2;
-      blk_scan <= load_cidx == 2'd0 ? (res_start ? res_scan_idx_luma : tu_scan_luma)
-                                    : (res_start ? res_scan_idx_chroma : tu_scan_chroma);
-      blk_x <= load_x;
-      blk_y <= load_y;
       blk_ts <= 1'b0;
     end else if (advance && s.phase == PH_TS) begin
       blk_ts <= bin;
@@ -983,19 +1119,28 @@ module res_parse
   // CODED SUB-BLOCK FLAGS
   logic entering_last;
 
-  assign entering_last = advance && ((s.phase == PH_LOAD)
-                      || (s.phase == PH_LAST_Y && chosen.phase != PH_LAST_Y && chosen.phase != PH_SUFFIX));
+  assign entering_last = advance && to_last[select];
 
-  always_ff @(posedge clk) begin
+  logic coded_clk;
+
+  clock_gate u_gate_coded (
+    .clk         (clk),
+    .enable      (advance && (to_last[select] || (s.phase == PH_CSBF && bin) || to_zero[select])),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clk   (coded_clk)
+  );
+
+  always_ff @(posedge coded_clk) begin
     if (entering_last) begin
-      coded_map <= 64'd1 << chosen.cur_pos;
-      coded_mask <= 64'd1 << chosen.cur_idx;
-    end else if (advance && s.phase == PH_CSBF && bin) begin
-      coded_map[s.cur_pos] <= 1'b1;
-      coded_mask[s.cur_idx] <= 1'b1;
-    end else if (advance && chosen.claim_b) begin
-      coded_map[0] <= 1'b1;
-      coded_mask[0] <= 1'b1;
+      coded_map <= last_map[select];
+      coded_mask <= last_mask[select];
+    end else if (s.phase == PH_CSBF) begin
+      coded_map <= coded_map | (64'd1 << s.cur_pos);
+      coded_mask <= coded_mask | (64'd1 << s.cur_idx);
+    end else begin
+      coded_map <= coded_map | 64'd1;
+      coded_mask <= coded_mask | 64'd1;
     end
   end
 
@@ -1003,27 +1148,48 @@ module res_parse
   logic        seal;
   logic        seal_header;
 
-  always_ff @(posedge clk) begin
-    if (advance && record_phase) begin
-      rec_sig <= sig_base;
-      if (s.phase == PH_SIG) begin
-        rec_sig <= sig_base | ({15'd0, bin} << s.n) | {15'd0, dc_inferred[select]};
-      end
-      if (s.phase == PH_GREATER1) begin
-        rec_greater1[s.g1_rank] <= bin;
-        if (s.g1_rank == 3'd0) begin
-          rec_greater2 <= 1'b0;
-        end
-      end
-      if (s.phase == PH_GREATER2) begin
-        rec_greater2 <= bin;
+  logic record_clk;
+
+  clock_gate u_gate_record (
+    .clk         (clk),
+    .enable      (advance && record_phase),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    logic [7:0] greater1;
+    logic       greater2;
+    greater1 = rec_greater1;
+    greater2 = rec_greater2;
+    if (s.phase == PH_GREATER1) begin
+      greater1[s.g1_rank] = bin;
+      if (s.g1_rank == 3'd0) begin
+        greater2 = 1'b0;
       end
     end
+    if (s.phase == PH_GREATER2) begin
+      greater2 = bin;
+    end
+    rec_sig <= s.phase == PH_SIG ? sig_base | ({15'd0, bin} << s.n) | {15'd0, dc_inferred[select]} : sig_base;
+    rec_greater1 <= greater1;
+    rec_greater2 <= greater2;
   end
 
-  always_ff @(posedge clk) begin
+  logic mask_clk;
+
+  clock_gate u_gate_mask (
+    .clk         (clk),
+    .enable      (advance && (s.phase == PH_GREATER1 || s.phase == PH_GREATER2)),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clk   (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk) begin
     logic [15:0] mask;
-    if (advance && s.phase == PH_GREATER1) begin
+    if (s.phase == PH_GREATER1) begin
       mask = s.g1_rank == 3'd0 ? 16'd0 : rem_mask;
       if (bin && s.g1_count != 4'd0) begin
         mask[s.g1_pos] = 1'b1;
@@ -1031,27 +1197,30 @@ module res_parse
       if ({1'b0, s.g1_rank} + 4'd1 == s.g1_total) begin
         mask = mask | below_g1;
       end
-      rem_mask <= mask;
-    end else if (advance && s.phase == PH_GREATER2) begin
-      rem_mask[s.first_g1] <= bin;
+    end else begin
+      mask = rem_mask;
+      mask[s.first_g1] = bin;
     end
+    rem_mask <= mask;
   end
 
   // Run of signs and remaining values
   logic [3:0] extra_count;
   logic [4:0] beyond_eight;
 
-  assign extra_count = chosen.g1_count == 4'd0 ? 4'd0 : chosen.g1_count - 4'd1;
+  // The run follows the last greater-1 flag, whose bin counts among the
+  // flags equal to 1, or the greater-2 flag.
+  assign extra_count = (s.phase == PH_GREATER1 && bin) ? s.g1_count : s.g1_count == 4'd0 ? 4'd0 : s.g1_count - 4'd1;
   assign beyond_eight = s.num_sig - {1'b0, s.g1_total};
-  assign run_start = advance && chosen.phase == PH_RUN && s.phase != PH_RUN;
+  assign run_start = advance && to_run[select];
   assign start_signs = s.num_sig - {4'd0, s.hidden};
   assign start_base3 = s.phase == PH_GREATER2 && bin;
   assign start_base2_end = {1'b0, extra_count} + {4'd0, start_base3};
   assign start_values = beyond_eight + start_base2_end;
+  assign start_parity = s.num_sig[0] ^ s.g1_count[0] ^ (s.phase == PH_GREATER1 && bin) ^ start_base3;
 
   // Sealing, header tokens and the end of a visible block
-  assign seal = advance && ((s.phase == PH_RUN && run_end) || (s.phase == PH_SIG && next[select].phase != PH_SIG
-                && next[select].phase != PH_GREATER1));
+  assign seal = advance && !fault && ((s.phase == PH_RUN && run_end) || ends_sig[select]);
   assign seal_header = s.cur_idx == 6'd1;
 
   always_ff @(posedge clk) begin
@@ -1092,13 +1261,14 @@ module res_parse
         end
       end
 
+      // A block cut short after it became visible ends with sub-block 0 as zeros.
       if (header_load) begin
         visible <= 1'b1;
-      end else if (res_abort || (seal && s.cur_idx == 6'd0)) begin
+      end else if (res_abort || range_error || (seal && s.cur_idx == 6'd0)) begin
         visible <= 1'b0;
       end
 
-      if (res_abort && visible && !(seal && s.cur_idx == 6'd0)) begin
+      if ((res_abort || range_error) && visible && !(seal && s.cur_idx == 6'd0)) begin
         zero_pending <= 1'b1;
       end else if (take_zero) begin
         zero_pending <= 1'b0;
@@ -1115,8 +1285,8 @@ module res_parse
 
   // The header goes out when sub-block 0 starts: with the claim for a block
   // whose last position lies in sub-block 0, else on the way into sub-block 0.
-  assign header_load = advance && !res_abort
-                    && ((s.claim_a && s.last_sb == 6'd0) || (chosen.claim_b && s.cur_idx == 6'd1));
+  assign header_load = advance && !res_abort && !fault
+                    && ((s.claim_a && s.last_sb == 6'd0) || (to_zero[select] && s.cur_idx == 6'd1));
   assign header_payload = {coded_mask | 64'd1, tu_tq_bypass, blk_ts, blk_scan, blk_y, blk_x, blk_log2, blk_cidx};
 
   // SPACE
@@ -1131,9 +1301,11 @@ module res_parse
     end
   end
 
+  // The uncoded sub-blocks of a block are given back with the claim of its
+  // sub-block 0, from registered state.
   assign claim = advance && (s.claim_a || s.claim_b);
   assign claim_amount = s.claim_a ? s.need : 8'd2;
-  assign release_space = advance && chosen.claim_b && s.cur_idx == 6'd1;
-  assign release_amount = {1'b0, chosen.uncoded, 1'b0};
+  assign release_space = claim && s.claim_b;
+  assign release_amount = {1'b0, s.uncoded, 1'b0};
 
 endmodule

@@ -41,8 +41,6 @@ module residual_dec
 );
 
   // BIN LOOP
-  logic        prefix_error;
-  logic        level_error;
   logic        rec_full;
   logic        rec_first;
   logic        rec_header;
@@ -54,7 +52,6 @@ module residual_dec
   logic [15:0] rem_mask;
   logic [15:0] rec_signs;
   logic [15:0] rem_long;
-  logic [15:0] rem_over;
   logic [3:0]  rem_count [16];
   logic [2:0]  rem_rice [16];
   logic [13:0] rem_suffix [16];
@@ -95,8 +92,7 @@ module residual_dec
     .res_sdh_enabled     (res_sdh_enabled),
     .seq_resume_idx      (seq_resume_idx),
     .res_abort           (res_abort),
-    .level_error         (level_error),
-    .prefix_error        (prefix_error),
+    .range_error         (res_range_error),
     .res_owner           (res_owner),
     .res_op              (res_op),
     .res_idx0            (res_idx0),
@@ -116,7 +112,6 @@ module residual_dec
     .rem_mask            (rem_mask),
     .rec_signs           (rec_signs),
     .rem_long            (rem_long),
-    .rem_over            (rem_over),
     .rem_count           (rem_count),
     .rem_rice            (rem_rice),
     .rem_suffix          (rem_suffix),
@@ -165,7 +160,6 @@ module residual_dec
     .rec_signs       (rec_signs),
     .rem_mask        (rem_mask),
     .rem_long        (rem_long),
-    .rem_over        (rem_over),
     .rem_count       (rem_count),
     .rem_rice        (rem_rice),
     .rem_suffix      (rem_suffix),
@@ -178,7 +172,6 @@ module residual_dec
     .take_zero       (take_zero),
     .stage_busy      (stage_busy),
     .pipe_empty      (pipe_empty),
-    .range_error     (level_error),
     .wr_valid        (wr_valid),
     .wr_data_valid   (wr_data_valid),
     .wr_first        (wr_first),
@@ -186,9 +179,6 @@ module residual_dec
     .wr_data         (wr_data),
     .wr_done         (wr_done)
   );
-
-  // Both pulses come from flip-flops, one cycle apart at most.
-  assign res_range_error = prefix_error || level_error;
 
   // COEFFICIENT FIFO
   coef_fifo u_coef_fifo (
