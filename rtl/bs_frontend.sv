@@ -288,8 +288,9 @@ module bs_frontend
   end
 
   // A parameter word at the head while the window still waits for its last
-  // word means the segment was cut short.
-  assign early_found = state == ST_SEGMENT && head_valid && head.param && !last_in;
+  // word means the segment was cut short. It counts only once the window has
+  // run short of bits, so that the decoder has used every bit before it.
+  assign early_found = state == ST_SEGMENT && head_valid && head.param && !last_in && !win_valid;
 
   always_ff @(posedge clk) begin
     if (reset || seg_drop) begin
