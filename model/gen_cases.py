@@ -274,8 +274,31 @@ def round_trip(name, segments, results):
         records = result.records[:-1]
         if [record for record, _ in records] != [record for record, _ in segment.records[:len(records)]]:
             raise RuntimeError(f"{name} segment {index}: records before the error differ from the generator's")
-        if result.beats != segment.beats[:len(result.beats)]:
+        if not beats_before_error_match(result.beats, segment.beats):
             raise RuntimeError(f"{name} segment {index}: beats before the error differ from the generator's")
+
+
+FIRST_BEAT = 1 << 42
+
+
+def beats_before_error_match(decoded, generated):
+    """Beats of a segment that ends in an error against the generator's beats of that segment.
+
+    Every block but the last must match whole. The last block may be one that the error ended
+    early: its beats then match the generator's except the final two, which carry sub-block 0
+    as zeros.
+    """
+    starts = [k for k, (info, _) in enumerate(decoded) if info & FIRST_BEAT]
+    if not starts:
+        return not decoded
+    last = starts[-1]
+    if decoded[:last] != generated[:last]:
+        return False
+    tail = decoded[last:]
+    if tail == generated[last:last + len(tail)]:
+        return True
+    return (len(tail) >= 2 and all(data == 0 for _, data in tail[-2:])
+            and tail[:-2] == generated[last:last + len(tail) - 2])
 
 
 REQUIRED_COVERAGE = [

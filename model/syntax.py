@@ -36,6 +36,33 @@ def remove_emulation_prevention(data):
     return bytes(out)
 
 
+class _VisibilityWatch:
+    """Passes decisions and bypass bins to the engine and notes when a block becomes visible."""
+
+    def __init__(self, engine):
+        self.engine = engine
+        self.visible = False
+        self.armed = False
+
+    def reach_sub_block_zero(self, flags_known):
+        if flags_known:
+            self.visible = True
+        else:
+            self.armed = True
+
+    def decision(self, context):
+        value = self.engine.decision(context)
+        if self.armed:
+            self.visible = True
+        return value
+
+    def bypass(self):
+        value = self.engine.bypass()
+        if self.armed:
+            self.visible = True
+        return value
+
+
 class PictureState:
     """Decoded data of one picture that later segments may use, on a 4x4 grid."""
 
@@ -611,7 +638,33 @@ class SegmentDecoder:
         sub_blocks = []
         previous_greater1 = None       # whether the last sub-block with greater1 flags had a 1
 
+        # A block becomes visible at the output once its coded sub-block flags are all known,
+        # when sub-block 0 starts (for a block of one sub-block, once its first bin is decoded).
+        # An error after that point ends the block with sub-block 0 as zeros.
+        engine = _VisibilityWatch(self.engine)
+        try:
+            self._sub_blocks(engine, last_sub_block, last_position, sub_block_scan, position_scan, blocks,
+                             coded, cidx, log2_size, scan_idx, sdh, sub_blocks)
+        except DecodeError:
+            if engine.visible:
+                self.result.beats.extend(params.block_beats(cidx, log2_size, x0, y0, scan_idx, transform_skip,
+                                                            tq_bypass, sub_blocks + [(0, 0, [0] * 16)]))
+            raise
+
+        if transform_skip:
+            self.coverage["transform_skip"] += 1
+        if tq_bypass:
+            self.coverage["tq_bypass_block"] += 1
+        self.coverage[f"scan{scan_idx}_c{min(cidx, 1)}_s{log2_size}"] += 1
+        self.result.beats.extend(params.block_beats(cidx, log2_size, x0, y0, scan_idx, transform_skip, tq_bypass,
+                                                    sub_blocks))
+
+    def _sub_blocks(self, engine, last_sub_block, last_position, sub_block_scan, position_scan, blocks, coded,
+                    cidx, log2_size, scan_idx, sdh, sub_blocks):
+        previous_greater1 = None       # whether the last sub-block with greater1 flags had a 1
         for i in range(last_sub_block, -1, -1):
+            if i == 0:
+                engine.reach_sub_block_zero(last_sub_block > 0)
             xs, ys = sub_block_scan[i]
             right = coded[xs + 1][ys] if xs + 1 < blocks else 0
             below = coded[xs][ys + 1] if ys + 1 < blocks else 0
@@ -704,14 +757,6 @@ class SegmentDecoder:
                 px, py = position_scan[n]
                 raster[py * 4 + px] = levels[n]
             sub_blocks.append((xs, ys, raster))
-
-        if transform_skip:
-            self.coverage["transform_skip"] += 1
-        if tq_bypass:
-            self.coverage["tq_bypass_block"] += 1
-        self.coverage[f"scan{scan_idx}_c{min(cidx, 1)}_s{log2_size}"] += 1
-        self.result.beats.extend(params.block_beats(cidx, log2_size, x0, y0, scan_idx, transform_skip, tq_bypass,
-                                                    sub_blocks))
 
     def coeff_abs_level_remaining(self, rice):
         engine = self.engine

@@ -305,8 +305,8 @@ def test_corrupted_level_range():
     segment = encoder.Generator(11, dict(range_error_block=5)).picture(spec)[0]
     result = decode(segment)
     assert result.error == cabac.ERR_RANGE
-    assert result.beats == segment.beats[:len(result.beats)]
-    assert len(result.beats) < len(segment.beats)
+    assert gen_cases.beats_before_error_match(result.beats, segment.beats)
+    assert result.beats != segment.beats
 
 
 def test_zero_words_dropped():
