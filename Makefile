@@ -115,3 +115,81 @@ $(LOG_DIR):
 clean-flow:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(BUILD_DIR)/*.v $(BUILD_DIR)/equiv $(BUILD_DIR)/*.png \
 		$(BUILD_DIR)/*.spef $(BUILD_DIR)/*.gds $(BUILD_DIR)/reports $(LOG_DIR)
+
+# OWN CHECKS
+# Scan shift through every chain, the four-state reset check, and the targets that sign-off
+# does not measure.
+include tools/checks.mk
+
+.PHONY: scan-sim reset-sim utilization slvt-share skew own-checks
+
+SCAN_STAGE ?= place
+CELL_MODELS = $(BUILD_DIR)/sim/cells.v
+# The RTL runs with the bench's models of macros and kit cells. Netlists take the other cells
+# from the Liberty, which gives the clock gate and the macros no function.
+RTL_MODELS = $(wildcard tb/models/*.sv)
+NETLIST_MODELS = $(wildcard tb/models/fakeram7_*.sv) tb/models/ICGx1_ASAP7_75t_R.sv
+
+# The newest layout, the newest with a clock tree, and the parasitics extracted from a routed one.
+NEWEST_DEF = $(firstword $(wildcard $(BUILD_DIR)/route.def $(BUILD_DIR)/cts.def) $(BUILD_DIR)/place.def)
+TREE_DEF = $(firstword $(wildcard $(BUILD_DIR)/route.def $(BUILD_DIR)/cts.def))
+TREE_SPEF = $(if $(filter %/route.def,$(TREE_DEF)),$(BUILD_DIR)/route.spef)
+
+$(CELL_MODELS): scripts/liberty_models.tcl $(FLOW_SETTINGS)
+	mkdir -p $(@D)
+	CELL_MODELS=$@ $(MODEL_RUN) scripts/liberty_models.tcl
+
+$(BUILD_DIR)/place.v $(BUILD_DIR)/cts.v $(BUILD_DIR)/route.v: $(BUILD_DIR)/%.v: $(BUILD_DIR)/%.odb scripts/write_stage_netlist.tcl | $(LOG_DIR)
+	NETLIST_STAGE=$* $(PNR_RUN) scripts/write_stage_netlist.tcl > $(LOG_DIR)/write_$*_netlist.log 2>&1 \
+		|| { tail -20 $(LOG_DIR)/write_$*_netlist.log; exit 1; }
+
+# The chain count is the width of scan_in in the netlist.
+$(SCAN_SIM_DIR)/obj/Vtb_scan_shift: $(BUILD_DIR)/$(SCAN_STAGE).v $(CELL_MODELS) tb/tb_scan_shift.sv $(NETLIST_MODELS) | $(LOG_DIR)
+	mkdir -p $(@D)
+	chains=$$(sed -n 's/^ *input \[\([0-9]*\):0\] scan_in;/\1/p' $<); \
+		test -n "$$chains" || { echo "no scan_in bus in $<"; exit 1; }; \
+		$(SCAN_SIM_BUILD) -GCHAINS=$$((chains + 1)) tb/tb_scan_shift.sv $(NETLIST_MODELS) $(CELL_MODELS) $< \
+		> $(LOG_DIR)/scan_sim_build.log 2>&1 || { tail -30 $(LOG_DIR)/scan_sim_build.log; exit 1; }
+
+# Lengths are compared with the stitcher's report in the log of global placement.
+scan-sim: $(SCAN_SIM_DIR)/obj/Vtb_scan_shift scripts/scan_shift_check.py
+	rm -f $(SCAN_SIM_DIR)/trace.txt
+	$< $(SCAN_SIM_ARGS) +trace=$(SCAN_SIM_DIR)/trace.txt > $(LOG_DIR)/scan_sim.log 2>&1 || { tail -20 $(LOG_DIR)/scan_sim.log; exit 1; }
+	$(PYTHON) scripts/scan_shift_check.py $(SCAN_SIM_DIR)/trace.txt $(LOG_DIR)/global_place.log
+
+# The RTL, then the synthesized netlist, each from X.
+reset-sim: $(BUILD_DIR)/synth/$(DESIGN).v $(CELL_MODELS) tb/tb_reset_xcheck.sv | $(LOG_DIR)
+	$(RESET_SIM_RUN) $(RTL_FILES) $(RTL_MODELS) tb/tb_reset_xcheck.sv > $(LOG_DIR)/reset_sim_rtl.log 2>&1; \
+		status=$$?; grep -E '^(reset check|RESET X-CHECK)' $(LOG_DIR)/reset_sim_rtl.log | sed 's/^/RTL: /'; \
+		test $$status -eq 0 && grep -q '^RESET X-CHECK PASSED' $(LOG_DIR)/reset_sim_rtl.log \
+		|| { tail -20 $(LOG_DIR)/reset_sim_rtl.log; exit 1; }
+	$(RESET_SIM_RUN) tb/tb_reset_xcheck.sv $(NETLIST_MODELS) $(CELL_MODELS) $< > $(LOG_DIR)/reset_sim_netlist.log 2>&1; \
+		status=$$?; grep -E '^(reset check|RESET X-CHECK)' $(LOG_DIR)/reset_sim_netlist.log | sed 's/^/netlist: /'; \
+		test $$status -eq 0 && grep -q '^RESET X-CHECK PASSED' $(LOG_DIR)/reset_sim_netlist.log \
+		|| { tail -20 $(LOG_DIR)/reset_sim_netlist.log; exit 1; }
+
+# Each check prints its figures, one line each, ending in PASS or FAIL.
+utilization: $(BUILD_DIR)/place.def | $(LOG_DIR)
+	@LAYOUT_DEF=$< $(CHECK_RUN) scripts/check_utilization.tcl > $(LOG_DIR)/utilization.log 2>&1; \
+		status=$$?; grep -E '^(Utilization|Aspect ratio):' $(LOG_DIR)/utilization.log \
+		|| echo "Utilization: no figure, see $(LOG_DIR)/utilization.log FAIL"; exit $$status
+
+slvt-share: $(NEWEST_DEF) | $(LOG_DIR)
+	@LAYOUT_DEF=$< $(CHECK_RUN) scripts/check_slvt.tcl > $(LOG_DIR)/slvt_share.log 2>&1; \
+		status=$$?; grep -E '^SLVT share:' $(LOG_DIR)/slvt_share.log \
+		|| echo "SLVT share: no figure, see $(LOG_DIR)/slvt_share.log FAIL"; exit $$status
+
+skew: $(TREE_SPEF) | $(LOG_DIR)
+	@test -n "$(TREE_DEF)" || { echo "Clock skew: no clock tree, neither cts.def nor route.def in $(BUILD_DIR) FAIL"; exit 1; }
+	@LAYOUT_DEF=$(TREE_DEF) LAYOUT_SPEF=$(TREE_SPEF) $(CHECK_RUN) scripts/check_skew.tcl > $(LOG_DIR)/skew.log 2>&1; \
+		status=$$?; grep -E '^Clock skew:' $(LOG_DIR)/skew.log \
+		|| echo "Clock skew: no figure, see $(LOG_DIR)/skew.log FAIL"; exit $$status
+
+# Every check runs, and any failure fails the target.
+own-checks:
+	@status=0; \
+		$(MAKE) --no-print-directory utilization || status=1; \
+		$(MAKE) --no-print-directory slvt-share || status=1; \
+		if test -n "$(TREE_DEF)"; then $(MAKE) --no-print-directory skew || status=1; \
+		else echo "Clock skew: no clock tree yet, not judged"; fi; \
+		exit $$status
