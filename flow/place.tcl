@@ -15,6 +15,11 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_placement_padding -masters [padded_masters] -left $padding_sites -right $padding_sites
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own next to the pin, so that outside loads and
+# drivers meet one known cell.
+buffer_ports -inputs -outputs
+
 # REPAIR AT THE SLOW CORNER
 # scan_en is held by case analysis in func, and still needs its own buffer tree for shift.
 estimate_parasitics -placement
