@@ -397,7 +397,7 @@ The sequencer owns the engine except while the residual decoder runs. It starts 
      - the sequencer's next context, valid while ``res_owner`` is high
    * - ``res_range_error``
      - 1
-     - from the residual decoder: pulse, a level or prefix out of range (error cause RANGE)
+     - from the residual decoder: pulse in the cycle after the bin that completed a level or prefix out of range (error cause RANGE). The residual decoder then issues NONE; if that bin was its last, ``res_owner`` has already fallen and the sequencer discards its own operation of that cycle
    * - ``res_abort``
      - 1
      - to the residual decoder: pulse, drop the transform unit and release the engine (error handling)
