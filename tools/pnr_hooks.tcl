@@ -9,3 +9,9 @@ proc restrict_net_layers {nets layers} {
 proc route_nets_first {nets args} {
     detailed_route -first_nets $nets -no_timing {*}$args
 }
+
+# Hold repair to a margin that pads only the ends under it. Without -hold_missed_only the tool also
+# pads every end that meets hold narrowly, which on this block took about 500 buffers for one end.
+proc repair_hold_missed {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+}
