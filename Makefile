@@ -10,7 +10,7 @@ FLOW_SETTINGS := flow/settings.tcl
 
 export THREADS BUILD_DIR PLATFORM_DIR RTL_FILES
 
-.PHONY: synth floorplan pdn global-place place picture cts route route-timing gds audit ci-flow equiv early bench model-test test clean-flow
+.PHONY: synth floorplan pdn global-place place picture cts route eco route-timing gds audit ci-flow equiv early bench model-test test clean-flow signoff
 
 # FLOW
 synth: $(BUILD_DIR)/synth/$(DESIGN).v
@@ -21,7 +21,8 @@ place: $(BUILD_DIR)/place.odb
 picture: $(BUILD_DIR)/place.png
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
-route-timing: $(BUILD_DIR)/route.spef
+eco: $(BUILD_DIR)/eco.odb
+route-timing: $(BUILD_DIR)/final.spef
 gds: $(BUILD_DIR)/$(DESIGN).gds $(BUILD_DIR)/route.png
 
 # Synthesis through global placement, then the floorplan and scan check.
@@ -40,6 +41,7 @@ $(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/pdn.odb flow/global_place.tcl flow/s
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/global_place.odb flow/place.tcl flow/checks.tcl
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl flow/clock.tcl flow/reports.tcl flow/checks.tcl $(PNR_HOOKS)
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl flow/clock.tcl flow/reports.tcl flow/checks.tcl $(PNR_HOOKS)
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb flow/eco.tcl flow/clock.tcl flow/reports.tcl flow/checks.tcl $(PNR_HOOKS)
 
 # Each stage starts from the database of the one before and writes its own.
 $(BUILD_DIR)/%.odb: $(SDC) $(FLOW_SETTINGS) | $(LOG_DIR)
@@ -51,23 +53,31 @@ $(BUILD_DIR)/place.png: $(BUILD_DIR)/place.def flow/picture.tcl
 	$(VIEW_RUN) flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 || { tail -40 $(LOG_DIR)/picture.log; exit 1; }
 
 $(BUILD_DIR)/route.def: $(BUILD_DIR)/route.odb
+$(BUILD_DIR)/eco.def: $(BUILD_DIR)/eco.odb
+
+# The final layout is the ECO's. Timing, the audit, the GDS and sign-off read it.
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco.odb
+	cp $< $@
+
+$(BUILD_DIR)/final.def: $(BUILD_DIR)/eco.def
+	cp $< $@
 
 # Setup, hold and skew at both corners on extracted parasitics.
-$(BUILD_DIR)/route.spef: $(BUILD_DIR)/route.odb flow/route_timing.tcl flow/clock.tcl flow/reports.tcl $(SDC)
+$(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.odb flow/route_timing.tcl flow/clock.tcl flow/reports.tcl $(SDC)
 	$(PNR_RUN) flow/route_timing.tcl > $(LOG_DIR)/route_timing.log 2>&1 || { tail -40 $(LOG_DIR)/route_timing.log; exit 1; }
 	cat $(BUILD_DIR)/reports/route_timing.rpt $(BUILD_DIR)/reports/route_skew.rpt
 
-$(BUILD_DIR)/$(DESIGN).gds: $(BUILD_DIR)/route.def flow/gds.py design.json
+$(BUILD_DIR)/$(DESIGN).gds: $(BUILD_DIR)/final.def flow/gds.py design.json
 	$(LAYOUT_PYTHON) flow/gds.py --def $< --out $@ --design design.json --platform $(PLATFORM_DIR) \
 		> $(LOG_DIR)/gds.log 2>&1 || { tail -40 $(LOG_DIR)/gds.log; exit 1; }
 	tail -1 $(LOG_DIR)/gds.log
 
-$(BUILD_DIR)/route.png: $(BUILD_DIR)/route.def flow/route_picture.tcl
+$(BUILD_DIR)/route.png: $(BUILD_DIR)/final.def flow/route_picture.tcl
 	$(VIEW_RUN) flow/route_picture.tcl > $(LOG_DIR)/route_picture.log 2>&1 || { tail -40 $(LOG_DIR)/route_picture.log; exit 1; }
 
-# Clock trunk layers, padding and reserved M7 tracks on the routed database.
-audit: $(BUILD_DIR)/route.odb scripts/audit.tcl
-	$(PNR_RUN) scripts/audit.tcl > $(LOG_DIR)/audit.log 2>&1 || { tail -60 $(LOG_DIR)/audit.log; exit 1; }
+# Clock trunk layers, padding and reserved M7 tracks on the final database.
+audit: $(BUILD_DIR)/final.odb scripts/audit.tcl
+	AUDIT_INPUT=$< $(PNR_RUN) scripts/audit.tcl > $(LOG_DIR)/audit.log 2>&1 || { tail -60 $(LOG_DIR)/audit.log; exit 1; }
 	grep -E '^(Audit|Clock trunks|Padding|Reserved tracks|AUDIT)' $(LOG_DIR)/audit.log
 
 # CHECKS
@@ -130,10 +140,10 @@ CELL_MODELS = $(BUILD_DIR)/sim/cells.v
 RTL_MODELS = $(wildcard tb/models/*.sv)
 NETLIST_MODELS = $(wildcard tb/models/fakeram7_*.sv) tb/models/ICGx1_ASAP7_75t_R.sv
 
-# The newest layout, the newest with a clock tree, and the parasitics extracted from a routed one.
-NEWEST_DEF = $(firstword $(wildcard $(BUILD_DIR)/route.def $(BUILD_DIR)/cts.def) $(BUILD_DIR)/place.def)
-TREE_DEF = $(firstword $(wildcard $(BUILD_DIR)/route.def $(BUILD_DIR)/cts.def))
-TREE_SPEF = $(if $(filter %/route.def,$(TREE_DEF)),$(BUILD_DIR)/route.spef)
+# The newest layout, the newest with a clock tree, and the parasitics extracted from the final one.
+NEWEST_DEF = $(firstword $(wildcard $(BUILD_DIR)/final.def $(BUILD_DIR)/route.def $(BUILD_DIR)/cts.def) $(BUILD_DIR)/place.def)
+TREE_DEF = $(firstword $(wildcard $(BUILD_DIR)/final.def $(BUILD_DIR)/route.def $(BUILD_DIR)/cts.def))
+TREE_SPEF = $(if $(filter %/final.def,$(TREE_DEF)),$(BUILD_DIR)/final.spef)
 
 $(CELL_MODELS): scripts/liberty_models.tcl $(FLOW_SETTINGS)
 	mkdir -p $(@D)
@@ -180,7 +190,7 @@ slvt-share: $(NEWEST_DEF) | $(LOG_DIR)
 		|| echo "SLVT share: no figure, see $(LOG_DIR)/slvt_share.log FAIL"; exit $$status
 
 skew: $(TREE_SPEF) | $(LOG_DIR)
-	@test -n "$(TREE_DEF)" || { echo "Clock skew: no clock tree, neither cts.def nor route.def in $(BUILD_DIR) FAIL"; exit 1; }
+	@test -n "$(TREE_DEF)" || { echo "Clock skew: no clock tree, neither cts.def, route.def nor final.def in $(BUILD_DIR) FAIL"; exit 1; }
 	@LAYOUT_DEF=$(TREE_DEF) LAYOUT_SPEF=$(TREE_SPEF) $(CHECK_RUN) scripts/check_skew.tcl > $(LOG_DIR)/skew.log 2>&1; \
 		status=$$?; grep -E '^Clock skew:' $(LOG_DIR)/skew.log \
 		|| echo "Clock skew: no figure, see $(LOG_DIR)/skew.log FAIL"; exit $$status
@@ -192,4 +202,19 @@ own-checks:
 		$(MAKE) --no-print-directory slvt-share || status=1; \
 		if test -n "$(TREE_DEF)"; then $(MAKE) --no-print-directory skew || status=1; \
 		else echo "Clock skew: no clock tree yet, not judged"; fi; \
+		exit $$status
+
+# SIGN-OFF
+# The layout is built anew to GDS, the ECO included. Sign-off and every own check then run, and
+# any failure fails the target. SIGNOFF OPEN, with every miss on the pending list, exits 0.
+signoff:
+	$(MAKE) clean-flow
+	$(MAKE) gds route-timing
+	@status=0; \
+		$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff/full -j 4 > $(LOG_DIR)/signoff.log 2>&1 \
+		|| status=1; tail -n 40 $(LOG_DIR)/signoff.log; \
+		tail -n 1 $(LOG_DIR)/signoff.log | grep -Eq '^SIGNOFF (PASS|OPEN) ' || status=1; \
+		for check in scan-sim reset-sim own-checks audit; do \
+			$(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \
+		done; \
 		exit $$status

@@ -188,7 +188,7 @@ proc apply_trunk_rules {ports} {
 }
 
 # Trunk nets with wire or vias below the trunk layers farther than the stub reach from any pin of
-# their own.
+# their own: {net {box ...}}, each box the extent of such a shape.
 proc trunk_detours {ports} {
     lassign [split $::clock_trunk_layers -] low_name
     set low [[[ord::get_db_tech] findLayer $low_name] getRoutingLevel]
@@ -200,7 +200,7 @@ proc trunk_detours {ports} {
                 continue
             }
             set pins [concat [$net getITerms] [$net getBTerms]]
-            set away 0
+            set boxes {}
             foreach_wire_shape [$net getWire] shape {
                 if {[$shape isVia]} {
                     set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
@@ -221,15 +221,93 @@ proc trunk_detours {ports} {
                     }
                 }
                 if {$away} {
-                    break
+                    lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
                 }
             }
-            if {$away} {
-                lappend detours $net
+            if {[llength $boxes]} {
+                dict set detours $net $boxes
             }
         }
     }
     return $detours
+}
+
+# Signal nets with wire within the given distance (um) of any of the boxes.
+proc nets_near {boxes distance} {
+    set grow [expr {round($distance * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set boxes [lmap box $boxes {
+        lassign $box x1 y1 x2 y2
+        list [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]
+    }]
+    set near {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set hit 0
+        foreach_wire_shape [$net getWire] shape {
+            foreach box $boxes {
+                lassign $box x1 y1 x2 y2
+                if {[$shape xMin] < $x2 && $x1 < [$shape xMax] && [$shape yMin] < $y2 && $y1 < [$shape yMax]} {
+                    set hit 1
+                    break
+                }
+            }
+            if {$hit} {
+                break
+            }
+        }
+        if {$hit} {
+            lappend near $net
+        }
+    }
+    return $near
+}
+
+# Trunk nets that the router took below the trunk layers lose their wires, and so do the nets
+# around each detour. The trunks among them are routed again ahead of the rest. Beside a pair of
+# grid fingers the via stacks and the reserved M7 track can leave no room for the trunk rule's
+# spacing on M6, so a net that still detours in the last round is routed without the rule.
+# Returns the count of nets routed again and of those still below the trunk layers.
+proc reroute_trunks {ports rounds args} {
+    set trunks {}
+    foreach port $ports {
+        lappend trunks {*}[dict get [clock_tree [clock_root $port]] trunk]
+    }
+    set rerouted {}
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set detours [trunk_detours $ports]
+        if {![dict size $detours]} {
+            break
+        }
+        set boxes [concat {*}[dict values $detours]]
+        set near [nets_near $boxes $::trunk_clearance]
+        set first [dict keys $detours]
+        foreach net $near {
+            if {$net in $trunks && $net ni $first} {
+                lappend first $net
+            }
+        }
+        set names [lmap net $first {$net getName}]
+        puts "Clock trunks below the trunk layers, round $round: [join [lmap net [dict keys $detours] {$net getName}]], routed again with [llength $near] nets around them"
+        if {$round == $rounds} {
+            foreach net [dict keys $detours] {
+                if {[$net getNonDefaultRule] ne "NULL"} {
+                    puts "Clock trunk [$net getName] routed without rule [[$net getNonDefaultRule] getName]"
+                    $net setNonDefaultRule NULL
+                }
+            }
+        }
+        lappend rerouted {*}[lmap net [dict keys $detours] {$net getName}]
+
+        global_route -start_incremental
+        foreach net [lsort -unique [concat $first $near]] {
+            odb::dbWire_destroy [$net getWire]
+        }
+        global_route -end_incremental
+        route_nets_first $names {*}$args
+    }
+    return [list [llength [lsort -unique $rerouted]] [dict size [trunk_detours $ports]]]
 }
 
 # Runs body for every shape of a wire (segments, vias and patches), with the shape in the named

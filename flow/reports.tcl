@@ -101,9 +101,13 @@ proc drc_counts {file} {
     return $counts
 }
 
-# Overflow, violations and signal wire length by layer.
+# Overflow, violations and signal wire length by layer. An incremental route has no overflow figure.
 proc write_route_summary {file overflow drc_file rerouted remaining} {
-    set lines [list "global route overflow $overflow" "clock trunks routed again: $rerouted, still below the trunk layers: $remaining"]
+    set lines {}
+    if {$overflow ne ""} {
+        lappend lines "global route overflow $overflow"
+    }
+    lappend lines "clock trunks routed again: $rerouted, still below the trunk layers: $remaining"
     set total 0
     dict for {kind by_layer} [drc_counts $drc_file] {
         dict for {layer count} $by_layer {

@@ -52,22 +52,11 @@ check_placement -verbose -report_file_name $build_dir/reports/route_legality.rpt
 lassign [split $signal_layers -] bottom top
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
 
-# The router can still take a trunk below M6 for a short change of track. Such nets lose their
-# wires and are routed again ahead of all others, on the trunk layers of their guides.
-set detours [trunk_detours $clock_ports]
-if {[llength $detours]} {
-    puts "Clock trunks below [lindex [split $clock_trunk_layers -] 0]: [join [lmap net $detours {$net getName}]]"
-    global_route -start_incremental
-    foreach net $detours {
-        odb::dbWire_destroy [$net getWire]
-    }
-    global_route -end_incremental
-    route_nets_first [lmap net $detours {$net getName}] -output_drc $build_dir/reports/route_drc.rpt \
-        -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
-}
-set remaining [llength [trunk_detours $clock_ports]]
+# The router can still take a trunk below M6 for a short change of track.
+lassign [reroute_trunks $clock_ports $trunk_reroute_rounds -output_drc $build_dir/reports/route_drc.rpt \
+    -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1] rerouted remaining
 check_antennas -report_file $build_dir/reports/route_antennas.rpt
-write_route_summary $build_dir/reports/route_summary.rpt $overflow $build_dir/reports/route_drc.rpt [llength $detours] $remaining
+write_route_summary $build_dir/reports/route_summary.rpt $overflow $build_dir/reports/route_drc.rpt $rerouted $remaining
 
 check_design_rules route
 write_db $build_dir/route.odb

@@ -4,7 +4,7 @@ read_lef $tech_lef
 foreach lef $cell_lefs {
     read_lef $lef
 }
-read_def $build_dir/route.def
+read_def $build_dir/final.def
 
 # Signal routing up to M7 over the cells, without the supply grid above it
 set hidden {}

@@ -14,7 +14,7 @@ foreach lib $slow_libs {
 foreach lib $fast_libs {
     read_liberty -corner fast $lib
 }
-read_db $build_dir/route.odb
+read_db $build_dir/final.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
@@ -22,11 +22,13 @@ source $platform_dir/setRC.tcl
 # EXTRACTION
 # Extraction refuses a layout with shorts or opens, and so does this step.
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/route.spef
-read_spef $build_dir/route.spef
+write_spef $build_dir/final.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/final.spef
+}
 
 # TIMING AND SKEW
-write_timing_summary $build_dir/reports/route_timing.rpt "after detailed route, extracted parasitics, derates and uncertainty of the constraints"
+write_timing_summary $build_dir/reports/route_timing.rpt "final layout, extracted parasitics, derates and uncertainty of the constraints"
 write_skew_summary $build_dir/reports/route_skew.rpt $clock_ports
 tee -quiet -file $build_dir/reports/route_clocks.rpt {report_clock_skew}
 tee -quiet -append -file $build_dir/reports/route_clocks.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}

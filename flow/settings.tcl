@@ -137,3 +137,8 @@ foreach vt {R L SL} {
     }
 }
 set extraction_rules $platform_dir/rcx_patterns.rules
+set trunk_reroute_rounds 3
+set trunk_clearance 1.0                 ;# um around a trunk's detour within which other nets are routed again
+
+# ECO
+set eco_hold_margin 8.0                 ;# ps at both corners, on extracted wires

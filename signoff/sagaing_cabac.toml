@@ -11,7 +11,7 @@ model = ["tb/models/fakeram7_64x28.sv"]
 
 [files]
 synth = "build/synth/sagaing_cabac.v"
-def = "build/route.def"
+def = "build/final.def"
 gds = "build/sagaing_cabac.gds"
 
 # MODES
