@@ -57,3 +57,13 @@ One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 1
      - 0 (router)
      - 50,262
      - 7,522
+   * - R05
+     - 90439c4
+     - whole sign-off (stopped before rtl)
+     - slack pass
+     - 
+     - slack pass
+     - 0
+     - 32 (M4.S.2, 41 of 204 windows)
+     - 
+     - 
