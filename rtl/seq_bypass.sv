@@ -429,8 +429,15 @@ module seq_bypass #(
       if (field == F_TYPE) begin
         sao_is_band <= !lane_bins[0];
       end
+      // Constant positions only. A part-select written at a variable
+      // position comes out of synthesis as a partly out-of-range select,
+      // which the simulator reads as zero.
       if (field == F_OFFSET) begin
-        sao_abs[19 - 5 * index -: 5] <= total;
+        for (int k = 0; k < 4; k++) begin
+          if (2'(k) == index) begin
+            sao_abs[19 - 5 * k -: 5] <= total;
+          end
+        end
       end
       if (field == F_TAIL) begin
         sao_tail <= 9'(shift_in({8'd0, sao_tail}, lane_bins, fixed_used));

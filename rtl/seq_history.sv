@@ -57,11 +57,16 @@ module seq_history (
   logic [63:0] word;
   logic [63:0] word_merged;
 
+  // Constant positions only. A part-select written at a variable position
+  // comes out of synthesis as a partly out-of-range select, which the
+  // simulator reads as zero.
   always_comb begin
     word_merged = word;
     for (int u = 0; u < 8; u++) begin
-      if (4'(u) < unit_count) begin
-        word_merged[8 * (3'(u) + ctb_unit) +: 8] = {5'd0, top_unit[u]};
+      for (int p = 0; p < 8; p++) begin
+        if (4'(u) < unit_count && 4'(u) + {1'b0, ctb_unit} == 4'(p)) begin
+          word_merged[8 * p +: 8] = {5'd0, top_unit[u]};
+        end
       end
     end
   end

@@ -2864,7 +2864,14 @@ module syntax_seq
     pcm_fill_now = pcm_fill;
     pcm_emit = 1'b0;
     if (events.pcm_sample) begin
-      pcm_samples_now[49 - 10 * pcm_fill -: 10] = raw_q;
+      // Constant positions only. A part-select written at a variable
+      // position comes out of synthesis as a partly out-of-range select,
+      // which the simulator reads as zero.
+      for (int k = 0; k < 5; k++) begin
+        if (pcm_fill == 3'(k)) begin
+          pcm_samples_now[49 - 10 * k -: 10] = raw_q;
+        end
+      end
       pcm_fill_now = pcm_fill + 3'd1;
       pcm_emit = pcm_fill_now == 3'd5 || events.pcm_last;
     end
