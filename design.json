@@ -16,6 +16,7 @@
     "rtl/res_levels.sv",
     "rtl/res_run.sv",
     "rtl/res_parse.sv",
+    "rtl/test_gate.sv",
     "rtl/reset_sync.sv",
     "rtl/residual_dec.sv",
     "rtl/ring_counter.sv",
@@ -67,8 +68,7 @@
       "tb/sagaing_cabac_tb.sv",
       "tb/models/fakeram7_128x64.sv",
       "tb/models/fakeram7_64x28.sv",
-      "tb/models/ICGx1_ASAP7_75t_R.sv",
-      "tb/models/AND2x2_ASAP7_75t_R.sv"
+      "tb/models/ICGx1_ASAP7_75t_R.sv"
     ],
     "inc": [],
     "data": [

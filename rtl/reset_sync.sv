@@ -16,17 +16,18 @@ module reset_sync (
   end
 
   // TEST BYPASS
-  // The raw reset passes a kept kit gate whose other input is scan_mode, so that case
-  // analysis in functional mode holds the gate at 0 and cuts the raw reset off the logic.
+  // The raw reset passes a gate of its own whose other input is scan_mode, kept apart through
+  // synthesis, so that case analysis in functional mode holds it at 0 and cuts the raw reset
+  // off the logic.
   logic raw_reset;
   logic bypass_reset;
 
   assign raw_reset = ~rst_n;
 
-  AND2x2_ASAP7_75t_R u_test_gate (
-    .A (scan_mode),
-    .B (raw_reset),
-    .Y (bypass_reset)
+  test_gate u_test_gate (
+    .test_mode  (scan_mode),
+    .signal_in  (raw_reset),
+    .signal_out (bypass_reset)
   );
 
   assign reset = bypass_reset | (stage[2] & ~scan_mode);
