@@ -29,7 +29,7 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
-# The reset synchronizers' bypass gates stay as they are, so that case analysis on scan_mode
+# The reset synchronizers' test gates stay apart, so that case analysis on scan_mode
 # can cut the raw resets off the logic.
 set bypass_gates [get_cells -hierarchical -quiet *u_test_gate*]
 if {[llength $bypass_gates]} {
