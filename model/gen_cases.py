@@ -182,7 +182,14 @@ def case_resolution():
         (0, 4, 0, slice_params(SLICE_P, 29, slice_sao_chroma_flag=1)),
         (4, 4, 0, slice_params(SLICE_P, 31)),
     ])
-    return first + second
+    # The full 8,192-sample width at CTB 16 gives 512 CTB columns, and the second slice wraps past the last one.
+    # Mostly skipped CUs keep the 1,024 CTUs short.
+    wide = Generator(1818, dict(skip=0.95, split_cu=0.05, intra=0.02))
+    third = picture(wide, 8192, 32, 4, sequence_a, [
+        (0, 509, 0, slice_params(SLICE_P, 32, max_num_merge_cand=1)),
+        (509, 515, 0, slice_params(SLICE_P, 34, max_num_merge_cand=1)),
+    ])
+    return first + second + third
 
 
 def case_short():
