@@ -67,3 +67,13 @@ One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 1
      - 32 (M4.S.2, 41 of 204 windows)
      - 
      - 
+   * - R06
+     - def85ed
+     - final (ECO), whole sign-off
+     - +18.6
+     - 0.0
+     - +18.1 SS, +8.2 FF
+     - 0
+     - 0 (router)
+     - 50,692
+     - 7,572
