@@ -20,7 +20,7 @@ The placed design of run R03: the input FIFO macro in the south-west, the four c
 | SLVT share | at most 35% of cells | 5.3% | R06, own check |
 | Clock skew | at most 80 ps over every core_clk sink | 42.7 ps (flow report), 63.1 ps (own check, macros' clock pins included) | R06 |
 | Port budgets, slew, capacitance, fanout | the specification's | sign-off electrical 13 of 13, clocks pass | R06 |
-| Static IR drop | at most 3% a rail at SS | not reported when this was written (R05 passed at the earlier layout) | R06 |
+| Static IR drop | at most 3% a rail at SS | 1.25% (VDD, 7.9 mV) and 1.44% (VSS, 9.1 mV), with the supplies fed over the 71 M9 pin shapes of each net | R06 |
 | Clock trunk wire on M6/M7 | 100%, pin-access stubs aside | 100%: 270 trunk nets, 4,960 um on M6/M7, 0 faults | R06 audit |
 | Padding violations | zero | 0 | R06 audit |
 | Reserved-track violations | zero | 0 of 98,669 M7 shapes | R06 audit |
