@@ -48,4 +48,4 @@ Since R05 the reset synchronizer's test bypass passes a gate that case analysis 
    RTL: reset check: 634 core and 67 ring edges judged, 0 with an unknown control output
    Clock skew: 63.1 ps over 9204 core_clk sinks (9195 flip-flops, 7320 of them behind 110 clock gates, and 9 macros)
 
-Sign-off checks reported at the time of this record: lock, size, structure, placement, design, grid, coverage, crossings, lvs, equiv, macros, bench (16 of 16), electrical (13 of 13), parasitics, slack (36 of 36), corners, routing and power pass; rebuilt, frozen and antenna are not applicable. ir passes with 1.25% on VDD (7.89 mV) and 1.44% on VSS (9.06 mV), the supplies fed over their 71 M9 pin shapes each. The remaining checks (drc, gatesim, mutants, rtl) had not reported when this record was written.
+Sign-off checks reported at the time of this record: lock, size, structure, placement, design, grid, coverage, crossings, lvs, equiv, macros, bench (16 of 16), electrical (13 of 13), parasitics, slack (36 of 36), corners, routing, power, exceptions, constrained, clocks, sdc and gatesim (24 of 24: every run on the synthesis and the final netlist from three random starts and from all ones) pass; rebuilt, frozen and antenna are not applicable. ir passes with 1.25% on VDD (7.89 mV) and 1.44% on VSS (9.06 mV), the supplies fed over their 71 M9 pin shapes each. The gatesim failure of R05 from one random start is gone. The remaining checks (drc, mutants, rtl) had not reported when this record was written.

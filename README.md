@@ -30,13 +30,13 @@ The placed design of run R03: the input FIFO macro in the south-west, the four c
 
 Closed:
 - The whole block at full size: RTL of every unit with the nine macros, the reference model (checked on x265 streams), the bench (twelve runs, all passing on the RTL, line and branch coverage above 90%), constraints for `func` and `shift`, and the flow from synthesis through placement, clock trees, routing, the ECO stage, extraction, GDS and the manufacturability audit.
-- Whole sign-off run R06: lock, size, structure, placement, design, grid, coverage, crossings, LVS, equivalence of the final netlist to the synthesis netlist, macros, bench, electrical, parasitics, slack in both modes at both corners, corners, routing, power, clocks, SDC, constrained, exceptions and IR drop pass.
+- Whole sign-off run R06: lock, size, structure, placement, design, grid, coverage, crossings, LVS, equivalence of the final netlist to the synthesis netlist, macros, bench, electrical, parasitics, slack in both modes at both corners, corners, routing, power, clocks, SDC, constrained, exceptions, IR drop, and gate-level simulation of the synthesis and final netlists from random starts pass.
 - The project's own checks: scan shift through all 22 chains, four-state reset simulation, utilization, SLVT share, skew over every core_clk sink, the audit.
 
 Open:
 - Mutants: 24 of 30 caught in the general draw, 26 needed (signoff/pending).
 - The equivalence proof of the placed netlist against the RTL gives no answer within 40 minutes on the current RTL and is out of CI (signoff/pending, `equiv-rtl`).
-- The DRC deck found M4.S.2 spacing markers at the mirrored input FIFO macro's pins in R05 (32 in 41 of 204 windows); gatesim on the final netlist failed from one random start in R05. Both are in signoff/pending until a run shows them gone.
+- The DRC deck found M4.S.2 spacing markers at the mirrored input FIFO macro's pins in R05 (32 in 41 of 204 windows); it stays in signoff/pending until a run shows it gone.
 - Known weaknesses not yet fixed: a segment cut so that OVERRUN strikes at one point of the residual data was seen to hang without its ERROR record (found by a bench probe, not in the committed cases); the front end keeps a final 0x03 after two zero bytes that the standard and the model drop (it matters only for a truncated segment); `coef_out_ready` also steers the coefficient FIFO's sub-block walk, not only the output stage's load enables (it meets timing with 45 ps to spare); the GDS holds the fakeram7 macros as their LEF abstracts; the IR check feeds the grid over all M9 pins, not from bumps.
 
 Not done: RTL freeze is not declared, and the sign-off's rtl check (final netlist against the RTL by random runs) had not reported when this was written. CI runs the bench with coverage and mutants, the flow through global placement with the floorplan check, and the early sign-off; from a clean clone it took 12 minutes at commit 43b7abb.
