@@ -48,4 +48,4 @@ Since R05 the reset synchronizer's test bypass passes a gate that case analysis 
    RTL: reset check: 634 core and 67 ring edges judged, 0 with an unknown control output
    Clock skew: 63.1 ps over 9204 core_clk sinks (9195 flip-flops, 7320 of them behind 110 clock gates, and 9 macros)
 
-Sign-off checks reported at the time of this record: lock, size, structure, placement, design, grid, coverage, crossings, lvs, equiv, macros, bench (16 of 16), electrical (13 of 13), parasitics, slack (36 of 36), corners, routing, power, exceptions, constrained, clocks, sdc and gatesim (24 of 24: every run on the synthesis and the final netlist from three random starts and from all ones) pass; rebuilt, frozen and antenna are not applicable. ir passes with 1.25% on VDD (7.89 mV) and 1.44% on VSS (9.06 mV), the supplies fed over their 71 M9 pin shapes each. The gatesim failure of R05 from one random start is gone. The remaining checks (drc, mutants, rtl) had not reported when this record was written.
+Sign-off checks reported at the time of this record: lock, size, structure, placement, design, grid, coverage, crossings, lvs, equiv, macros, bench (16 of 16), electrical (13 of 13), parasitics, slack (36 of 36), corners, routing, power, exceptions, constrained, clocks, sdc and gatesim (24 of 24: every run on the synthesis and the final netlist from three random starts and from all ones) pass; rebuilt, frozen and antenna are not applicable. ir passes with 1.25% on VDD (7.89 mV) and 1.44% on VSS (9.06 mV), the supplies fed over their 71 M9 pin shapes each. The gatesim failure of R05 from one random start is gone. drc fails as in R05 on M4.S.2 at the input FIFO macro's pins (``32 of 'Min. horizontal spacing between M4 : 40nm' at (16.67, 10.38) ...``, 41 of 204 windows). mutants and rtl had not reported when this record was written; the CI run of the same RTL gives mutants 24 of 30 with the enlarged resolution case.
