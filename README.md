@@ -6,7 +6,7 @@ Sagaing-CABAC is the HEVC CABAC slice-data syntax decoder of one decode pipe of 
 
 The placed design of run R03: the input FIFO macro in the south-west, the four context snapshot banks on the south edge, the two above-row history macros in the north-east and the two coefficient FIFO macros in the south-east, under the M8/M9 supply grid.
 
-**Status: not signed off.** The design is synthesized, placed, routed, repaired by an ECO stage and through two whole sign-off runs; the open items are listed below and in [signoff/pending](signoff/pending). The layout figures come from run R06 at commit def85ed, the throughput from the bench at the same commit; run records are in [runs/](runs/runs.rst).
+**Status: not signed off.** The design is synthesized, placed, routed, repaired by an ECO stage and through two whole sign-off runs; the open items are listed below and in [signoff/pending](signoff/pending). The layout figures come from run R06 at commit def85ed, the throughput from the bench in the CI run at commit 43b7abb; run records are in [runs/](runs/runs.rst).
 
 ## Targets and results
 
@@ -36,7 +36,7 @@ Closed:
 Open:
 - Mutants: 24 of 30 caught in the general draw, 26 needed (signoff/pending).
 - The equivalence proof of the placed netlist against the RTL gives no answer within 40 minutes on the current RTL and is out of CI (signoff/pending, `equiv-rtl`).
-- The DRC deck found M4.S.2 spacing markers at the mirrored input FIFO macro's pins in R05 (32 in 41 of 204 windows); it stays in signoff/pending until a run shows it gone.
+- The DRC deck finds M4.S.2 spacing markers at the mirrored input FIFO macro's pins in R05 and R06 (32 in 41 of 204 windows); it stays in signoff/pending until a run shows it gone.
 - Known weaknesses not yet fixed: a segment cut so that OVERRUN strikes at one point of the residual data was seen to hang without its ERROR record (found by a bench probe, not in the committed cases); the front end keeps a final 0x03 after two zero bytes that the standard and the model drop (it matters only for a truncated segment); `coef_out_ready` also steers the coefficient FIFO's sub-block walk, not only the output stage's load enables (it meets timing with 45 ps to spare); the GDS holds the fakeram7 macros as their LEF abstracts; the IR check feeds the grid over all M9 pins, not from bumps.
 
 Not done: RTL freeze is not declared, and the sign-off's rtl check (final netlist against the RTL by random runs) had not reported when this was written. CI runs the bench with coverage and mutants, the flow through global placement with the floorplan check, and the early sign-off; from a clean clone it took 12 minutes at commit 43b7abb.
