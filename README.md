@@ -14,7 +14,7 @@ The placed design of run R03: the input FIFO macro in the south-west, the four c
 |---|---|---|---|
 | Core clock | 850 MHz (1,176.47 ps), SS 0.63 V 100 C with 5% OCV | setup WNS +18.6 ps at SS, +197.2 ps at FF, extracted; sign-off slack 36 of 36 items pass | R06 |
 | Hold | met at SS and FF | +18.1 ps at SS, +8.2 ps at FF after the ECO | R06 |
-| Throughput on the workload | at least 1.25 bins a cycle | 1.339 bins a cycle (221,855 bins in 165,693 cycles; ideal at four lanes 1.374) | bench `case=workload,traffic=full` |
+| Throughput on the workload | at least 1.25 bins a cycle | 1.338 bins a cycle (221,855 bins in 165,757 cycles; ideal at four lanes 1.374) | bench `case=workload,traffic=full` |
 | Cells | about 50,000 (ceiling 100,000) | 50,692 after synthesis, 56,621 placed and routed | R06 |
 | Utilization, aspect | 52%, 1.4:1 | 51.08% at the floorplan, aspect 1.400, core 163.296 x 116.640 um | R06 |
 | SLVT share | at most 35% of cells | 5.3% | R06, own check |
