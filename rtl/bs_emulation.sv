@@ -10,7 +10,8 @@ module bs_emulation (
   input  logic [3:0]  in_bytes,
 
   output logic [63:0] out_data,
-  output logic [2:0]  out_bytes     // bytes kept, 0 for eight
+  output logic [2:0]  out_bytes,    // bytes kept, 0 for eight
+  output logic        out_empty     // no byte kept
 );
 
   localparam logic [7:0] EMULATION_BYTE = 8'h03;
@@ -24,8 +25,8 @@ module bs_emulation (
   logic [1:0] zero_before;      // the two bytes before this word were zero
 
   // DROP DECISION
-  // An 0x03 after two zero bytes is dropped unless it is the last byte of
-  // the segment. Zero bytes always stay, so the two-byte look-back needs no
+  // An 0x03 after two zero bytes is dropped, the last byte of the segment
+  // included. Zero bytes always stay, so the two-byte look-back needs no
   // knowledge of earlier drops.
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -43,8 +44,7 @@ module bs_emulation (
              && present[i]
              && data_byte[i] == EMULATION_BYTE
              && first_zero
-             && second_zero
-             && !(in_last && 4'(i + 1) == in_bytes);
+             && second_zero;
       keep[i] = present[i] && !drop[i];
     end
   end
@@ -63,6 +63,7 @@ module bs_emulation (
       end
     end
     out_bytes = position[8][2:0];
+    out_empty = !in_param && position[8] == 4'd0;
   end
 
   // ZERO RUN ACROSS WORDS

@@ -31,7 +31,9 @@ module bs_frontend
   localparam int QUEUE_DEPTH = 3;
   localparam int FIFO_DEPTH = 128;
 
-  // A word on its way is {param, last, bytes (0 for eight), data}.
+  // A word on its way is {param, last, bytes (0 for eight), data}. A last
+  // word that kept no byte is tagged param and last, a pair that no
+  // parameter word carries, so the tags need no extra bit.
   typedef struct packed {
     logic        param;
     logic        last;
@@ -59,6 +61,7 @@ module bs_frontend
   logic [3:0]  skid_bytes;
   logic [63:0] compact_data;
   logic [2:0]  compact_bytes;
+  logic        compact_empty;
 
   word_t       queue [QUEUE_DEPTH];
   logic [1:0]  queue_write_ptr;
@@ -84,6 +87,8 @@ module bs_frontend
   logic [1:0]  stage_count;
   word_t       head;
   logic        head_valid;
+  logic        head_param;
+  logic [3:0]  head_bytes;
   logic        stage_pop;
   logic        stage0_load;
   logic        stage1_load;
@@ -128,7 +133,8 @@ module bs_frontend
     .in_last   (skid_last),
     .in_bytes  (skid_bytes),
     .out_data  (compact_data),
-    .out_bytes (compact_bytes)
+    .out_bytes (compact_bytes),
+    .out_empty (compact_empty)
   );
 
   // WRITE QUEUE
@@ -146,7 +152,8 @@ module bs_frontend
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= '{param: skid_param, last: skid_last && !skid_param, bytes: compact_bytes, data: compact_data};
+      entry <= '{param: skid_param || (skid_last && compact_empty), last: skid_last && !skid_param,
+                 bytes: compact_bytes, data: compact_data};
     end
 
     assign queue[i] = entry;
@@ -235,12 +242,14 @@ module bs_frontend
   assign incoming = '{param: read_tag.param, last: read_tag.last, bytes: read_tag.bytes, data: fifo_rdata};
   assign head = stage0;
   assign head_valid = stage_count != 2'd0;
+  assign head_param = head.param && !head.last;
+  assign head_bytes = head.param ? 4'd0 : {head.bytes == 3'd0, head.bytes};
 
-  assign param_valid = head_valid && head.param && state != ST_SEGMENT;
+  assign param_valid = head_valid && head_param && state != ST_SEGMENT;
   assign param_data = head.data;
   assign param_take = param_valid && param_ready;
-  assign drop_word = head_valid && !head.param && state == ST_DROP;
-  assign merge = head_valid && !head.param && state != ST_DROP && room;
+  assign drop_word = head_valid && !head_param && state == ST_DROP;
+  assign merge = head_valid && !head_param && state != ST_DROP && room;
   assign stage_pop = param_take || drop_word || merge;
 
   assign stage0_load = stage_pop || (stage_count == 2'd0 && read_pending);
@@ -290,7 +299,7 @@ module bs_frontend
   // A parameter word at the head while the window still waits for its last
   // word means the segment was cut short. It counts only once the window has
   // run short of bits, so that the decoder has used every bit before it.
-  assign early_found = state == ST_SEGMENT && head_valid && head.param && !last_in && !win_valid;
+  assign early_found = state == ST_SEGMENT && head_valid && head_param && !last_in && !win_valid;
 
   always_ff @(posedge clk) begin
     if (reset || seg_drop) begin
@@ -310,7 +319,7 @@ module bs_frontend
     .clear       (seg_drop),
     .merge       (merge),
     .merge_data  (head.data),
-    .merge_bytes (head.bytes),
+    .merge_bytes (head_bytes),
     .merge_last  (head.last),
     .room        (room),
     .last_in     (last_in),

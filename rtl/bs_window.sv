@@ -7,7 +7,7 @@ module bs_window (
   input  logic        clear,
   input  logic        merge,
   input  logic [63:0] merge_data,
-  input  logic [2:0]  merge_bytes,    // 0 for eight
+  input  logic [3:0]  merge_bytes,    // 0 to 8
   input  logic        merge_last,
   output logic        room,
   output logic        last_in,        // the segment's last word is in the window
@@ -41,7 +41,7 @@ module bs_window (
   assign fill_aligned = fill - 9'(lag);
   assign room = !last_in && fill_aligned <= 9'sd64;
 
-  assign merge_bits = {merge_bytes == 3'd0, merge_bytes, 3'b000};
+  assign merge_bits = {merge_bytes, 3'b000};
   assign merged = merge ? (aligned | ({merge_data, 64'b0} >> fill_aligned[6:0])) : aligned;
   assign fill_merged = fill_aligned + (merge ? 9'(merge_bits) : 9'sd0);
   assign last_next = last_in || (merge && merge_last);
