@@ -349,8 +349,9 @@ module coef_fifo (
   assign beat_info = {half && !more, first && !half, half, position[5:3], position[2:0], info};
 
   // OUTPUT STAGE
-  // coef_out_ready only steers the load enables of these two beats. Reads
-  // are issued from the registered count, so a beat read is always taken.
+  // coef_out_ready only steers the load enables of these two beats. A beat
+  // moves in only while the stage has room by its registered count, so the
+  // reads and the walk never wait on the port in the same cycle.
   logic [127:0] hold_data;
   logic [43:0]  hold_info;
   logic         load_out;
@@ -360,11 +361,11 @@ module coef_fifo (
   logic         hold_stage_clk;
 
   assign pop = coef_out_valid && coef_out_ready;
-  assign move = read_ready && !read_is_header && (stage_count != 2'd2 || pop);
+  assign move = read_ready && !read_is_header && stage_count != 2'd2;
   assign out_from_hold = stage_count == 2'd2;
   assign load_out = (stage_count == 2'd0 && move) || (stage_count == 2'd1 && pop && move)
                  || (stage_count == 2'd2 && pop);
-  assign load_hold = (stage_count == 2'd1 && move && !pop) || (stage_count == 2'd2 && pop && move);
+  assign load_hold = stage_count == 2'd1 && move && !pop;
 
   clock_gate u_gate_out (
     .clk         (clk),
