@@ -168,14 +168,14 @@ Every slice segment carries its full set of parameter words, dependent segments 
      - TILE_ROWS
      - 59:55 num_tile_rows_minus1, 54:50 index i of the first row in this word, 49:0 first CTB row of tiles i to i+4, 10 bits each. Sent only with tiles_enabled_flag
 
-Unused bits are zero. Sizes and bit depths are given as their values (for example 3 for log2_min_luma_coding_block_size of 8), not as the standard's minus-3 or minus-8 codes. In I slices the reference counts, mvd_l1_zero_flag and cabac_init_flag are zero and MaxNumMergeCand is 5. At most 20 tile columns and 22 tile rows are accepted. The picture width, height and CTB size are not sent in-band: they come from the ring registers (see below), and the core takes a copy of them when it takes the SLICE word of a segment with first_slice_segment_in_pic_flag set, and once after its own reset.
+Unused bits are zero. Sizes and bit depths are given as their values (for example 3 for log2_min_luma_coding_block_size of 8), not as the standard's minus-3 or minus-8 codes. In I slices the reference counts, mvd_l1_zero_flag and cabac_init_flag are zero and MaxNumMergeCand is 5. At most 20 tile columns and 22 tile rows are accepted. The picture width, height and CTB size are not sent in-band: they come from the ring registers (see below), and the core takes a copy of them when it has taken the parameter words of a segment with first_slice_segment_in_pic_flag set.
 
-After end_of_slice_segment_flag equal to 1 the rest of the segment up to ``last`` (rbsp_slice_segment_trailing_bits and any cabac_zero_words) is dropped. Past ``last`` the window supplies zero bits and counts them.
+Emulation prevention removal drops every 0x03 byte that follows two zero bytes, the last byte of a segment included (ITU-T H.265, clause 7.3.1.1). After end_of_slice_segment_flag equal to 1 the rest of the segment up to ``last`` (rbsp_slice_segment_trailing_bits and any cabac_zero_words) is dropped. Past ``last`` the window supplies zero bits and counts them.
 
 Bitstream errors
 ~~~~~~~~~~~~~~~~
 
-An error sets its sticky bit in ERROR_STATUS, sends an ERROR record (with ``syn_out_last``), ends the segment and drops input up to the next parameter word. The next segment then decodes normally. Errors are checked before each operation of the arithmetic decoder, and everything completed before the failing operation is sent. Records therefore can stop part way through a CU. A coefficient block becomes visible once its coded sub-block flags are all known, that is when its sub-block 0 starts. An error before that point drops the block. An error after it ends the block with sub-block 0 sent as zeros, so every block that leaves is whole.
+An error sets its sticky bit in ERROR_STATUS, sends an ERROR record (with ``syn_out_last``), ends the segment and drops input up to the SLICE word of the next independent segment. Dependent segments that follow the failed one are dropped whole, with no record and no beat, because the context snapshot and the neighbour history that they need were never written. They are not counted in SEGMENT_COUNT. The next independent segment then decodes normally. Errors are checked before each operation of the arithmetic decoder, and everything completed before the failing operation is sent. Records therefore can stop part way through a CU. A coefficient block becomes visible once its coded sub-block flags are all known, that is when its sub-block 0 starts. An error before that point drops the block. An error after it ends the block with sub-block 0 sent as zeros, so every block that leaves is whole.
 
 .. list-table:: Error causes
    :header-rows: 1
@@ -406,7 +406,7 @@ Resets
    * - Reset
      - Effect
    * - core alone
-     - clears the front end, the decoder, both FIFOs and the core counters. ``bs_in_ready``, ``syn_out_valid`` and ``coef_out_valid`` are registered from the second synchronizer stage, so they are low at every edge at which the logic is in reset. A segment in progress is lost: after reset the core waits for a new segment's parameter words and drops slice data words that come first. The ring node keeps its registers, shows STATUS bit 2 high, and answers every access; a pending snapshot or error clear is dropped. After reset the core takes a new copy of the picture size
+     - clears the front end, the decoder, both FIFOs and the core counters. ``bs_in_ready``, ``syn_out_valid`` and ``coef_out_valid`` are registered from the second synchronizer stage, so they are low at every edge at which the logic is in reset. A segment in progress is lost. After reset the core drops every word, with no record and no beat, up to the SLICE word of a segment with first_slice_segment_in_pic_flag set, and takes its copy of the picture size with that segment's parameter words. If those words fail their checks, no copy is taken and the core waits for the next picture start. A copy taken at the reset itself could already hold the next picture's size, since the ring may have been written for it. The ring node keeps its registers, shows STATUS bit 2 high, and answers every access; a pending snapshot or error clear is dropped.
    * - ring alone
      - clears the ring registers to their reset values and the ring half of every crossing. The forward path has no reset and passes every packet unchanged, answering none, for the whole reset. The core keeps decoding with its copy of the picture size; a copy request that was pending is dropped and made again after the ring leaves reset
    * - both

@@ -21,6 +21,7 @@ module res_parse
   input  logic                    res_sdh_enabled,
   input  logic [7:0]              seq_resume_idx,
   input  logic                    res_abort,
+  input  logic                    overrun,
   output logic                    range_error,
   // engine
   output logic                    res_owner,
@@ -554,9 +555,10 @@ module res_parse
   end
 
   // A sealed record that the level pipeline does not take in this cycle
-  // must not be overwritten.
+  // must not be overwritten. After an overrun no operation may run, since
+  // the sequencer reports the error before the next one and aborts.
   assign record_phase = s.phase == PH_SIG || s.phase == PH_GREATER1 || s.phase == PH_GREATER2 || s.phase == PH_RUN;
-  assign stall = res_abort || halted
+  assign stall = res_abort || halted || overrun
               || (s.claim_a && !ok_claim_a)
               || (s.claim_b && !ok_claim_b)
               || (record_phase && rec_full && (stage_busy || (header_pending && !header_behind)));

@@ -22,6 +22,7 @@ module residual_dec
   input  logic                    res_sdh_enabled,
   input  logic [7:0]              seq_resume_idx,
   input  logic                    res_abort,
+  input  logic                    overrun,
   output logic                    res_range_error,
   // engine
   output logic                    res_owner,
@@ -92,6 +93,7 @@ module residual_dec
     .res_sdh_enabled     (res_sdh_enabled),
     .seq_resume_idx      (seq_resume_idx),
     .res_abort           (res_abort),
+    .overrun             (overrun),
     .range_error         (res_range_error),
     .res_owner           (res_owner),
     .res_op              (res_op),

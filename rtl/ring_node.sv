@@ -319,7 +319,9 @@ module ring_node
 
   // PICTURE SIZE COPY, CORE HALF
   // A copy request that meets a ring reset is dropped and made again once
-  // the ring is out of reset.
+  // the ring is out of reset. A core reset asks for no copy, because a ring
+  // write for the next picture may already have landed. The sequencer asks
+  // at the next picture start.
   sync_bit u_cfg_ack_sync (
     .clk   (core_clk),
     .reset (core_reset),
@@ -332,7 +334,7 @@ module ring_node
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      cfg_pending <= 1'b1;
+      cfg_pending <= 1'b0;
       cfg_req <= 1'b0;
       cfg_ready <= 1'b0;
     end else begin

@@ -310,6 +310,7 @@ module sagaing_cabac
     .res_sdh_enabled     (res_sdh_enabled),
     .seq_resume_idx      (seq_resume_idx),
     .res_abort           (res_abort),
+    .overrun             (overrun),
     .res_range_error     (res_range_error),
     .res_owner           (res_owner),
     .res_op              (res_op),

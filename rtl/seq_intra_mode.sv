@@ -12,6 +12,7 @@ module seq_intra_mode (
   input  logic [2:0]  cu_log2,
   input  logic        cu_nxn,
   input  logic        avail_left,        // the CTU to the left is available
+  input  logic        abort,             // the segment ended in an error
 
   // mpm_idx and rem_intra_luma_pred_mode bins, after the run
   input  logic        fields_valid,
@@ -217,8 +218,10 @@ module seq_intra_mode (
   end
 
   // SEQUENCE
+  // An error can cut a CU before its fields arrive, so an abort empties the
+  // pipeline as a reset does. Otherwise busy would hold the next CTU start.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || abort) begin
       a_valid <= 1'b0;
       b_valid <= 1'b0;
       have_fields <= 1'b0;

@@ -7,11 +7,13 @@ module seq_param
   input  logic        test_enable,
   input  logic        enable,
   input  logic        skip_mode,
+  input  logic        picture_wait,
   input  logic        param_valid,
   input  logic [63:0] param_data,
   output logic        param_ready,
   output logic        complete,
   output logic        error,
+  output logic        skipped,
 
   // SLICE
   output logic        first_slice,
@@ -73,6 +75,7 @@ module seq_param
   logic [3:0]  kind;
   logic        take;
   logic        slice_ok;
+  logic        slice_drop;
   logic        sequence_ok;
   logic        tile_ok;
   logic        tile_last;
@@ -128,6 +131,13 @@ module seq_param
                && pcm_ok;
   end
 
+  // SEGMENTS TO DROP
+  // After an error, dependent segments are dropped up to the next independent
+  // one, because the snapshot and above-row history they rely on were never
+  // written. After a reset, segments are dropped up to a picture start, where
+  // the picture size copy is taken.
+  assign slice_drop = (skip_mode && param_data[58]) || (picture_wait && !param_data[59]);
+
   // Tile starts must rise from zero; a word covers tiles i to i+4.
   assign tile_limit_minus1 = expect_kind == EXPECT_COLUMNS ? 5'd19 : 5'd21;
 
@@ -167,16 +177,22 @@ module seq_param
       next_index <= '0;
       complete <= 1'b0;
       error <= 1'b0;
+      skipped <= 1'b0;
     end else begin
       complete <= 1'b0;
       error <= 1'b0;
+      skipped <= 1'b0;
       if (take) begin
         case (expect_kind)
           EXPECT_SLICE: begin
-            if (kind == PARAM_SLICE && slice_ok) begin
+            if (kind == PARAM_SLICE && slice_drop) begin
+              skipped <= 1'b1;
+            end else if (kind == PARAM_SLICE && slice_ok) begin
               expect_kind <= EXPECT_ADDRESS;
-            end else if (kind == PARAM_SLICE || !skip_mode) begin
+            end else if (kind == PARAM_SLICE || !(skip_mode || picture_wait)) begin
               error <= 1'b1;
+            end else begin
+              skipped <= 1'b1;
             end
           end
           EXPECT_ADDRESS: begin
@@ -228,7 +244,7 @@ module seq_param
     end
   end
 
-  assign load_slice = take && expect_kind == EXPECT_SLICE && kind == PARAM_SLICE;
+  assign load_slice = take && expect_kind == EXPECT_SLICE && kind == PARAM_SLICE && !slice_drop;
   assign load_address = take && expect_kind == EXPECT_ADDRESS;
   assign load_sequence = take && expect_kind == EXPECT_SEQUENCE;
   assign load_columns = take && expect_kind == EXPECT_COLUMNS;

@@ -276,6 +276,8 @@ module syntax_seq
   logic        param_complete;
   logic        param_error;
   logic        skip_mode;
+  logic        picture_wait;
+  logic        param_skipped;
   logic        first_slice;
   logic        dependent;
   logic [1:0]  slice_type;
@@ -323,11 +325,13 @@ module syntax_seq
     .test_enable         (test_enable),
     .enable              (param_enable),
     .skip_mode           (skip_mode),
+    .picture_wait        (picture_wait),
     .param_valid         (param_valid),
     .param_data          (param_data),
     .param_ready         (param_ready),
     .complete            (param_complete),
     .error               (param_error),
+    .skipped             (param_skipped),
     .first_slice         (first_slice),
     .dependent           (dependent),
     .slice_type          (slice_type),
@@ -625,6 +629,7 @@ module syntax_seq
   // INTRA MODES
   logic        intra_cu_start;
   logic        intra_dc_fill;
+  logic        intra_abort;
   logic        intra_fields;
   logic        intra_chroma;
   logic [2:0]  chroma_syntax;
@@ -648,6 +653,7 @@ module syntax_seq
     .cu_log2       (ctrl.nlog2),
     .cu_nxn        (ctrl.part == 3'd3),
     .avail_left    (ctu_avail_left),
+    .abort         (intra_abort),
     .fields_valid  (intra_fields),
     .prev_flags    (ctrl.prev),
     .run_mpm       (run_mpm),
@@ -2488,7 +2494,7 @@ module syntax_seq
 
   assign quadrant = ctrl.quad;
   assign handover_wait = handover_state && !(luma_ready && chroma_ready);
-  assign block = !credit_ok || handover_wait || overrun;
+  assign block = !credit_ok || handover_wait || (overrun && op_state != OP_LOAD);
   assign stall = res_owner || block || !ready_state;
   assign issue = op_state != OP_NONE && !stall;
 
@@ -2515,7 +2521,8 @@ module syntax_seq
 
   always_comb begin
     error_cause = 4'd0;
-    error_cause[ERR_OVERRUN] = segment_active && op_state != OP_NONE && op_state != OP_LOAD && overrun;
+    error_cause[ERR_OVERRUN] = segment_active && overrun
+                            && ((op_state != OP_NONE && op_state != OP_LOAD) || res_owner);
     error_cause[ERR_EARLY_PARAM] = segment_active && early_param;
     error_cause[ERR_RANGE] = segment_active && (range_error || res_range_error);
     error_cause[ERR_PARAMETER] = param_error || walk_error || (ctrl.st == S_WALK_WAIT && segment_column[9])
@@ -2664,6 +2671,7 @@ module syntax_seq
     if (reset) begin
       events_on <= 1'b0;
       skip_mode <= 1'b0;
+      picture_wait <= 1'b1;
       cfg_take <= 1'b0;
       init_start <= 1'b0;
       restore_start <= 1'b0;
@@ -2677,6 +2685,9 @@ module syntax_seq
         skip_mode <= 1'b0;
       end else if (fault) begin
         skip_mode <= 1'b1;
+      end
+      if (cfg_take) begin
+        picture_wait <= 1'b0;
       end
       cfg_take <= !error_now && advance && hot[S_CFG_TAKE];
       init_start <= !error_now && advance && hot[S_CTX_START] && ctx_task == TASK_INIT;
@@ -2850,6 +2861,7 @@ module syntax_seq
   // INTRA MODE UPDATES
   assign intra_cu_start = events.cu_header && ctrl.intra && !ctrl.pcm;
   assign intra_dc_fill = events.cu_header && !(ctrl.intra && !ctrl.pcm);
+  assign intra_abort = events.error_rec;
   assign intra_fields = events.intra_run;
   assign intra_chroma = events.intra_end;
   assign chroma_syntax = events.chroma4 ? 3'd4 : {1'b0, fixed_bits[1:0]};
@@ -3084,7 +3096,7 @@ module syntax_seq
     end else begin
       cnt_segment <= events.end_segment || events.error_rec;
       cnt_ctu <= events.ctu_start;
-      seg_drop <= events.end_segment || events.error_rec;
+      seg_drop <= events.end_segment || events.error_rec || param_skipped;
     end
   end
 
