@@ -344,7 +344,7 @@ Bitstream front end
    * - ``seg_drop``
      - in
      - 1
-     - pulse: empty the window and drop slice data words up to the next parameter word
+     - pulse: empty the window and drop slice data words up to the next parameter word. The sequencer also pulses it for each parameter word of a segment that it drops (a dependent segment after an error, any segment before a picture start after reset)
    * - ``early_param``
      - out
      - 1
@@ -354,7 +354,7 @@ Bitstream front end
      - 1
      - level: more than 32 bits were consumed past the end of the segment
 
-The window starts on the first data word after a segment's parameter words and never refills past a word tagged ``last``. The input FIFO holds words after emulation prevention removal with their tags (parameter, last, byte count) in flip-flops.
+The window starts on the first data word after a segment's parameter words and never refills past a word tagged ``last``. The input FIFO holds words after emulation prevention removal with their tags (parameter, last, byte count) in flip-flops. A last word that loses its only byte to emulation prevention is kept as an empty last word, tagged with both parameter and last, a pair that no parameter word uses, and the window merges it as zero bytes.
 
 Sequencer and residual decoder
 ------------------------------
@@ -401,6 +401,9 @@ The sequencer owns the engine except while the residual decoder runs. It starts 
    * - ``res_abort``
      - 1
      - to the residual decoder: pulse, drop the transform unit and release the engine (error handling)
+   * - ``overrun``
+     - 1
+     - from the window to both consumers: more than 32 bits were read past ``last``. The residual decoder stalls on it, and the sequencer raises OVERRUN whichever of the two owns the engine
 
 Records and back-pressure
 -------------------------
@@ -427,7 +430,7 @@ The ring node has both clocks and both resets. Its core half holds the core's co
    * - ``cfg_ready``
      - out
      - 1
-     - the copy is current (low from ``cfg_take`` or a core reset until the copy arrives)
+     - the copy is current (low from ``cfg_take`` until the copy arrives, and from a core reset until the first copy after it)
    * - ``cfg_pic_width``, ``cfg_pic_height``, ``cfg_log2_ctb``
      - out
      - 14, 13, 3
@@ -503,6 +506,9 @@ The ring's bubble count is formed in the top level from ``cnt_busy`` and the eng
    * - the ``res_*`` fields, ``seq_resume_idx``, ``res_abort``; ``res_range_error``
      - in; out
      - sequencer
+   * - ``overrun``
+     - in
+     - front end
    * - ``res_owner``, ``res_op[2:0]``, ``res_raw_len[4:0]``, ``res_idx0[7:0]``, ``res_idx1[7:0]``, ``res_bypass_used[2:0]``
      - out
      - engine
