@@ -77,3 +77,13 @@ One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 1
      - 0 (router)
      - 50,692
      - 7,572
+   * - R07
+     - def85ed
+     - drc and lvs on the R06 layout, GDS without macro metal
+     - not run
+     - not run
+     - not run
+     - not run
+     - 32 (M4.S.2, inside the kit's macro abstract)
+     - 
+     - 
