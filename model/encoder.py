@@ -116,14 +116,16 @@ class Generator:
     itself, apart from the decoder, so that decoding its streams checks one
     against the other. knobs override DEFAULT_KNOBS; last_targets forces last
     positions (log2 size, chroma, x, y) and range_error_block plants a level
-    beyond 16 bits in the given block.
+    beyond 16 bits in the given block, in its sub-block of scan index
+    range_error_sub_block where that is given.
     """
 
     def __init__(self, seed, knobs=None):
         self.rng = random.Random(seed)
         self.knobs = dict(DEFAULT_KNOBS)
         if knobs:
-            unknown = set(knobs) - set(DEFAULT_KNOBS) - {"last_targets", "range_error_block", "pcm_sizes"}
+            extra = {"last_targets", "range_error_block", "range_error_sub_block", "pcm_sizes"}
+            unknown = set(knobs) - set(DEFAULT_KNOBS) - extra
             if unknown:
                 raise ValueError(f"unknown knobs {sorted(unknown)}")
             self.knobs.update(knobs)
@@ -756,7 +758,11 @@ class Generator:
         range_error = self.knobs.get("range_error_block")
         self.block_count += 1
         if range_error is not None and self.block_count == range_error:
-            index = next(k for k, value in enumerate(coefficients) if value)
+            target = self.knobs.get("range_error_sub_block")
+            if target is None:
+                index = next(k for k, value in enumerate(coefficients) if value)
+            else:
+                index = next((at(target, n) for n in range(16) if coefficients[at(target, n)]), at(target, 0))
             coefficients[index] = 40000
 
         # Last significant coefficient

@@ -43,6 +43,7 @@ class _VisibilityWatch:
         self.engine = engine
         self.visible = False
         self.armed = False
+        self.sub_block = None
 
     def reach_sub_block_zero(self, flags_known):
         if flags_known:
@@ -104,6 +105,8 @@ class SegmentResult:
     rbsp: bytes = b""
     stats: BinStats = field(default_factory=BinStats)
     coverage: Counter = field(default_factory=Counter)
+    dropped: bool = False
+    error_block: tuple = None      # (cIdx, log2 size, sub-block scan index, visible) of a block an error ended
 
 
 class SegmentDecoder:
@@ -646,6 +649,7 @@ class SegmentDecoder:
             self._sub_blocks(engine, last_sub_block, last_position, sub_block_scan, position_scan, blocks,
                              coded, cidx, log2_size, scan_idx, sdh, sub_blocks)
         except DecodeError:
+            self.result.error_block = (cidx, log2_size, engine.sub_block, engine.visible)
             if engine.visible:
                 self.result.beats.extend(params.block_beats(cidx, log2_size, x0, y0, scan_idx, transform_skip,
                                                             tq_bypass, sub_blocks + [(0, 0, [0] * 16)]))
@@ -663,6 +667,7 @@ class SegmentDecoder:
                     cidx, log2_size, scan_idx, sdh, sub_blocks):
         previous_greater1 = None       # whether the last sub-block with greater1 flags had a 1
         for i in range(last_sub_block, -1, -1):
+            engine.sub_block = i
             if i == 0:
                 engine.reach_sub_block_zero(last_sub_block > 0)
             xs, ys = sub_block_scan[i]
@@ -787,6 +792,12 @@ class Decoder:
     changes it, and a segment with first_slice_segment_in_pic_flag takes a copy.
     check_bypass_runs moves the error checks of bypass bins to the first bin
     of each run (see cabac.ArithmeticDecoder).
+
+    Some segments are dropped whole, with no record and no beat: after a
+    segment that ends in an error, every dependent segment up to the next
+    independent one, because the failed segment never wrote the context
+    snapshot and above-row data they need; and after reset(), every segment up
+    to the next picture start, where the picture size copy is taken.
     """
 
     def __init__(self, width=7680, height=4320, ctb_log2=6, check_bypass_runs=False):
@@ -795,9 +806,30 @@ class Decoder:
         self.check_bypass_runs = check_bypass_runs
         self.picture = None
         self.geometry = None
+        self.after_error = False
+        self.after_reset = False
 
     def set_picture_size(self, width, height, ctb_log2):
         self.registers = (width, height, ctb_log2)
+
+    def reset(self):
+        """Core reset: segments are dropped up to the next picture start."""
+        self.picture = None
+        self.after_error = False
+        self.after_reset = True
+
+    def _drops(self, words):
+        """Whether a segment that starts with these parameter words is dropped."""
+        slice_word = len(words) > 0 and words[0] >> 60 == params.PARAM_SLICE
+        if self.after_reset:
+            if not (slice_word and words[0] >> 59 & 1):
+                return True
+            self.after_reset = False
+        if self.after_error:
+            if slice_word and words[0] >> 58 & 1:
+                return True
+            self.after_error = False
+        return False
 
     def decode_segment(self, words, data, complete=True):
         """Decode one slice segment.
@@ -809,6 +841,9 @@ class Decoder:
         """
         result = SegmentResult()
         result.stats.data_bits = 8 * len(data)
+        if self._drops(words):
+            result.dropped = True
+            return result
         rbsp = remove_emulation_prevention(data)
         result.rbsp = rbsp
         try:
@@ -851,10 +886,10 @@ class Decoder:
             self._fail(result, error.cause, decoder.ctu_address)
         return result
 
-    @staticmethod
-    def _fail(result, cause, address):
+    def _fail(self, result, cause, address):
         result.error = cause
         result.records.append((params.rec_error(cause, address), True))
+        self.after_error = True
 
 
 # ENTRY POINTS FOR STREAM CHECKS

@@ -309,6 +309,55 @@ def test_corrupted_level_range():
     assert result.beats != segment.beats
 
 
+def test_final_emulation_byte_removed():
+    segment = short_picture()
+    head = segment.data[:len(segment.data) // 2].rstrip(b"\x00")
+    assert syntax.remove_emulation_prevention(head + b"\x00\x00\x03") == head + b"\x00\x00"
+    result = decode(segment, data=head + b"\x00\x00\x03")
+    assert result.error == cabac.ERR_OVERRUN and result.rbsp == head + b"\x00\x00"
+
+
+def dependent_picture(seed):
+    sequence = params.SequenceParams(log2_min_cb=3, log2_min_tb=2, log2_max_tb=4, max_depth_intra=1,
+                                     dependent_slice_segments_enabled_flag=1)
+    spec = encoder.PictureSpec(64, 64, 4, sequence, [
+        encoder.SegmentSpec(0, 4, 0, params.SliceParams(slice_type=params.SLICE_I, slice_qp=30)),
+        encoder.SegmentSpec(4, 4, 1),
+        encoder.SegmentSpec(8, 4, 1),
+        encoder.SegmentSpec(12, 2, 0, params.SliceParams(slice_type=params.SLICE_P, slice_qp=31)),
+        encoder.SegmentSpec(14, 2, 1),
+    ])
+    return encoder.Generator(seed).picture(spec)
+
+
+def test_dependent_segments_after_error_dropped():
+    segments = dependent_picture(13)
+    decoder = syntax.Decoder(64, 64, 4)
+    first = decoder.decode_segment(segments[0].words, segments[0].data[:len(segments[0].data) // 2])
+    assert first.error == cabac.ERR_OVERRUN
+    for segment in segments[1:3]:
+        result = decoder.decode_segment(segment.words, segment.data)
+        assert result.dropped and not result.records and not result.beats and result.stats.segments == 0
+    for segment in segments[3:]:
+        result = decoder.decode_segment(segment.words, segment.data)
+        assert not result.dropped and result.error == 0
+        assert result.records == segment.records and result.beats == segment.beats
+
+
+def test_segments_after_reset_dropped_to_picture_start():
+    segments = dependent_picture(14)
+    decoder = syntax.Decoder(64, 64, 4)
+    decoder.decode_segment(segments[0].words, segments[0].data)
+    decoder.reset()
+    decoder.set_picture_size(128, 64, 5)
+    for segment in segments[1:]:
+        assert decoder.decode_segment(segment.words, segment.data).dropped
+    decoder.set_picture_size(64, 64, 4)
+    for segment in segments:
+        result = decoder.decode_segment(segment.words, segment.data)
+        assert not result.dropped and result.records == segment.records and result.beats == segment.beats
+
+
 def test_zero_words_dropped():
     sequence = params.SequenceParams(log2_min_cb=3, log2_min_tb=2, log2_max_tb=4)
     spec = encoder.PictureSpec(64, 64, 4, sequence,
@@ -375,8 +424,11 @@ def test_case_sizes():
 def test_error_case_outcomes():
     segments = vectors.read_case(os.path.join(CASES, "errors"))
     results, _, _ = vectors.decode_case(segments)
-    assert [result.error for result in results] == gen_cases.EXPECTED_ERRORS["errors"]
+    assert [gen_cases.outcome(result) for result in results] == gen_cases.EXPECTED_ERRORS["errors"]
     for result in results:
+        if result.dropped:
+            assert not result.records and not result.beats
+            continue
         assert result.records[-1][1] and sum(last for _, last in result.records) == 1
     again, _, _ = vectors.decode_case(segments, check_bypass_runs=True)
     assert [r.records for r in again] == [r.records for r in results]
