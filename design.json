@@ -86,7 +86,7 @@
       "+case=errors +traffic=random +seed=7",
       "+case=dc32 +traffic=coef_stall +seed=8",
       "+case=last_suffix +traffic=random +seed=9",
-      "+case=resolution +traffic=random +seed=10",
+      "+case=resolution +traffic=random +reset=core +reset_percent=5 +seed=10",
       "+case=short +traffic=coef_stall +reset=core +seed=11",
       "+case=errors +traffic=coef_stall +reset=ring +seed=12"
     ]

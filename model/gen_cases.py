@@ -29,6 +29,14 @@ def picture(generator, width, height, ctb_log2, sequence, layout):
     return generator.picture(PictureSpec(width, height, ctb_log2, sequence, segments))
 
 
+# 32x32 luma blocks with every one of their 64 sub-blocks coded, one a CU
+FULL_LUMA32 = (5, 0, 31, 31)
+DC_LUMA32 = (5, 0, 0, 0)
+FULL_BLOCK_KNOBS = dict(csbf=1.0, cbf_luma=1.0, cbf_chroma=0.0, dc_only=0.0, intra_nxn=0.0)
+FULL_BLOCK_SEQUENCE = SequenceParams(log2_min_cb=5, log2_min_tb=2, log2_max_tb=5, max_depth_inter=0,
+                                     max_depth_intra=0, sign_data_hiding_enabled_flag=1)
+
+
 # CASES
 
 def case_intra():
@@ -160,6 +168,11 @@ def case_dc32():
     pictures = []
     for qp in (26, 38):
         pictures += picture(generator, 416, 224, 5, sequence, [(0, 91, 0, slice_params(SLICE_I, qp))])
+
+    # Blocks of 129 FIFO entries each, mostly back to back, with DC-only blocks between
+    targets = [FULL_LUMA32, FULL_LUMA32, DC_LUMA32, FULL_LUMA32, FULL_LUMA32, FULL_LUMA32, DC_LUMA32, FULL_LUMA32]
+    full = Generator(1607, dict(FULL_BLOCK_KNOBS, last_targets=targets))
+    pictures += picture(full, 128, 64, 5, FULL_BLOCK_SEQUENCE, [(0, 8, 0, slice_params(SLICE_I, 30))])
     return pictures
 
 
@@ -215,14 +228,68 @@ def truncate(segment, length, complete):
     return replace(segment, data=segment.data[:length], complete=complete)
 
 
-def first_cut(segment, cause, step, complete):
-    """Shortest robust cut, from 60% of the data on, that ends the segment with the given cause."""
+def first_cut(segment, cause, step, complete, before=()):
+    """Shortest robust cut, from 60% of the data on, that ends the segment with the given cause.
+
+    before lists the segments of the picture that come ahead of it.
+    """
     for length in range(len(segment.data) * 6 // 10 // step * step, len(segment.data), step):
         cut = truncate(segment, length, complete)
-        results, _, _ = vectors.decode_case([cut])
-        if results[0].error == cause and len(results[0].records) > 2 and robust([cut]):
+        results, _, _ = vectors.decode_case(list(before) + [cut])
+        if results[-1].error == cause and len(results[-1].records) > 2 and robust(list(before) + [cut]):
             return cut
     raise RuntimeError(f"no robust cut gives error cause {cause}")
+
+
+def cut_in_block(segment, cause, step, complete, sub_blocks):
+    """Robust cut, from half of the data on, whose error strikes in the segment's last 32x32 luma block
+    while it parses a sub-block whose scan index is in sub_blocks."""
+    results, _, _ = vectors.decode_case([segment])
+    before = max(k for k, (info, _) in enumerate(results[0].beats) if info & FIRST_BEAT and info & 0x1F == 5 << 2)
+
+    def outcome_at(length):
+        cut = truncate(segment, length, complete)
+        results, _, _ = vectors.decode_case([cut])
+        place = results[0].error_block
+        inside = results[0].error == cause and place is not None and place[:2] == (0, 5)
+        return cut, results[0], inside and len(results[0].beats) >= before and place[2] in sub_blocks
+
+    # A coarse pass finds where the decoder first gets that far, and a fine pass the first cut from there
+    coarse = 8 * step
+    start = len(segment.data) // 2 // step * step
+    for length in range(start, len(segment.data), coarse):
+        _, result, _ = outcome_at(length)
+        place = result.error_block
+        if len(result.beats) > before or (place is not None and place[2] <= max(sub_blocks)
+                                          and len(result.beats) >= before):
+            break
+        start = length
+    for length in range(start, len(segment.data), step):
+        cut, _, wanted = outcome_at(length)
+        if wanted and robust([cut]):
+            return cut
+    raise RuntimeError(f"no robust cut gives error cause {cause} in sub-blocks {sub_blocks}")
+
+
+def cut_before_emulation_byte(segment):
+    """Shortest robust truncated cut, from 60% of the data on, that ends in 00 00 03.
+
+    The final 0x03 is an emulation prevention byte and is removed, so the decoder reads the two zero bytes
+    and then zeros. The cut is taken only where keeping the 0x03 as data would change the outputs.
+    """
+    for length in range(len(segment.data) * 6 // 10, len(segment.data)):
+        head = segment.data[:length]
+        if head[-1] == 0:
+            continue
+        cut = replace(segment, data=head + b"\x00\x00\x03", complete=True)
+        # 00 00 03 03 leaves the second 0x03 in the RBSP, as a front end that kept a final 0x03 would
+        kept = replace(segment, data=head + b"\x00\x00\x03\x03", complete=True)
+        results, _, _ = vectors.decode_case([cut])
+        other, _, _ = vectors.decode_case([kept])
+        if (results[0].error == cabac.ERR_OVERRUN and len(results[0].records) > 2
+                and (results[0].records, results[0].beats) != (other[0].records, other[0].beats) and robust([cut])):
+            return cut
+    raise RuntimeError("no robust cut ending in an emulation prevention byte changes the outputs")
 
 
 def case_errors():
@@ -242,6 +309,58 @@ def case_errors():
     early[0] = first_cut(early[0], cabac.ERR_EARLY_PARAM, 8, False)
     padded = pair(2004, zero_words=3)
     segments = overrun + value_range + early + padded
+
+    # Errors inside 32x32 luma blocks of 64 coded sub-blocks, the CU before it holding another such block
+    def full_pair(seed, knobs=None):
+        knobs = dict(FULL_BLOCK_KNOBS, last_targets=[FULL_LUMA32] * 4, **(knobs or {}))
+        return picture(Generator(seed, knobs), 64, 64, 5, FULL_BLOCK_SEQUENCE, [
+            (0, 2, 0, slice_params(SLICE_I, 30)),
+            (2, 2, 0, slice_params(SLICE_I, 33)),
+        ])
+
+    full_overrun = full_pair(2005)
+    full_overrun[0] = cut_in_block(full_overrun[0], cabac.ERR_OVERRUN, 1, True, range(38, 43))
+    full_range = full_pair(2006, dict(range_error_block=2, range_error_sub_block=0))
+    full_early = full_pair(2007)
+    full_early[0] = cut_in_block(full_early[0], cabac.ERR_EARLY_PARAM, 8, False, range(10, 31))
+    full_overrun_zero = full_pair(2008)
+    full_overrun_zero[0] = cut_in_block(full_overrun_zero[0], cabac.ERR_OVERRUN, 1, True, range(0, 1))
+    segments += full_overrun + full_range + full_early + full_overrun_zero
+
+    # Dependent segments that follow an error are dropped up to the next independent segment
+    dependent = replace(sequence, dependent_slice_segments_enabled_flag=1)
+    after_overrun = picture(Generator(2009), 64, 64, 4, dependent, [
+        (0, 6, 0, slice_params(SLICE_P, 30, slice_sao_luma_flag=1)),
+        (6, 3, 1, None),
+        (9, 2, 1, None),
+        (11, 3, 0, slice_params(SLICE_I, 31)),
+        (14, 2, 1, None),
+    ])
+    after_overrun[0] = first_cut(after_overrun[0], cabac.ERR_OVERRUN, 1, True)
+    after_early = picture(Generator(2010), 64, 64, 4, dependent, [
+        (0, 5, 0, slice_params(SLICE_B, 29, max_num_merge_cand=3)),
+        (5, 4, 1, None),
+        (9, 3, 1, None),
+        (12, 4, 0, slice_params(SLICE_P, 32)),
+    ])
+    after_early[1] = first_cut(after_early[1], cabac.ERR_EARLY_PARAM, 8, False, after_early[:1])
+    segments += after_overrun + after_early
+
+    # A truncated segment whose data ends in an emulation prevention byte
+    final_byte = pair(2011)
+    final_byte[0] = cut_before_emulation_byte(final_byte[0])
+    segments += final_byte
+
+    # Cut points, found by moving the cut across the data, that each showed a fault of its own: the ERROR
+    # record never sent, the next segment stalled after its SLICE record (after OVERRUN and after
+    # EARLY_PARAM), sub-block 0 of a visible block not sent as zeros, and a block ended before sub-block 0
+    # whose beats did not match.
+    for seed, length, complete, maker in ((2001, 6, True, pair), (5006, 519, True, full_pair),
+                                          (5006, 256, False, full_pair), (2001, 61, True, pair),
+                                          (2003, 14, True, pair)):
+        found = maker(seed)
+        found[0] = truncate(found[0], length, complete)
+        segments += found
     if not robust(segments):
         raise RuntimeError("error case outputs depend on the bypass check grouping")
     return segments
@@ -260,7 +379,16 @@ CASES = {
     "short": case_short,
 }
 
-EXPECTED_ERRORS = {"errors": [1, 0, 4, 0, 2, 0, 0, 0]}
+DROPPED = "dropped"
+EXPECTED_ERRORS = {"errors": [1, 0, 4, 0, 2, 0, 0, 0,
+                              1, 0, 4, 0, 2, 0, 1, 0,
+                              1, DROPPED, DROPPED, 0, 0, 0, 2, DROPPED, 0,
+                              1, 0,
+                              1, 0, 1, 0, 2, 0, 1, 0, 1, 0]}
+
+
+def outcome(result):
+    return DROPPED if result.dropped else result.error
 
 
 # CHECKS
@@ -269,8 +397,12 @@ def round_trip(name, segments, results):
     """Every segment decodes to the generator's own outputs; an error segment to a prefix of them."""
     expected_errors = EXPECTED_ERRORS.get(name, [0] * len(segments))
     for index, (segment, result, cause) in enumerate(zip(segments, results, expected_errors)):
-        if result.error != cause:
-            raise RuntimeError(f"{name} segment {index}: error {result.error:#x}, expected {cause:#x}")
+        if outcome(result) != cause:
+            raise RuntimeError(f"{name} segment {index}: outcome {outcome(result)}, expected {cause}")
+        if cause == DROPPED:
+            if result.records or result.beats:
+                raise RuntimeError(f"{name} segment {index}: a dropped segment has outputs")
+            continue
         if cause == 0:
             if result.records != segment.records or result.beats != segment.beats:
                 raise RuntimeError(f"{name} segment {index}: decoded outputs differ from the generator's")

@@ -9,6 +9,7 @@ module sagaing_cabac_tb;
   string case_name;
   string traffic;
   string reset_kind;
+  int    reset_percent;   // records out before the first core reset
   int    seed;
   real   core_period;
   logic [5:0] node_id;
@@ -53,6 +54,10 @@ module sagaing_cabac_tb;
     endcase
     if (reset_kind != "none" && reset_kind != "core" && reset_kind != "ring")
       $fatal(1, "unknown reset %s (none, core or ring)", reset_kind);
+    if (!$value$plusargs("reset_percent=%d", reset_percent))
+      reset_percent = 25;
+    if (reset_percent < 0 || reset_percent >= 60)
+      $fatal(1, "reset_percent %0d is not below the second core reset at 60", reset_percent);
   end
 
   // CLOCKS
@@ -643,7 +648,7 @@ module sagaing_cabac_tb;
 
   // PICTURE SIZE
   // Picture p's size is written while picture p - 1 is decoded, once its copy has been taken, and the source
-  // holds picture p's first SLICE word until then. A core reset may move picture_allowed back.
+  // holds picture p's first SLICE word until then.
   task automatic picture_writer();
     forever begin
       int p;
@@ -655,10 +660,10 @@ module sagaing_cabac_tb;
         picture_allowed = p;
         continue;
       end
-      if (syntax_matched <= picture_started_line[p - 1] || syntax_matched <= reset_copy_line)
+      if (syntax_matched <= picture_started_line[p - 1])
         continue;
       u_ring.acquire();
-      if (picture_allowed + 1 == p && syntax_matched > picture_started_line[p - 1] && syntax_matched > reset_copy_line) begin
+      if (picture_allowed + 1 == p && syntax_matched > picture_started_line[p - 1]) begin
         u_ring.poll(REG_STATUS, 32'(1 << STATUS_COPY), 0, 50, "the picture size copy");
         write_picture_size(p);
         picture_allowed = p;
@@ -668,15 +673,56 @@ module sagaing_cabac_tb;
   endtask
 
   // CORE RESET
-  int  restart_segment;
-  int  core_resets;
-  int  reset_copy_line;   // record whose arrival shows the copy taken after the last core reset
+  // After a core reset the core drops every segment up to the next picture start, where it takes its size
+  // copy. The source first sends segments that are not picture starts, which must give nothing, and then the
+  // next picture, or the current one again when it is the last.
+  int   restart_segment;   // first segment whose outputs are checked after the last core reset
+  int   core_resets;
+  int   resume_line;       // picture start that ends the drop after a core reset
+  logic dropping;          // no output may arrive until the core takes the word at resume_line
+
+  initial begin
+    dropping = 0;
+    resume_line = NONE;
+  end
+
+  // Checked between edges, so a stale or dropped output is named before a checker compares it.
+  always @(negedge core_clk)
+    if (dropping && (syn_out_valid || coef_out_valid))
+      fail($sformatf("%s offered after the core reset before the picture start at stimulus line %0d was taken",
+                     syn_out_valid ? "a record" : "a beat", resume_line));
+
+  always @(posedge core_clk)
+    if (dropping && bs_in_valid && bs_in_ready && source_line == resume_line)
+      dropping <= 0;
+
+  function automatic int output_picture();
+    int s;
+    s = 0;
+    for (int i = 0; i < segments; i++)
+      if (segment_syntax[i] <= syntax_matched && segment_syntax[i + 1] > segment_syntax[i])
+        s = i;
+    return segment_picture[s];
+  endfunction
 
   task automatic core_reset_in_traffic(input int at_percent, input bit stall_outputs);
-    int s;
+    int d;
+    int c;
+    int p;
+    int x;
+    int detour_end;
     longint asserted_cycle;
     while (syntax_matched < records * at_percent / 100)
       @(posedge core_clk);
+
+    // Where a later picture has a size of its own, the reset comes after its ring write and before the
+    // current picture's outputs are all out.
+    forever begin
+      c = output_picture();
+      if (c + 1 >= pictures || !picture_listed[c + 1] || picture_allowed > c)
+        break;
+      @(posedge core_clk);
+    end
 
     // Fill both FIFOs first, so the reset meets every enable low.
     if (stall_outputs) begin
@@ -687,7 +733,8 @@ module sagaing_cabac_tb;
     #(core_period * 0.1 * (1 + (seed + at_percent) % 8));
     core_rst_n = 0;
     asserted_cycle = core_cycle;
-    $display("core reset at record %0d, beat %0d, stimulus line %0d", syntax_matched, coef_matched, source_line);
+    $display("core reset at record %0d, beat %0d, stimulus line %0d, in picture %0d with the size of picture %0d written",
+             syntax_matched, coef_matched, source_line, c, picture_allowed);
 
     u_ring.acquire();
     u_ring.poll(REG_STATUS, 32'(1 << STATUS_CORE_RESET), 32'(1 << STATUS_CORE_RESET), 40, "STATUS to show the core in reset");
@@ -695,36 +742,52 @@ module sagaing_cabac_tb;
     while (core_cycle - asserted_cycle < 200)
       @(posedge core_clk);
 
-    // Resend from the last independent segment whose outputs have not all arrived.
-    s = 0;
+    // The segment whose outputs were in progress, its picture and the picture that follows
+    d = 0;
     for (int i = 0; i < segments; i++)
       if (segment_syntax[i] <= syntax_matched && segment_coef[i] <= coef_matched && segment_stimulus[i] <= source_line)
-        s = i;
-    while (s > 0 && segment_dependent[s])
-      s--;
-    restart_segment = s;
+        d = i;
+    c = segment_picture[d];
+    p = (c + 1 < pictures) ? c + 1 : c;
+
+    // A segment that is not a picture start and that the source may send now: the one in progress, one
+    // after it, or one before it
+    x = -1;
+    for (int i = d; i < segments && x < 0; i++)
+      if (segment_picture[i] <= picture_allowed && picture_first_segment[segment_picture[i]] != i)
+        x = i;
+    for (int i = d - 1; i >= 0 && x < 0; i--)
+      if (picture_first_segment[segment_picture[i]] != i)
+        x = i;
+    if (x < 0)
+      $fatal(1, "the case has no segment that is not a picture start, so the drop after a core reset is not tested");
+    detour_end = (p == c + 1 && x >= d && segment_picture[x] == c) ? picture_first_line[p] : segment_stimulus[x + 1];
+
+    restart_segment = picture_first_segment[p];
     core_resets++;
-    reset_copy_line = segment_syntax[s + 1] - 1;
-    for (int i = segment_syntax[s + 1] - 1; i >= segment_syntax[s]; i--)
-      if (record_type(i) == RECORD_CTU)
-        reset_copy_line = i;
-    error_clear_line = segment_syntax[s];
-    // The core takes a copy of the picture size when it leaves reset.
-    write_picture_size(segment_picture[s]);
-    picture_allowed = segment_picture[s];
-    u_source.restart(segment_stimulus[s]);
-    u_syntax.restart(segment_syntax[s]);
-    u_coef.restart(segment_coef[s]);
+    error_clear_line = segment_syntax[restart_segment];
+    resume_line = picture_first_line[p];
+    dropping = 1;
+    u_source.restart(segment_stimulus[x], detour_end, resume_line);
+    u_syntax.restart(segment_syntax[restart_segment]);
+    u_coef.restart(segment_coef[restart_segment]);
     hold_outputs = 0;
     force_ready = 1;
-    $display("resending from segment %0d: stimulus line %0d, record %0d, beat %0d",
-             s, segment_stimulus[s], segment_syntax[s], segment_coef[s]);
+    $display("resending stimulus lines %0d to %0d from segment %0d, all to be dropped, then picture %0d from line %0d, record %0d, beat %0d",
+             segment_stimulus[x], detour_end - 1, x, p, resume_line, segment_syntax[restart_segment],
+             segment_coef[restart_segment]);
     #(core_period * 0.13 * (1 + seed % 7));
     core_rst_n = 1;
 
-    // The snapshot asked for during the reset was dropped.
+    // The snapshot asked for during the reset was dropped, and no size copy is taken before the picture start.
     u_ring.poll(REG_STATUS, 32'((1 << STATUS_CORE_RESET) | (1 << STATUS_SNAPSHOT)), 0, 60,
                 "STATUS to show the core out of reset with no snapshot pending");
+    for (int i = 0; i < 10 && dropping; i++) begin
+      logic [31:0] status;
+      u_ring.read(REG_STATUS, status);
+      if (dropping && status[STATUS_COPY])
+        fail("a picture size copy was asked for after the core reset, before the next picture start was sent");
+    end
     u_ring.release_ring();
     repeat (200) @(posedge core_clk);
     force_ready = 0;
@@ -740,7 +803,7 @@ module sagaing_cabac_tb;
     hold_pictures = 1;
     while (bs_in_valid && u_source.picture_start(source_line))
       @(posedge core_clk);
-    while (picture_accepted >= 0 && (syntax_matched <= picture_started_line[picture_accepted] || syntax_matched <= reset_copy_line))
+    while (picture_accepted >= 0 && syntax_matched <= picture_started_line[picture_accepted])
       @(posedge core_clk);
     u_ring.poll(REG_STATUS, 32'(1 << STATUS_COPY), 0, 50, "no picture size copy pending");
 
@@ -777,7 +840,6 @@ module sagaing_cabac_tb;
     ring_checking = 0;
     ring_foreign = 0;
     core_resets = 0;
-    reset_copy_line = -1;
     restart_segment = 0;
     error_clear_line = 0;
     wait (source_loaded && syntax_loaded && coef_loaded);
@@ -799,7 +861,7 @@ module sagaing_cabac_tb;
     @(posedge core_clk);
     #(core_period * 0.3);
     core_rst_n = 1;
-    u_ring.poll(REG_STATUS, 32'((1 << STATUS_CORE_RESET) | (1 << STATUS_COPY)), 0, 60, "the core to leave reset and take its size copy");
+    u_ring.poll(REG_STATUS, 32'((1 << STATUS_CORE_RESET) | (1 << STATUS_COPY)), 0, 60, "the core to leave reset");
     u_ring.read_expect(REG_ERROR_STATUS, 0);
 
     started = 1;
@@ -807,7 +869,7 @@ module sagaing_cabac_tb;
       picture_writer();
       error_gates();
       if (reset_kind == "core") begin
-        core_reset_in_traffic(25, 1);
+        core_reset_in_traffic(reset_percent, 1);
         core_reset_in_traffic(60, 0);
       end
       if (reset_kind == "ring")

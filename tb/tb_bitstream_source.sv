@@ -20,6 +20,8 @@ module tb_bitstream_source
   logic [71:0] stimulus [0:MAX_STIMULUS-1];
   logic [63:0] random_state;
   int          gap_left;
+  int          jump_at;        // the line that follows a detour, NONE without one
+  int          jump_to;        // where the source goes on after the detour
 
   function automatic int draw(input int limit);
     random_state = advance(random_state);
@@ -37,6 +39,8 @@ module tb_bitstream_source
     line = 0;
     lines = 0;
     gap_left = 0;
+    jump_at = NONE;
+    jump_to = NONE;
     loaded = 0;
     path = {case_folder(), "stimulus.hex"};
     if (!file_exists(path))
@@ -64,8 +68,16 @@ module tb_bitstream_source
     bs_in_data <= stimulus[index][63:0];
   endfunction
 
-  // Start again at a segment boundary. Called while the core is in reset and its port closed.
-  task automatic restart(input int index);
+  // Start again at a segment boundary, send the lines up to detour_end and go on at resume. Called while
+  // the core is in reset and its port closed.
+  task automatic restart(input int index, input int detour_end, input int resume);
+    jump_at = NONE;
+    if (index == detour_end)
+      index = resume;
+    else begin
+      jump_at = detour_end;
+      jump_to = resume;
+    end
     line = index;
     gap_left = 0;
     bs_in_valid = index < lines && index < stop_line && !(hold_pictures && picture_start(index));
@@ -82,6 +94,10 @@ module tb_bitstream_source
       next = line;
       if (bs_in_valid && bs_in_ready)
         next = line + 1;
+      if (next == jump_at) begin
+        next = jump_to;
+        jump_at = NONE;
+      end
 
       // A word offered stays until it is taken.
       if (!bs_in_valid || bs_in_ready) begin
