@@ -79,3 +79,38 @@ The plan was reviewed once before design work, against the requirements only, by
      - gate size count after synthesis; skew script after the clock tree
 
 One finding was not taken as written: the cell ceiling of 100,000 in the locked limits was questioned as too loose. It stays, because synthesis settings alone move the count by half, and the outline fixed at RTL freeze from the measured area holds the size.
+
+Second review
+-------------
+
+A second reading of the plan worked four more cases through the coefficient FIFO, the bitstream error rules and the core reset. Two were already handled by the design and now have directed tests; two needed a fix in the RTL and the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-14
+     - A 32x32 block with all 64 sub-blocks coded needs 1 + 64 x 2 = 129 entries. Its mask is complete only after sub-block 1's flag, and nothing of it can be read before its header, so a header written when the block ends would hang a 128-entry FIFO.
+     - high
+     - Already the design: the header entry is reserved with the block's first record and written when sub-block 0 starts, when the block holds at most 127 entries, and the block is readable from then on.
+     - bench run ``case=dc32,traffic=coef_stall,seed=8`` (six such blocks, mostly back to back). With the FIFO's write limit cut to 126 entries in a scratch copy, that run stopped on the watchdog in the third picture
+   * - DR-15
+     - An error while sub-block 40 of a 64-sub-block block is parsed leaves an unfinished block in the FIFO, so the reader waits for a header that never comes; an error in sub-block 0 leaves the promised sub-block 0 missing.
+     - high
+     - Already the design: before sub-block 0 the write pointer goes back to the block's header entry and the block is dropped; from sub-block 0 on the block ends with sub-block 0 sent as zeros.
+     - bench runs ``case=errors,traffic=random,seed=7`` and ``case=errors,traffic=coef_stall,reset=ring,seed=12`` (OVERRUN at sub-block 42, EARLY_PARAM at sub-block 29, RANGE and OVERRUN in sub-block 0, each followed by a segment that must decode)
+   * - DR-16
+     - A segment fails before its end, so its end-of-segment snapshot and the history of its remaining CTUs are never written. A dependent segment that follows restores an older snapshot and decodes plausible wrong output.
+     - high
+     - After an error, dependent segments are dropped whole, with no output, up to the next independent segment.
+     - the two errors runs (an independent and a dependent segment each ended by an error and followed by dropped dependent segments). The RTL before the fix decoded the dependent segment and failed at record 896
+   * - DR-17
+     - The ring is written for the next picture's width while the current picture decodes, then the core alone is reset. A copy taken at reset gets the new width, and the current picture's remaining slices decode with the wrong row length.
+     - high
+     - After a core reset the core drops input up to a segment that starts a picture and takes its copy there, never at the reset itself.
+     - bench run ``case=resolution,traffic=random,reset=core,reset_percent=5,seed=10`` (reset in picture 0 after picture 1's registers were written), and the core-reset runs of ``inter`` and ``short``, which now send segments that are not picture starts after the reset and check that they give nothing. All three failed on the RTL before the fix

@@ -53,8 +53,13 @@ foreach count [list [expr {int(floor($steps))}] [expr {int(ceil($steps))}]] {
         set core_width $width
     }
 }
-puts [format "Floorplan: cells %.1f um2 after scan, macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%" \
+puts [format "Derived outline: cells %.1f um2 after scan, macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%" \
     $cell_area $macro_area $core_width $core_height \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# The frozen outline is used. The floorplan check holds its utilization to the target.
+lassign $frozen_core core_width core_height
+puts [format "Frozen outline: core %.3f x %.3f um, utilization %.2f%%" $core_width $core_height \
     [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -die_area "0 0 $core_width $core_height" -core_area "0 0 $core_width $core_height" -site $site

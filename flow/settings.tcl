@@ -48,6 +48,10 @@ set utilization 0.52
 set utilization_tolerance 0.01
 set aspect_ratio 1.4                    ;# width over height
 
+# The outline was fixed at RTL freeze from 7,575.1 um2 of cells after scan and 2,156.9 um2 of
+# macros. The floorplan still prints the outline that the netlist would give.
+set frozen_core {163.296 116.640}
+
 # Macro origins on the M4 track grid (0.048 um) and rows (0.27 um) meet every 2.16 um,
 # so the core height is a multiple of it and macros flush to the north edge keep their pins on track.
 set height_step 2.160
