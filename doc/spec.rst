@@ -187,7 +187,29 @@ Floorplan
 
 The outline is a rectangle of 1.4:1, wider than tall, so data flows west to east along the long side. Utilization counts standard-cell area after scan insertion plus macro area over the core area, at 52%. Padding, taps and fill are not counted.
 
-The macros take 2,156.9 um2: five 128x64 macros of 16.72 by 21.60 um (361.2 um2 each) and four 64x28 macros of 14.63 by 6.00 um (87.8 um2 each). With the planned 6,000 um2 of cells the core is 15,686 um2, about 148 by 106 um. The outline is fixed at RTL freeze from the measured cell area; the flow computes it from the synthesized area and the scan increase.
+The macros take 2,156.9 um2: five 128x64 macros of 16.72 by 21.60 um (361.2 um2 each) and four 64x28 macros of 14.63 by 6.00 um (87.8 um2 each). With the planned 6,000 um2 of cells the core would be 15,686 um2, about 148 by 106 um.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL was frozen at commit eb2f5ea. From then on an RTL change needs a reason from a report, a review or a failing test. The outline was fixed from that RTL's netlist:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - standard-cell area after the scan swap
+     - 7,575.1 um2 (50,743 cells after synthesis)
+   * - macro area
+     - 2,156.9 um2
+   * - core area at 52%
+     - 18,715.4 um2, 161.87 x 115.62 um at 1.4:1
+   * - outline, height rounded to the 2.16 um step that keeps macro pins on the M4 tracks
+     - 163.296 x 116.640 um, 19,046.9 um2, 51.09%, aspect 1.400
+
+The die is the core, with no ring around it, so the die is also 163.296 x 116.640 um. flow/settings.tcl holds the frozen outline, and the floorplan check holds its utilization within one point of 52%.
 
 - West band: the front end, with the input FIFO macro flush to the west edge in the south-west, mirrored so its pins face east. Bitstream pins are on the west edge north of it.
 - Center: window, bin engine and context store as one tight group, with the next-context logic of the sequencer and the residual decoder on either side.
