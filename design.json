@@ -87,7 +87,7 @@
       "+case=dc32 +traffic=coef_stall +seed=8",
       "+case=last_suffix +traffic=random +seed=9",
       "+case=resolution +traffic=random +reset=core +reset_percent=5 +seed=10",
-      "+case=short +traffic=coef_stall +reset=core +seed=11",
+      "+case=short +traffic=coef_stall +reset=core +scan=capture +seed=11",
       "+case=errors +traffic=coef_stall +reset=ring +seed=12"
     ]
   },

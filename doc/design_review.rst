@@ -51,7 +51,7 @@ The plan was reviewed once before design work, against the requirements only, by
      - A register behind a closed clock gate never sees the synchronous reset: after a core reset with ``coef_out_ready`` low, the FIFO pointers keep stale values and present stale beats.
      - high
      - The clock gate opens on its enable or on the domain reset, and gates sit only on groups of 16 flip-flops or more.
-     - bench runs ``case=inter,traffic=random,reset=core,seed=3`` (a core reset with both FIFOs full) and ``case=short,traffic=coef_stall,reset=core,seed=11``; the four-state reset simulation
+     - bench runs ``case=inter,traffic=random,reset=core,seed=3`` (a core reset with both FIFOs full) and ``case=short,traffic=coef_stall,reset=core,scan=capture,seed=11``; the four-state reset simulation
    * - DR-09
      - With a two-stage synchronizer ``bs_in_ready`` is still 1 at the edge where the logic resets, so a word is taken and lost; in ring reset the node drops packets for other nodes.
      - medium

@@ -9,6 +9,7 @@ module sagaing_cabac_tb;
   string case_name;
   string traffic;
   string reset_kind;
+  string scan_kind;
   int    reset_percent;   // records out before the first core reset
   int    seed;
   real   core_period;
@@ -54,6 +55,10 @@ module sagaing_cabac_tb;
     endcase
     if (reset_kind != "none" && reset_kind != "core" && reset_kind != "ring")
       $fatal(1, "unknown reset %s (none, core or ring)", reset_kind);
+    if (!$value$plusargs("scan=%s", scan_kind))
+      scan_kind = "none";
+    if (scan_kind != "none" && scan_kind != "capture")
+      $fatal(1, "unknown scan %s (none or capture)", scan_kind);
     if (!$value$plusargs("reset_percent=%d", reset_percent))
       reset_percent = 25;
     if (reset_percent < 0 || reset_percent >= 60)
@@ -87,6 +92,7 @@ module sagaing_cabac_tb;
   // DESIGN
   logic         core_rst_n;
   logic         ring_rst_n;
+  logic         scan_mode;
   logic         bs_in_valid;
   logic         bs_in_ready;
   logic [63:0]  bs_in_data;
@@ -143,7 +149,7 @@ module sagaing_cabac_tb;
     .ring_out_data  (ring_out_data),
     .ring_node_id   (node_id),
     .scan_en        (1'b0),
-    .scan_mode      (1'b0),
+    .scan_mode      (scan_mode),
     .scan_in        ('0),
     .scan_out       ()
   );
@@ -475,7 +481,9 @@ module sagaing_cabac_tb;
 
   // PORTS CLOSED IN RESET
   // The logic is in reset from the fourth edge after the reset input falls to the third after it rises, and the
-  // ports, registered from the second synchronizer stage, are closed at each of those edges.
+  // ports, registered from the second synchronizer stage, are closed at each of those edges. With scan_mode
+  // high the reset input drives the logic directly, so the registered ports are closed from the second edge
+  // after it falls and may open at the first edge after it rises.
   int core_low_edges;
   int core_high_edges;
   int ring_low_edges;
@@ -489,7 +497,8 @@ module sagaing_cabac_tb;
   end
 
   always @(posedge core_clk) begin
-    if ((!core_rst_n && core_low_edges + 1 >= 4) || (core_rst_n && core_high_edges + 1 <= 3))
+    if (scan_mode ? (!core_rst_n && core_low_edges + 1 >= 2)
+                  : ((!core_rst_n && core_low_edges + 1 >= 4) || (core_rst_n && core_high_edges + 1 <= 3)))
       if (bs_in_ready || syn_out_valid || coef_out_valid)
         fail($sformatf("core port open in reset (%0d edges after %s): bs_in_ready %0d syn_out_valid %0d coef_out_valid %0d",
                        core_rst_n ? core_high_edges + 1 : core_low_edges + 1, core_rst_n ? "release" : "assertion",
@@ -831,10 +840,60 @@ module sagaing_cabac_tb;
     u_ring.release_ring();
   endtask
 
+  // CAPTURE MODE
+  // With scan_mode high and scan_en low the block works normally, with each reset input taken straight to its
+  // domain. A core reset pulse in this mode is followed by one segment that must be dropped and then the last
+  // picture again, which must decode in full.
+  task automatic capture_mode_reset();
+    int x;
+    int p;
+    longint asserted_cycle;
+    p = pictures - 1;
+    x = -1;
+    for (int i = segments - 1; i >= 0 && x < 0; i--)
+      if (picture_first_segment[segment_picture[i]] != i)
+        x = i;
+    if (x < 0)
+      $fatal(1, "the case has no segment that is not a picture start, so the drop after a core reset is not tested");
+
+    scan_mode = 1;
+    repeat (20) @(posedge core_clk);
+    u_ring.acquire();
+    u_ring.read_expect(REG_ERROR_STATUS, 0);
+    u_ring.poll(REG_STATUS, 32'(1 << STATUS_CORE_RESET), 0, 20, "STATUS to show the core running in capture mode");
+
+    @(posedge core_clk);
+    #(core_period * 0.4);
+    core_rst_n = 0;
+    asserted_cycle = core_cycle;
+    $display("core reset in capture mode after %0d records and %0d beats", syntax_matched, coef_matched);
+    restart_segment = picture_first_segment[p];
+    core_resets++;
+    error_clear_line = segment_syntax[restart_segment];
+    resume_line = picture_first_line[p];
+    dropping = 1;
+    u_source.restart(segment_stimulus[x], segment_stimulus[x + 1], resume_line);
+    u_syntax.restart(segment_syntax[restart_segment]);
+    u_coef.restart(segment_coef[restart_segment]);
+    u_ring.poll(REG_STATUS, 32'(1 << STATUS_CORE_RESET), 32'(1 << STATUS_CORE_RESET), 40,
+                "STATUS to show the core in reset in capture mode");
+    while (core_cycle - asserted_cycle < RESET_EDGES)
+      @(posedge core_clk);
+    u_ring.read_expect(REG_ERROR_STATUS, 0);
+    u_ring.read_expect(REG_PIC_WIDTH, picture_width[pictures - 1]);
+    #(core_period * 0.6);
+    core_rst_n = 1;
+    $display("resending stimulus lines %0d to %0d from segment %0d, all to be dropped, then picture %0d from line %0d",
+             segment_stimulus[x], segment_stimulus[x + 1] - 1, x, p, resume_line);
+    u_ring.poll(REG_STATUS, 32'(1 << STATUS_CORE_RESET), 0, 40, "the core to leave reset in capture mode");
+    u_ring.release_ring();
+  endtask
+
   // MAIN
   initial begin
     core_rst_n = 0;
     ring_rst_n = 0;
+    scan_mode = 0;
     hold_outputs = 0;
     force_ready = 0;
     ring_checking = 0;
@@ -844,8 +903,8 @@ module sagaing_cabac_tb;
     error_clear_line = 0;
     wait (source_loaded && syntax_loaded && coef_loaded);
     load_tables();
-    $display("case %s, traffic %s, reset %s, seed %0d: %0d segments, %0d pictures, %0d words, %0d records, %0d beats",
-             case_name, traffic, reset_kind, seed, segments, pictures, stimulus_lines, records, beats);
+    $display("case %s, traffic %s, reset %s, scan %s, seed %0d: %0d segments, %0d pictures, %0d words, %0d records, %0d beats",
+             case_name, traffic, reset_kind, scan_kind, seed, segments, pictures, stimulus_lines, records, beats);
 
     // Both resets, then the ring alone, with its first access in its first cycle.
     repeat (RESET_EDGES) @(posedge ring_clk);
@@ -895,6 +954,12 @@ module sagaing_cabac_tb;
     while (source_line < stimulus_lines || syntax_matched < records || coef_matched < beats
            || (reset_kind == "core" && core_resets < 2))
       @(posedge core_clk);
+
+    if (scan_kind == "capture") begin
+      capture_mode_reset();
+      while (source_line < stimulus_lines || syntax_matched < records || coef_matched < beats)
+        @(posedge core_clk);
+    end
 
     // Nothing more may leave the block.
     force_ready = 1;
