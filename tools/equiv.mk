@@ -1,5 +1,8 @@
-# Equivalence: the synthesis tool writes the RTL as a flat reference, and eqcheck proves the
-# netlist against it with the synthesis stages as hints.
+# Equivalence: eqcheck proves the synthesized netlist against the RTL, which the synthesis tool
+# writes as a flat reference, with the synthesis stages as hints. It proves the placed netlist
+# against the synthesized one register by register.
 EQUIV := eqcheck
 EQUIV_BUDGET_S ?= 900
-EQUIV_RUN = SYNTH=$(SYNTH) EQUIV=$(EQUIV) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) tclsh tools/equiv.tcl
+EQUIV_LAYOUT_BUDGET_S ?= 300
+EQUIV_RTL_RUN = SYNTH=$(SYNTH) EQUIV=$(EQUIV) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) tclsh tools/equiv.tcl rtl
+EQUIV_LAYOUT_RUN = EQUIV=$(EQUIV) EQUIV_BUDGET_S=$(EQUIV_LAYOUT_BUDGET_S) tclsh tools/equiv.tcl layout
