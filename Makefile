@@ -10,7 +10,7 @@ FLOW_SETTINGS := flow/settings.tcl
 
 export THREADS BUILD_DIR PLATFORM_DIR RTL_FILES
 
-.PHONY: synth floorplan pdn global-place place picture cts route eco route-timing gds audit ci-flow equiv early bench model-test test clean-flow signoff
+.PHONY: synth floorplan pdn global-place place picture cts route eco route-timing gds audit ci-flow equiv equiv-layout equiv-rtl early bench model-test test clean-flow signoff
 
 # FLOW
 synth: $(BUILD_DIR)/synth/$(DESIGN).v
@@ -86,13 +86,23 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 PYTHON ?= python3
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-# The scan-stitched netlist after global placement, proved against the RTL.
+# The scan-stitched netlist after global placement, proved against the synthesized netlist, and
+# that against the RTL.
+EQUIV_SYNTH_NETLIST ?= $(BUILD_DIR)/synth/$(DESIGN).v
+EQUIV_PLACED_NETLIST ?= $(BUILD_DIR)/global_place_func.v
+
 $(BUILD_DIR)/global_place.v $(BUILD_DIR)/global_place_func.v &: $(BUILD_DIR)/global_place.odb scripts/write_netlist.tcl | $(LOG_DIR)
 	$(PNR_RUN) scripts/write_netlist.tcl > $(LOG_DIR)/write_netlist.log 2>&1 || { tail -40 $(LOG_DIR)/write_netlist.log; exit 1; }
 
-equiv: $(BUILD_DIR)/global_place_func.v
-	$(EQUIV_RUN) $< > $(LOG_DIR)/equiv.log 2>&1 || { tail -20 $(LOG_DIR)/equiv.log; exit 1; }
-	cat $(LOG_DIR)/equiv.log
+equiv-layout: $(EQUIV_SYNTH_NETLIST) $(EQUIV_PLACED_NETLIST) | $(LOG_DIR)
+	$(EQUIV_LAYOUT_RUN) $^ > $(LOG_DIR)/equiv_layout.log 2>&1 || { tail -20 $(LOG_DIR)/equiv_layout.log; exit 1; }
+	cat $(LOG_DIR)/equiv_layout.log
+
+equiv-rtl: $(EQUIV_SYNTH_NETLIST) | $(LOG_DIR)
+	$(EQUIV_RTL_RUN) $< > $(LOG_DIR)/equiv_rtl.log 2>&1 || { tail -20 $(LOG_DIR)/equiv_rtl.log; exit 1; }
+	cat $(LOG_DIR)/equiv_rtl.log
+
+equiv: equiv-layout equiv-rtl
 
 # Constraints and taps on the placed DEF. An early run gives SIGNOFF PARTIAL at best.
 $(BUILD_DIR)/global_place.def: $(BUILD_DIR)/global_place.odb
@@ -111,13 +121,14 @@ bench: | $(LOG_DIR)
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
 
-# CI: the quick checks first, so that a failure shows early. The equivalence proof of the placed
-# netlist against the RTL is left out of CI for now: on the current RTL it gave no answer within
-# 40 minutes (signoff/pending, equiv-rtl).
+# CI: the quick checks first, so that a failure shows early. The placed netlist is proved against
+# the synthesized one; the proof of that against the RTL gives no answer yet and stays out of CI
+# (signoff/pending, equiv-rtl).
 test:
 	$(MAKE) model-test
 	$(MAKE) bench
 	$(MAKE) ci-flow
+	$(MAKE) equiv-layout
 	$(MAKE) early
 
 $(LOG_DIR):
