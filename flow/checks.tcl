@@ -8,6 +8,30 @@ proc read_constraints {sdc_file} {
     }
 }
 
+# Case analysis holds scan_en and scan_mode at 0 in the flow's functional view, so the slews of
+# the trees behind them are never propagated and a plain repair leaves those nets alone.
+# Sign-off checks them in both modes, so electrical rules are judged and repaired with the two
+# ports free.
+proc test_ports_free {script} {
+    set ports [get_ports {scan_en scan_mode}]
+    unset_case_analysis $ports
+    set status [catch {uplevel 1 $script} result]
+    set_case_analysis 0 $ports
+    if {$status} {
+        error $result
+    }
+    return $result
+}
+
+proc repair_electrical {margin} {
+    test_ports_free [list repair_design -slew_margin $margin -cap_margin $margin]
+}
+
+# The least slew or capacitance slack, as a share of its limit.
+proc electrical_headroom {} {
+    test_ports_free {expr {min([sta::max_slew_check_slack_limit], [sta::max_capacitance_check_slack_limit])}}
+}
+
 # Stops on an unconstrained endpoint, an illegal or overlapping macro, or an unconnected supply.
 proc check_design_rules {stage {placed 1}} {
     set block [ord::get_db_block]

@@ -41,9 +41,9 @@ proc worst_hold {} {
 lassign [reroute_trunks $clock_ports $trunk_reroute_rounds -output_drc $drc_file \
     -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1] rerouted remaining
 
-# HOLD REPAIR ON EXTRACTED WIRES
-# The first round pads every end under the margin. A second takes the ends that the new cells'
-# wires leave short of hold.
+# HOLD AND ELECTRICAL REPAIR ON EXTRACTED WIRES
+# The first round pads every end under the hold margin and repairs slew and capacitance within
+# the electrical margin. A second takes what the new cells' wires leave short.
 set buffers 0
 for {set round 1} {1} {incr round} {
     extract_parasitics -ext_model_file $extraction_rules
@@ -52,8 +52,10 @@ for {set round 1} {1} {incr round} {
         read_spef -corner $corner $build_dir/eco.spef
     }
     set hold [worst_hold]
-    puts [format "ECO round %d: hold %.1f ps at the worst corner, %d cells added" $round $hold $buffers]
-    if {$round > 2 || $hold >= ($round == 1 ? $eco_hold_margin : 0)} {
+    set headroom [electrical_headroom]
+    puts [format "ECO round %d: hold %.1f ps at the worst corner, slew and capacitance headroom %.1f%%, %d cells added" \
+        $round $hold [expr {100 * $headroom}] $buffers]
+    if {$round > 2 || ($hold >= ($round == 1 ? $eco_hold_margin : 0) && $headroom >= ($round == 1 ? $electrical_margin / 100 : 0))} {
         break
     }
     write_timing_summary $build_dir/reports/eco_round_$round.rpt "before ECO round $round, extracted parasitics"
@@ -72,6 +74,7 @@ for {set round 1} {1} {incr round} {
     }
 
     global_route -start_incremental
+    repair_electrical $electrical_margin
     repair_hold_missed $eco_hold_margin
     set changed {}
     foreach inst [$block getInsts] {

@@ -33,7 +33,7 @@ estimate_parasitics -global_routing
 write_timing_summary $build_dir/reports/route_global.rpt "after global route, before repair"
 
 # REPAIR ON GLOBAL ROUTES
-repair_design
+repair_electrical $electrical_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/clock.tcl
 source flow/reports.tcl
+source flow/checks.tcl
 set_thread_count $::env(THREADS)
 
 read_lef $tech_lef
@@ -31,5 +32,9 @@ foreach corner {slow fast} {
 write_timing_summary $build_dir/reports/route_timing.rpt "final layout, extracted parasitics, derates and uncertainty of the constraints"
 write_skew_summary $build_dir/reports/route_skew.rpt $clock_ports
 tee -quiet -file $build_dir/reports/route_clocks.rpt {report_clock_skew}
-tee -quiet -append -file $build_dir/reports/route_clocks.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -quiet -append -file $build_dir/reports/route_clocks.rpt {test_ports_free {report_check_types -max_slew -max_capacitance -max_fanout -violators}}
+set headroom [electrical_headroom]
+set file [open $build_dir/reports/route_timing.rpt a]
+puts $file [format "slew and capacitance headroom, test ports free: %.1f%% of the limit" [expr {100 * $headroom}]]
+close $file
 tee -quiet -append -file $build_dir/reports/route_clocks.rpt {report_checks -path_delay max -group_path_count 5 -format end}

@@ -143,6 +143,7 @@ foreach vt {R L SL} {
 set extraction_rules $platform_dir/rcx_patterns.rules
 set trunk_reroute_rounds 3
 set trunk_clearance 1.0                 ;# um around a trunk's detour within which other nets are routed again
+set electrical_margin 10.0              ;# percent of the slew and capacitance limits kept in hand
 
 # ECO
 set eco_hold_margin 8.0                 ;# ps at both corners, on extracted wires
