@@ -43,17 +43,21 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl flow/clock.tcl flow/re
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl flow/clock.tcl flow/reports.tcl flow/checks.tcl $(PNR_HOOKS)
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb flow/eco.tcl flow/clock.tcl flow/reports.tcl flow/checks.tcl $(PNR_HOOKS)
 
-# Each stage starts from the database of the one before and writes its own.
+# Each stage starts from the database of the one before and writes its own. A stage also writes
+# its DEF, whose date is set again after the stage, so that the steps that read it run again.
 $(BUILD_DIR)/%.odb: $(SDC) $(FLOW_SETTINGS) | $(LOG_DIR)
 	$(PNR_RUN) flow/$*.tcl > $(LOG_DIR)/$*.log 2>&1 || { tail -40 $(LOG_DIR)/$*.log; exit 1; }
 
 $(BUILD_DIR)/place.def: $(BUILD_DIR)/place.odb
+	touch -c $@
 
 $(BUILD_DIR)/place.png: $(BUILD_DIR)/place.def flow/picture.tcl
 	$(VIEW_RUN) flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 || { tail -40 $(LOG_DIR)/picture.log; exit 1; }
 
 $(BUILD_DIR)/route.def: $(BUILD_DIR)/route.odb
+	touch -c $@
 $(BUILD_DIR)/eco.def: $(BUILD_DIR)/eco.odb
+	touch -c $@
 
 # The final layout is the ECO's. Timing, the audit, the GDS and sign-off read it.
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco.odb
@@ -106,6 +110,7 @@ equiv: equiv-layout equiv-rtl
 
 # Constraints and taps on the placed DEF. An early run gives SIGNOFF PARTIAL at best.
 $(BUILD_DIR)/global_place.def: $(BUILD_DIR)/global_place.odb
+	touch -c $@
 
 early: $(BUILD_DIR)/global_place.def | $(LOG_DIR)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out $(BUILD_DIR)/signoff/early -j $(THREADS) > $(LOG_DIR)/early.log 2>&1; \

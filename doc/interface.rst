@@ -397,7 +397,7 @@ Requests on one resource
 Resets
 ------
 
-``core_rst_n`` and ``ring_rst_n`` are asynchronous at the port. Each passes through a three-stage synchronizer in its domain, and the clock must run during reset. Hold each reset low for at least 8 edges of its clock. The second stage closes the domain's ports one cycle before the third resets its logic, and the ports open again one cycle after the logic leaves reset.
+``core_rst_n`` and ``ring_rst_n`` are asynchronous at the port. Each passes through a three-stage synchronizer in its domain, and the clock must run during reset. Hold each reset low for at least 8 edges of its clock. The second stage closes the domain's ports one cycle before the third resets its logic, and the ports open again one cycle after the logic leaves reset. At power-up the synchronizer stages themselves start unknown, so the ports are defined only from the fourth clock edge of the first reset, and the neighbours must take nothing from them before that reset ends.
 
 .. list-table::
    :header-rows: 1

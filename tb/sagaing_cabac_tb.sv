@@ -894,7 +894,9 @@ module sagaing_cabac_tb;
     core_rst_n = 0;
     ring_rst_n = 0;
     scan_mode = 0;
-    hold_outputs = 0;
+    // The synchronizer stages start unknown at power-up, so the outputs mean nothing until the
+    // first reset has passed them: take nothing before that reset ends.
+    hold_outputs = 1;
     force_ready = 0;
     ring_checking = 0;
     ring_foreign = 0;
@@ -920,6 +922,7 @@ module sagaing_cabac_tb;
     @(posedge core_clk);
     #(core_period * 0.3);
     core_rst_n = 1;
+    hold_outputs = 0;
     u_ring.poll(REG_STATUS, 32'((1 << STATUS_CORE_RESET) | (1 << STATUS_COPY)), 0, 60, "the core to leave reset");
     u_ring.read_expect(REG_ERROR_STATUS, 0);
 
