@@ -87,3 +87,13 @@ One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 1
      - 32 (M4.S.2, inside the kit's macro abstract)
      - 
      - 
+   * - R08
+     - 5e478ce
+     - whole sign-off after the RTL freeze
+     - +14.9
+     - 0.0
+     - +24.2 SS, +8.1 FF
+     - 0
+     - 32 (M4.S.2, macro abstract)
+     - 50,734
+     - 7,575
