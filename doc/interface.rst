@@ -175,7 +175,7 @@ Emulation prevention removal drops every 0x03 byte that follows two zero bytes, 
 Bitstream errors
 ~~~~~~~~~~~~~~~~
 
-An error sets its sticky bit in ERROR_STATUS, sends an ERROR record (with ``syn_out_last``), ends the segment and drops input up to the SLICE word of the next independent segment. Dependent segments that follow the failed one are dropped whole, with no record and no beat, because the context snapshot and the neighbour history that they need were never written. They are not counted in SEGMENT_COUNT. The next independent segment then decodes normally. Errors are checked before each operation of the arithmetic decoder, and everything completed before the failing operation is sent. Records therefore can stop part way through a CU. A bypass operation decodes up to four bins, so where OVERRUN or EARLY_PARAM strikes inside a bypass run the segment can end up to three bins earlier than in a decoder that checks bin by bin (the reference model does), and the last element sent can differ. A coefficient block becomes visible once its coded sub-block flags are all known, that is when its sub-block 0 starts. An error before that point drops the block. An error after it ends the block with sub-block 0 sent as zeros, so every block that leaves is whole.
+An error sets its sticky bit in ERROR_STATUS, sends an ERROR record (with ``syn_out_last``), ends the segment and drops input up to the SLICE word of the next independent segment. Dependent segments that follow the failed one are dropped whole, with no record and no beat, because the context snapshot and the neighbour history that they need were never written. They are not counted in SEGMENT_COUNT. The next independent segment then decodes normally. Errors are checked before each operation of the arithmetic decoder, and everything completed before the failing operation is sent. Records therefore can stop part way through a CU. A bypass operation decodes up to four bins, so where OVERRUN or EARLY_PARAM strikes inside a bypass run the segment can end up to three bins away from where a decoder that checks bin by bin (the reference model does) ends it, and the last element sent can differ. A coefficient block becomes visible once its coded sub-block flags are all known, that is when its sub-block 0 starts. An error before that point drops the block. An error after it ends the block with sub-block 0 sent as zeros, so every block that leaves is whole.
 
 .. list-table:: Error causes
    :header-rows: 1
