@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the specification's uncertainty; before the clock tree, clocks are ideal. Area is standard-cell area after scan, without macros.
+One row a run that decided something. runs/signoff.csv holds the main figures as ``signoff run ... --record`` wrote them for R09. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the specification's uncertainty; before the clock tree, clocks are ideal. Area is standard-cell area after scan, without macros.
 
 .. list-table::
    :header-rows: 1
@@ -93,6 +93,16 @@ One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 1
      - +14.9
      - 0.0
      - +24.2 SS, +8.1 FF
+     - 0
+     - 32 (M4.S.2, macro abstract)
+     - 50,734
+     - 7,575
+   * - R09
+     - ce001ef
+     - clean make signoff, SIGNOFF OPEN (drc only)
+     - +15.0
+     - 0.0
+     - +25.3 SS, +8.1 FF
      - 0
      - 32 (M4.S.2, macro abstract)
      - 50,734

@@ -1,0 +1,18 @@
+name,figure,value
+sagaing_cabac,bench_bins_per_cycle,1.3384
+sagaing_cabac,bench_cycles,165756
+sagaing_cabac,bench_workload_end_ns,196059
+sagaing_cabac,bench_workload_start_ns,1129.55
+sagaing_cabac,cell_area_um2,8151.24
+sagaing_cabac,core_area_um2,19046.8
+sagaing_cabac,die_area_um2,19046.8
+sagaing_cabac,excepted_endpoints,3710
+sagaing_cabac,exceptions,10
+sagaing_cabac,hold_slack_ns,0.007187
+sagaing_cabac,max_delays_ns,1.17647
+sagaing_cabac,period_ns,1.17647
+sagaing_cabac,power_mw,36.6049
+sagaing_cabac,setup_slack_ns,0.032896
+sagaing_cabac,synth_cells,50734
+sagaing_cabac,timed_endpoints,39778
+sagaing_cabac,wire_length_um,306330
