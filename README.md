@@ -33,7 +33,7 @@ Closed:
 - RTL freeze, declared in the specification (RTL freeze): the outline is fixed at 163.296 x 116.640 um from the measured cell area.
 - The second review's four cases (doc/design_review.rst, DR-14 to DR-17): a fully coded 32x32 block and an error inside a block were already handled and now have directed tests; dependent segments after an error are now dropped, and after a core reset the core now waits for a picture start before it takes the picture size.
 - Error-path faults found by a search of OVERRUN and EARLY_PARAM cuts (a hang before the ERROR record, a stalled next segment, a missing zero sub-block 0, wrong beats of a dropped block), the final 0x03 after two zero bytes, and `coef_out_ready` reaching the coefficient FIFO's walk: fixed, with cases in tests/cases/errors.
-- `make signoff` from a clean checkout (run R09), the project's own checks (scan shift through all 22 chains, four-state reset simulation, utilization, SLVT share, skew over every core_clk sink, the audit), and CI (model tests, bench with coverage and mutants, flow through global placement with the floorplan check, the layout equivalence proof, early sign-off).
+- `make signoff` from a clean checkout (run R09), the project's own checks (scan shift through all 22 chains, four-state reset simulation, utilization, SLVT share, skew over every core_clk sink, the audit), and CI (model tests, bench with coverage and mutants, flow through global placement with the floorplan check, the layout equivalence proof, early sign-off), which passed from a clean clone in 12 minutes at commit 4cc8748.
 
 Open:
 - Sign-off: run R09 ends SIGNOFF OPEN, with 28 checks passed and drc open on its pending row (below). Every other check, rtl, gatesim (24 of 24) and record included, passes.
