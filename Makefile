@@ -10,7 +10,7 @@ FLOW_SETTINGS := flow/settings.tcl
 
 export THREADS BUILD_DIR PLATFORM_DIR RTL_FILES
 
-.PHONY: synth floorplan pdn global-place place picture cts route eco route-timing gds audit ci-flow equiv equiv-layout equiv-rtl early bench model-test test clean-flow signoff
+.PHONY: synth floorplan pdn global-place place picture cts route eco route-timing gds views audit ci-flow equiv equiv-layout equiv-rtl early bench model-test test clean-flow signoff
 
 # FLOW
 synth: $(BUILD_DIR)/synth/$(DESIGN).v
@@ -78,6 +78,25 @@ $(BUILD_DIR)/$(DESIGN).gds: $(BUILD_DIR)/final.def flow/gds.py design.json
 
 $(BUILD_DIR)/route.png: $(BUILD_DIR)/final.def flow/route_picture.tcl
 	$(VIEW_RUN) flow/route_picture.tcl > $(LOG_DIR)/route_picture.log 2>&1 || { tail -40 $(LOG_DIR)/route_picture.log; exit 1; }
+
+# HAND-OFF VIEWS
+# A timing model for each mode and corner, each written in a session of its own, then the
+# abstract, the netlists, the parasitics and the GDS beside them.
+VIEW_DIR := $(BUILD_DIR)/views
+VIEW_CORNERS := SS TT FF
+TIMING_VIEWS := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
+
+$(TIMING_VIEWS): $(VIEW_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/final.spef flow/timing_view.tcl $(SDC) | $(LOG_DIR)
+	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) $(PNR_RUN) flow/timing_view.tcl \
+		> $(LOG_DIR)/view_$*.log 2>&1 || { tail -20 $(LOG_DIR)/view_$*.log; exit 1; }
+
+$(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v &: $(BUILD_DIR)/final.odb flow/views.tcl | $(LOG_DIR)
+	$(PNR_RUN) flow/views.tcl > $(LOG_DIR)/views.log 2>&1 || { tail -20 $(LOG_DIR)/views.log; exit 1; }
+
+views: $(TIMING_VIEWS) $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(BUILD_DIR)/$(DESIGN).gds scripts/check_views.py
+	cp $(BUILD_DIR)/final.spef $(VIEW_DIR)/$(DESIGN).spef
+	cp $(BUILD_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).gds
+	$(PYTHON) scripts/check_views.py $(VIEW_DIR) $(DESIGN) --def $(BUILD_DIR)/final.def --ports $(VIEW_DIR)/$(DESIGN).v
 
 # Clock trunk layers, padding and reserved M7 tracks on the final database.
 audit: $(BUILD_DIR)/final.odb scripts/audit.tcl
@@ -222,8 +241,8 @@ own-checks:
 		exit $$status
 
 # SIGN-OFF
-# The layout is built anew to GDS, the ECO included. Sign-off and every own check then run, and
-# any failure fails the target. SIGNOFF OPEN, with every miss on the pending list, exits 0.
+# The layout is built anew to GDS, the ECO included. Sign-off, every own check and the hand-off
+# views then follow, and any failure fails the target. SIGNOFF OPEN, with every miss on the pending list, exits 0.
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) gds route-timing
@@ -231,7 +250,7 @@ signoff:
 		$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff/full -j 4 > $(LOG_DIR)/signoff.log 2>&1 \
 		|| status=1; tail -n 40 $(LOG_DIR)/signoff.log; \
 		tail -n 1 $(LOG_DIR)/signoff.log | grep -Eq '^SIGNOFF (PASS|OPEN) ' || status=1; \
-		for check in scan-sim reset-sim own-checks audit; do \
+		for check in scan-sim reset-sim own-checks audit views; do \
 			$(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \
 		done; \
 		exit $$status

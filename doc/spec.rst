@@ -266,3 +266,31 @@ Verification
 The reference model in model/ is an encoder and decoder of the same syntax. It makes random streams that reach every feature and corner above, and its tables are checked on streams of Debian's x265 made from pictures that the project generates, each of whose slices must end with end_of_slice_segment_flag equal to 1 followed only by trailing bits and cabac_zero_words. The model writes the bench vectors in tests/cases/.
 
 The top-level testbench in tb/ is written from this specification. It checks both output streams against the model's vectors and runs the sustained workload, which prints ``FIGURE bins_per_cycle``. Other runs cover back-pressure, each reset alone in mid-traffic with an access in the first cycle after it, WPP and dependent slices, tiles, PCM and Main 10, bitstream errors, DC-only 32x32 blocks, every last-position suffix and a change of picture size.
+
+Hand-off views
+--------------
+
+``make views`` writes the views that chip integration takes, under build/views/, from the final database of the ECO stage. None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Content
+   * - ``sagaing_cabac.gds``
+     - the merged layout, the file that sign-off reads
+   * - ``sagaing_cabac.lef``
+     - abstract: pins on M4 and M5, VDD and VSS on M9, every layer blocked over the die except every third M7 track
+   * - ``sagaing_cabac_MODE_CORNER.lib``
+     - timing model for ``func`` and ``shift`` at SS, TT and FF
+   * - ``sagaing_cabac_MODE.sdc``
+     - constraints of each mode with the port budgets written as numbers, counted from the mean clock arrival of the built tree
+   * - ``sagaing_cabac.v``, ``sagaing_cabac_power.v``
+     - the routed netlist, without and with supply connections
+   * - ``sagaing_cabac.spef``
+     - parasitics of the routed layout, from the flow's one extraction
+
+Each timing model is written in a session that loads only its own corner, because a model written with several corners loaded can take the slow corner's clock-to-output delays at the fast corner, which hides hold misses in the parent. The models are timed from the constraints less the ``set_driving_cell`` line, so that the parent's own drivers are not counted twice. The model writer leaves out exceptions with ``-to`` or ``-through``. Ours are the clock-domain crossing bounds, which lie inside the block, so no arc at a port depends on them.
+
+The reserved M7 tracks are kept open in the abstract for the video partition's feedthroughs. The M7 blockage is written as strips between them, each clear of the reserved track's wire by the layer's spacing. ``make views`` ends with a check that every file is there, that each output's clock-to-output delay falls from SS to TT to FF in both modes, that the abstract has a pin for each port of the netlist and both supplies, and that no reserved M7 track lies under a blockage.

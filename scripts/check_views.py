@@ -1,0 +1,127 @@
+import argparse
+import pathlib
+import re
+import sys
+
+CORNERS = ("SS", "TT", "FF")      # slowest first
+MODES = ("func", "shift")
+
+
+def clock_to_output(path):
+    """Largest clock-to-output delay of each output pin, from the rising_edge arcs."""
+    text = path.read_text()
+    delays = {}
+    pins = list(re.finditer(r'^\s*pin\("([^"]+)"\)\s*\{', text, re.M))
+    for index, pin in enumerate(pins):
+        end = pins[index + 1].start() if index + 1 < len(pins) else len(text)
+        body = text[pin.end():end]
+        for arc in re.split(r"\btiming\(\)\s*\{", body)[1:]:
+            kind = re.search(r"timing_type\s*:\s*(\w+)", arc)
+            if not kind:
+                raise ValueError(f"{path}: arc of pin {pin.group(1)} has no timing_type")
+            if kind.group(1) != "rising_edge":
+                continue
+            tables = re.findall(r"cell_(?:rise|fall)\([^)]*\)\s*\{\s*values\(([^;]*)\);", arc)
+            if not tables:
+                raise ValueError(f"{path}: clock-to-output arc of pin {pin.group(1)} has no delay table")
+            values = [float(value) for table in tables for value in re.findall(r"-?[\d.]+(?:e-?\d+)?", table)]
+            delays[pin.group(1)] = max(delays.get(pin.group(1), 0.0), max(values))
+    if not delays:
+        raise ValueError(f"{path}: no clock-to-output arc found")
+    return delays
+
+
+def reserved_tracks(def_path, layer, period):
+    """Centres in um of the reserved tracks, the first of each group of period."""
+    text = def_path.read_text()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    match = re.search(rf"^TRACKS X (-?\d+) DO (\d+) STEP (\d+) LAYER {layer} ;", text, re.M)
+    if not match:
+        raise ValueError(f"{def_path}: no vertical {layer} tracks")
+    start, count, step = (int(value) for value in match.groups())
+    return [(start + index * step) / units for index in range(0, count, period)]
+
+
+def blockages(lef_text, layer):
+    obs = lef_text[lef_text.index("\n  OBS\n"):]
+    match = re.search(rf"\n    LAYER {layer} ;\n((?:\s*RECT[^;]*;\n)+)", obs)
+    if not match:
+        raise ValueError(f"abstract has no {layer} blockage")
+    return [tuple(float(value) for value in rect.split()) for rect in re.findall(r"RECT\s+([^;]*);", match.group(1))]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("views", type=pathlib.Path)
+    parser.add_argument("design")
+    parser.add_argument("--def", dest="def_file", type=pathlib.Path, required=True)
+    parser.add_argument("--ports", type=pathlib.Path, required=True, help="the netlist, for the port list")
+    parser.add_argument("--reserved-layer", default="M7")
+    parser.add_argument("--reserved-period", type=int, default=3)
+    parser.add_argument("--wire-half", type=float, default=0.016, help="half the reserved layer's wire width, um")
+    args = parser.parse_args()
+    faults = []
+
+    # FILES
+    names = [f"{args.design}_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS]
+    names += [f"{args.design}_{mode}.sdc" for mode in MODES]
+    names += [f"{args.design}.{suffix}" for suffix in ("lef", "v", "spef", "gds")]
+    for name in names:
+        path = args.views / name
+        if not path.is_file() or path.stat().st_size == 0:
+            faults.append(f"{name} is missing or empty")
+    if faults:
+        print("\n".join(faults) + "\nVIEWS FAIL")
+        return 1
+
+    # CORNER ORDER
+    # A model written with another corner loaded takes that corner's delays, so every output
+    # must be slower at SS than at TT, and at TT than at FF.
+    for mode in MODES:
+        delays = {corner: clock_to_output(args.views / f"{args.design}_{mode}_{corner}.lib") for corner in CORNERS}
+        pins = set(delays["SS"])
+        for corner in CORNERS[1:]:
+            if set(delays[corner]) != pins:
+                faults.append(f"{mode}: {corner} has clock-to-output arcs on other pins than SS")
+        out_of_order = [pin for pin in sorted(pins) if not all(
+            delays[slow].get(pin, 0) > delays[fast].get(pin, 0) for slow, fast in zip(CORNERS, CORNERS[1:]))]
+        worst = {corner: max(delays[corner].values()) for corner in CORNERS}
+        print(f"Timing views {mode}: {len(pins)} outputs, largest clock-to-output "
+              + ", ".join(f"{corner} {worst[corner]:.1f} ps" for corner in CORNERS)
+              + f", {len(out_of_order)} outputs out of corner order")
+        if out_of_order:
+            faults.append(f"{mode}: clock-to-output not slower at SS than TT than FF on {', '.join(out_of_order[:5])}")
+
+    # ABSTRACT
+    lef = (args.views / f"{args.design}.lef").read_text()
+    lef_pins = set(re.findall(r"^  PIN (\S+)", lef, re.M))
+    ports = set()
+    for match in re.finditer(r"^\s*(?:input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([^;]+);", args.ports.read_text(), re.M):
+        for name in (name.strip() for name in match.group(3).split(",")):
+            if match.group(1) is None:
+                ports.add(name)
+            else:
+                high, low = int(match.group(1)), int(match.group(2))
+                ports.update(f"{name}[{bit}]" for bit in range(min(high, low), max(high, low) + 1))
+    missing = sorted(ports - lef_pins)
+    extra = sorted(lef_pins - ports - {"VDD", "VSS"})
+    supplies = sorted({"VDD", "VSS"} - lef_pins)
+    print(f"Abstract: {len(lef_pins)} pins, {len(ports)} ports in the netlist, {len(missing)} missing, "
+          f"{len(extra)} extra, supplies missing: {', '.join(supplies) or 'none'}")
+    if missing or extra or supplies:
+        faults.append(f"abstract pins differ from the netlist ports: missing {missing[:5]}, extra {extra[:5]}, supplies {supplies}")
+
+    tracks = reserved_tracks(args.def_file, args.reserved_layer, args.reserved_period)
+    rects = blockages(lef, args.reserved_layer)
+    covered = [track for track in tracks
+               if any(x1 < track + args.wire_half and x2 > track - args.wire_half for x1, _, x2, _ in rects)]
+    print(f"Abstract: {len(tracks)} reserved {args.reserved_layer} tracks, {len(covered)} under a blockage")
+    if covered:
+        faults.append(f"reserved {args.reserved_layer} tracks under a blockage at x {', '.join(f'{x:.3f}' for x in covered[:5])} um")
+
+    print("\n".join(faults + ["VIEWS " + ("FAIL" if faults else "PASS")]))
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

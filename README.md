@@ -49,10 +49,11 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 |---|---|
 | `make test` | the CI run: model tests, the bench with coverage and mutants through sign-off, the flow through global placement with the floorplan check, the proof of the placed netlist against the synthesized one, and the early sign-off on the placed DEF |
 | `make equiv-layout`, `make equiv-rtl` | equivalence of the placed netlist to the synthesized one (in CI), and of the synthesized netlist to the RTL (no answer yet, out of CI); `make equiv` runs both |
-| `make signoff` | a clean rebuild to GDS with the ECO stage, the whole sign-off run and the project's own checks |
+| `make signoff` | a clean rebuild to GDS with the ECO stage, the whole sign-off run, the project's own checks and the hand-off views |
 | `make place picture` | synthesis, floorplan, power grid, scan, placement and a picture |
 | `make route eco route-timing audit gds` | clock trees, routing, the ECO stage, extraction and timing at both corners, the manufacturability audit, the GDS |
 | `make scan-sim reset-sim own-checks` | the project's own checks |
+| `make views` | the hand-off views in build/views/ (GDS, LEF abstract, timing models for both modes at SS, TT and FF, SDC, netlists, SPEF) and their check; the specification's Hand-off views section describes them |
 | `python3 model/gen_cases.py` | regenerates the bench cases in tests/cases/ |
 | `python3 model/workload.py`, `python3 model/x265_check.py` | regenerate the workload and check the model on x265 streams (need Debian's x265) |
 
