@@ -6,8 +6,6 @@ import sys
 
 import klayout.db as db
 
-PIN_DATATYPE = 251                      # the platform's layer map puts pins on datatype 251
-
 
 def main():
     parser = argparse.ArgumentParser(description="Streams a routed DEF to GDS with the kit's cell layouts.")
@@ -45,40 +43,27 @@ def main():
     if top is None:
         sys.exit(f"{args.def_file} has no cell {top_name}")
 
-    # The kit has no layout of the macros, so each takes the abstract of its LEF: outline and pins,
-    # the pins also on the metal's drawing layer so that the wires that end on them connect.
-    for name in macros:
-        abstract = db.Layout()
-        abstract_options = tech.load_layout_options
-        abstract_options.lefdef_config.lef_files = lefs[:1]
-        abstract_options.lefdef_config.macro_resolution_mode = 1
-        abstract.read(os.path.join(args.platform, "lef", name + ".lef"), abstract_options)
-        source = abstract.cell(name)
-        target = layout.cell(name)
-        if source is None or target is None:
-            sys.exit(f"macro {name} is missing from its LEF or from the DEF")
-        for index in abstract.layer_indexes():
-            info = abstract.get_info(index)
-            target.shapes(layout.layer(info)).insert(source.shapes(index))
-            if info.datatype == PIN_DATATYPE:
-                target.shapes(layout.layer(info.layer, 0)).insert(source.shapes(index))
-
+    # The kit has no layout of the macros, so their cells stay empty and are checked as black
+    # boxes at their LEF pins. Drawing the LEF abstract in their place brought the abstract's own
+    # spacing faults into the GDS.
     used = {layout.cell(index).name for index in top.each_child_cell()}
     faults = []
     for name in sorted(used):
         cell = layout.cell(name)
-        if cell.is_empty() or cell.bbox().empty():
+        if name not in macros and (cell.is_empty() or cell.bbox().empty()):
             faults.append(f"cell {name} has no layout")
     for name in macros:
         if name not in used:
             faults.append(f"macro {name} is not in the layout")
+        elif not layout.cell(name).is_empty():
+            faults.append(f"macro {name} holds shapes, though the kit has no layout of it")
     if faults:
         sys.exit("\n".join(faults))
 
     layout.write(args.out)
     instances = sum(1 for _ in top.each_inst())
     print(f"Wrote {args.out}: top {top_name}, {instances} instances of {len(used)} cells, "
-          f"{len(macros)} macro abstracts from LEF")
+          f"{len(macros)} macros left empty")
 
 
 if __name__ == "__main__":
