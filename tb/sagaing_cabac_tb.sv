@@ -246,6 +246,7 @@ module sagaing_cabac_tb;
 
   task automatic fail(input string message);
     $display("BENCH FAIL: %s", message);
+    bench_failures++;
     $error("%s", message);
   endtask
 
@@ -474,6 +475,7 @@ module sagaing_cabac_tb;
   always @(posedge core_clk)
     if (core_cycle - last_progress_cycle > WATCHDOG_CYCLES) begin
       $display("BENCH FAIL: watchdog, no transfer for %0d core cycles", WATCHDOG_CYCLES);
+      bench_failures++;
       $display("stimulus line %0d of %0d (stop at %0d), record %0d of %0d, beat %0d of %0d",
                source_line, stimulus_lines, stop_line, syntax_matched, records, coef_matched, beats);
       $error("no progress for %0d core cycles", WATCHDOG_CYCLES);
@@ -483,7 +485,9 @@ module sagaing_cabac_tb;
   // The logic is in reset from the fourth edge after the reset input falls to the third after it rises, and the
   // ports, registered from the second synchronizer stage, are closed at each of those edges. With scan_mode
   // high the reset input drives the logic directly, so the registered ports are closed from the second edge
-  // after it falls and may open at the first edge after it rises.
+  // after it falls and may open at the first edge after it rises. The ring reset input drives the ring logic
+  // directly in that mode too, so the node passes its own requests at every edge at which the input is low and
+  // answers them from the first edge after it rises.
   int core_low_edges;
   int core_high_edges;
   int ring_low_edges;
@@ -521,7 +525,8 @@ module sagaing_cabac_tb;
       ring_low_edges <= 0;
     end
 
-  assign ring_rule = !ring_rst_n ? ((ring_low_edges + 1 <= 3) ? RULE_CLOSING : RULE_PASS)
+  assign ring_rule = scan_mode ? (!ring_rst_n ? RULE_PASS : RULE_ANSWER)
+                     : !ring_rst_n ? ((ring_low_edges + 1 <= 3) ? RULE_CLOSING : RULE_PASS)
                      : (ring_high_edges + 1 <= 3) ? RULE_PASS
                      : (ring_high_edges + 1 <= 7) ? RULE_OPENING : RULE_ANSWER;
 
@@ -536,7 +541,8 @@ module sagaing_cabac_tb;
   endtask
 
   // Requests back to back from the first ring edge after a reset ends: the first is answered within the
-  // synchronizer's delay, and every one after it.
+  // synchronizer's delay, and every one after it. In capture mode the synchronizer is bypassed, so the first
+  // is answered at once.
   task automatic first_accesses_after_ring_reset(input logic [31:0] width);
     int tags [0:9];
     logic answered;
@@ -554,6 +560,8 @@ module sagaing_cabac_tb;
     end
     if (first_answered < 0)
       fail("no ring request was answered in the first 10 ring cycles after the reset");
+    else if (scan_mode && first_answered > 0)
+      fail($sformatf("the first %0d ring requests after the ring reset in capture mode were not answered", first_answered));
   endtask
 
   task automatic check_reset_values(input bit core_in_reset);
@@ -843,7 +851,7 @@ module sagaing_cabac_tb;
   // CAPTURE MODE
   // With scan_mode high and scan_en low the block works normally, with each reset input taken straight to its
   // domain. A core reset pulse in this mode is followed by one segment that must be dropped and then the last
-  // picture again, which must decode in full.
+  // picture again, which must decode in full. A ring reset pulse follows while that picture decodes.
   task automatic capture_mode_reset();
     int x;
     int p;
@@ -886,6 +894,55 @@ module sagaing_cabac_tb;
     $display("resending stimulus lines %0d to %0d from segment %0d, all to be dropped, then picture %0d from line %0d",
              segment_stimulus[x], segment_stimulus[x + 1] - 1, x, p, resume_line);
     u_ring.poll(REG_STATUS, 32'(1 << STATUS_CORE_RESET), 0, 40, "the core to leave reset in capture mode");
+    u_ring.release_ring();
+  endtask
+
+  // The ring reset comes once the core has taken its size copy for the picture sent again, so the core decodes
+  // the rest of it with that copy. A snapshot just before the reset gives the counters values to clear.
+  task automatic capture_mode_ring_reset();
+    int p;
+    int tags [0:10];
+    logic answered;
+    logic [31:0] data;
+    p = pictures - 1;
+    while (dropping || syntax_matched <= picture_started_line[p])
+      @(posedge core_clk);
+    u_ring.acquire();
+    hold_pictures = 1;
+    u_ring.poll(REG_STATUS, 32'((1 << STATUS_CORE_RESET) | (1 << STATUS_COPY)), 0, 50,
+                "the core running with no picture size copy pending in capture mode");
+    take_snapshot();
+    if (count_ctus == 0)
+      fail("CTU_COUNT reads 0 before the ring reset in capture mode, so the counters' reset values are not tested");
+
+    // Own requests from the first edge of the reset on, and packets for other nodes in the remaining slots
+    ring_foreign = 100;
+    @(posedge ring_clk);
+    #(1.0);
+    u_ring.post(CMD_READ, REG_PIC_WIDTH, '0, tags[0]);
+    @(posedge ring_clk);
+    #(1.3 + 0.7 * (seed % 5));
+    ring_rst_n = 0;
+    $display("ring reset in capture mode at record %0d, beat %0d", syntax_matched, coef_matched);
+    for (int i = 0; i < 40; i++) begin
+      @(posedge ring_clk);
+      if (i % 4 == 1)
+        u_ring.post(i % 8 == 1 ? CMD_READ : CMD_WRITE, REG_PIC_HEIGHT, 32'h00001000 + i, tags[1 + i / 4]);
+    end
+    #(2.9 + 0.3 * (seed % 7));
+    ring_rst_n = 1;
+    first_accesses_after_ring_reset(RESET_PIC_WIDTH);
+    ring_foreign = foreign_percent;
+    $display("ring reset in capture mode ended at record %0d, beat %0d", syntax_matched, coef_matched);
+
+    for (int i = 0; i <= 10; i++) begin
+      u_ring.collect(tags[i], answered, data);
+      if (answered)
+        fail($sformatf("ring request %0d of 11 was answered while the ring reset was held in capture mode", i + 1));
+    end
+    check_reset_values(0);
+    write_picture_size(p);
+    hold_pictures = 0;
     u_ring.release_ring();
   endtask
 
@@ -960,6 +1017,7 @@ module sagaing_cabac_tb;
 
     if (scan_kind == "capture") begin
       capture_mode_reset();
+      capture_mode_ring_reset();
       while (source_line < stimulus_lines || syntax_matched < records || coef_matched < beats)
         @(posedge core_clk);
     end
@@ -1012,6 +1070,10 @@ module sagaing_cabac_tb;
                count_bins, count_busy, count_bubbles, count_segments, count_ctus);
     $display("checked %0d records, %0d beats and %0d ring answers in %0d core cycles",
              records, beats, ring_answered, core_cycle);
+    if (bench_failures != 0) begin
+      $display("BENCH FAIL: %0d failures", bench_failures);
+      $fatal(1, "%0d failures", bench_failures);
+    end
     $display("BENCH PASS");
     $finish;
   end

@@ -63,9 +63,11 @@ module tb_coef_checker
     if (loaded && coef_out_valid && coef_out_ready) begin
       if (matched >= beats) begin
         $display("BENCH FAIL: coef_out beat %0d is beyond the %0d expected", matched, beats);
+        bench_failures++;
         $error("coef_out beat %0d: none expected, got info %h data %h", matched, coef_out_info, coef_out_data);
       end else if ({coef_out_info, coef_out_data} != expected[matched][171:0]) begin
         $display("BENCH FAIL: coef_out beat %0d differs", matched);
+        bench_failures++;
         $error("coef_out beat %0d: expected info %h data %h, got info %h data %h", matched,
                expected[matched][171:128], expected[matched][127:0], coef_out_info, coef_out_data);
       end
@@ -78,6 +80,7 @@ module tb_coef_checker
     if (previous_rst_n && rst_n && previous_valid && !previous_ready
         && (!coef_out_valid || {coef_out_info, coef_out_data} != previous_word)) begin
       $display("BENCH FAIL: coef_out changed while not taken, before beat %0d", matched);
+      bench_failures++;
       $error("coef_out withdrew or changed a beat that was not taken: was %h, now valid %0d info %h data %h",
              previous_word, coef_out_valid, coef_out_info, coef_out_data);
     end

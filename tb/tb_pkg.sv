@@ -10,6 +10,9 @@ package tb_pkg;
   localparam int META_WORDS   = 16;
   localparam int NONE         = 32'h7fffffff;
 
+  // Counted as well as raised, so that a run with a raised error limit still ends in a failure.
+  int bench_failures = 0;
+
   // RECORD TYPES
   localparam logic [5:0] RECORD_SLICE       = 6'h01;
   localparam logic [5:0] RECORD_CTU         = 6'h02;

@@ -85,6 +85,7 @@ module tb_ring_master
 
   task automatic fail(input string message);
     $display("BENCH FAIL: ring %s", message);
+    bench_failures++;
     $error("ring %s", message);
   endtask
 

@@ -63,9 +63,11 @@ module tb_syntax_checker
     if (loaded && syn_out_valid && syn_out_ready) begin
       if (matched >= records) begin
         $display("BENCH FAIL: syn_out record %0d is beyond the %0d expected", matched, records);
+        bench_failures++;
         $error("syn_out record %0d: none expected, got last %0d data %h", matched, syn_out_last, syn_out_data);
       end else if ({syn_out_last, syn_out_data} != expected[matched][64:0]) begin
         $display("BENCH FAIL: syn_out record %0d differs", matched);
+        bench_failures++;
         $error("syn_out record %0d: expected last %0d data %h, got last %0d data %h", matched,
                expected[matched][64], expected[matched][63:0], syn_out_last, syn_out_data);
       end
@@ -78,6 +80,7 @@ module tb_syntax_checker
     if (previous_rst_n && rst_n && previous_valid && !previous_ready
         && (!syn_out_valid || {syn_out_last, syn_out_data} != previous_word)) begin
       $display("BENCH FAIL: syn_out changed while not taken, before record %0d", matched);
+      bench_failures++;
       $error("syn_out withdrew or changed a record that was not taken: was %h, now valid %0d last %0d data %h",
              previous_word, syn_out_valid, syn_out_last, syn_out_data);
     end
