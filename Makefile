@@ -145,12 +145,13 @@ bench: | $(LOG_DIR)
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
 
-# CI: the quick checks first, so that a failure shows early. The placed netlist is proved against
-# the synthesized one; the proof of that against the RTL gives no answer yet and stays out of CI
-# (signoff/pending, equiv-rtl).
+# CI: the quick checks first, so that a failure shows early. The proof of the synthesized netlist
+# against the RTL runs beside the bench, and the placed netlist is then proved against the
+# synthesized one.
 test:
 	$(MAKE) model-test
-	$(MAKE) bench
+	$(MAKE) synth
+	$(MAKE) -j 2 --output-sync=target bench equiv-rtl
 	$(MAKE) ci-flow
 	$(MAKE) equiv-layout
 	$(MAKE) early
