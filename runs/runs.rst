@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that decided something. runs/signoff.csv holds the main figures as ``signoff run ... --record`` wrote them for R09. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the specification's uncertainty; before the clock tree, clocks are ideal. Area is standard-cell area after scan, without macros.
+One row a run that decided something. runs/signoff.csv holds the main figures as ``signoff run ... --record`` wrote them for R09, and R11's record check held its own figures to them. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the specification's uncertainty; before the clock tree, clocks are ideal. Area is standard-cell area after scan, without macros.
 
 .. list-table::
    :header-rows: 1
@@ -105,5 +105,25 @@ One row a run that decided something. runs/signoff.csv holds the main figures as
      - +25.3 SS, +8.1 FF
      - 0
      - 32 (M4.S.2, macro abstract)
+     - 50,734
+     - 7,575
+   * - R10
+     - d7371da
+     - drc and lvs on R09's layout, GDS with and without the macros' abstracts; hand-off views
+     - +15.0
+     - 0.0
+     - +25.3 SS, +8.1 FF
+     - 0
+     - 0 with the macros left empty, 32 with their abstracts drawn
+     - 50,734
+     - 7,575
+   * - R11
+     - 8a7e2a0
+     - clean make signoff, SIGNOFF PASS
+     - +15.0
+     - 0.0
+     - +25.3 SS, +8.1 FF
+     - 0
+     - 0
      - 50,734
      - 7,575
