@@ -4,26 +4,26 @@ Sagaing-CABAC is the HEVC CABAC slice-data syntax decoder of one decode pipe of 
 
 ![Routed layout](doc/layout.png)
 
-The routed design of run R09 (signal layers M1 to M7, the M8/M9 supply grid hidden): the input FIFO macro in the south-west, the four context snapshot banks on the south edge, the two above-row history macros in the north-east and the two coefficient FIFO macros in the south-east.
+The routed design of run R11 (signal layers M1 to M7, the M8/M9 supply grid hidden): the input FIFO macro in the south-west, the four context snapshot banks on the south edge, the two above-row history macros in the north-east and the two coefficient FIFO macros in the south-east.
 
-**Status: not signed off.** The RTL is frozen (commit eb2f5ea) and the design has been rebuilt from a clean checkout to GDS and through the whole sign-off by `make signoff`; the open items are listed below and in [signoff/pending](signoff/pending). The layout and sign-off figures come from run R09 at commit ce001ef, the throughput from the bench in the same run; run records are in [runs/](runs/runs.rst).
+**Status: signed off.** `make signoff` from a clean checkout of commit 8a7e2a0 (run R11) rebuilt the design to GDS, ended with SIGNOFF PASS (29 checks passed, none open), and every check of the project's own passed. The RTL is frozen (commit eb2f5ea). The layout and sign-off figures below come from run R11, whose layout is the same as R09's; the throughput comes from the bench in the same run. The synthesized netlist is proved equal to the RTL, and the placed netlist to the synthesized one, in CI from commit 6cad322. Run records are in [runs/](runs/runs.rst).
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 850 MHz (1,176.47 ps), SS 0.63 V 100 C with 5% OCV | setup WNS +15.0 ps at SS, +199.4 ps at FF (flow, extracted); sign-off slack 36 of 36 items pass, worst setup +32.9 ps (func, SS) | R09 |
-| Hold | met at SS and FF | +25.3 ps at SS, +8.1 ps at FF after the ECO (flow); sign-off worst hold +7.2 ps (FF), +22.5 ps at SS | R09 |
-| Throughput on the workload | at least 1.25 bins a cycle | 1.338 bins a cycle (221,855 bins in 165,756 cycles; ideal at four lanes 1.374) | R09 bench `case=workload,traffic=full` |
-| Cells | about 50,000 (ceiling 100,000) | 50,743 after synthesis (50,734 as sign-off counts them), 56,537 placed and routed | R09 |
-| Utilization, outline | 52%, 1.4:1, fixed at RTL freeze | 7,575.1 um2 of cells after scan and 2,156.9 um2 of macros in a core of 163.296 x 116.640 um (19,046.9 um2): 51.09% at the floorplan, aspect 1.400 | R09, floorplan |
-| SLVT share | at most 35% of cells | 5.3% (2,975 of 56,537 cells) | R09, own check |
-| Clock skew | at most 80 ps over every core_clk sink | 33.0 ps (flow report, macros included), 56.1 ps (own check over 9,206 sinks, macros included) | R09 |
-| Port budgets, slew, capacitance, fanout | the specification's | sign-off electrical 13 of 13, clocks 16 of 16, constrained 19 of 19 | R09 |
-| Static IR drop | at most 3% a rail at SS | 1.25% (VDD, 7.9 mV) and 1.44% (VSS, 9.1 mV), with the supplies fed over the 71 M9 pin shapes of each net | R09 |
-| Clock trunk wire on M6/M7 | 100%, pin-access stubs aside | 100%: 233 trunk nets, 5,032 um on M6/M7, 0 faults | R09 audit |
-| Padding violations | zero | 0 (13,241 padded cells) | R09 audit |
-| Reserved-track violations | zero | 0 of 99,245 M7 shapes | R09 audit |
+| Core clock | 850 MHz (1,176.47 ps), SS 0.63 V 100 C with 5% OCV | setup WNS +15.0 ps at SS, +199.4 ps at FF (flow, extracted); sign-off slack 36 of 36 items pass, worst setup +32.9 ps (func, SS) | R11 |
+| Hold | met at SS and FF | +25.3 ps at SS, +8.1 ps at FF after the ECO (flow); sign-off worst hold +7.2 ps (FF), +22.5 ps at SS | R11 |
+| Throughput on the workload | at least 1.25 bins a cycle | 1.338 bins a cycle (221,855 bins in 165,756 cycles; ideal at four lanes 1.374) | R11 bench `case=workload,traffic=full` |
+| Cells | about 50,000 (ceiling 100,000) | 50,743 after synthesis (50,734 as sign-off counts them), 56,537 placed and routed | R11 |
+| Utilization, outline | 52%, 1.4:1, fixed at RTL freeze | 7,575.1 um2 of cells after scan and 2,156.9 um2 of macros in a core of 163.296 x 116.640 um (19,046.9 um2): 51.09% at the floorplan, 52.23% with the placed cells (own check), aspect 1.400 | R11, floorplan |
+| SLVT share | at most 35% of cells | 5.3% (2,975 of 56,537 cells) | R11, own check |
+| Clock skew | at most 80 ps over every core_clk sink | 33.0 ps (flow report, macros included), 56.1 ps (own check over 9,206 sinks, macros included) | R11 |
+| Port budgets, slew, capacitance, fanout | the specification's | sign-off electrical 13 of 13, clocks 16 of 16, constrained 19 of 19 | R11 |
+| Static IR drop | at most 3% a rail at SS | 1.25% (VDD, 7.9 mV) and 1.44% (VSS, 9.1 mV), with the supplies fed over the 71 M9 pin shapes of each net | R11 |
+| Clock trunk wire on M6/M7 | 100%, pin-access stubs aside | 100%: 233 trunk nets, 5,032 um on M6/M7, 0 faults | R11 audit |
+| Padding violations | zero | 0 (13,241 padded cells) | R11 audit |
+| Reserved-track violations | zero | 0 of 99,245 M7 shapes | R11 audit |
 | Bypass lanes | 4 planned, 2 to 4 accepted | 4; three also clear 1.25 (1.290) but come no nearer the planned size | R02 |
 
 ## Closed and open
@@ -33,13 +33,14 @@ Closed:
 - RTL freeze, declared in the specification (RTL freeze): the outline is fixed at 163.296 x 116.640 um from the measured cell area.
 - The second review's four cases (doc/design_review.rst, DR-14 to DR-17): a fully coded 32x32 block and an error inside a block were already handled and now have directed tests; dependent segments after an error are now dropped, and after a core reset the core now waits for a picture start before it takes the picture size.
 - Error-path faults found by a search of OVERRUN and EARLY_PARAM cuts (a hang before the ERROR record, a stalled next segment, a missing zero sub-block 0, wrong beats of a dropped block), the final 0x03 after two zero bytes, and `coef_out_ready` reaching the coefficient FIFO's walk: fixed, with cases in tests/cases/errors.
-- `make signoff` from a clean checkout (run R09), the project's own checks (scan shift through all 22 chains, four-state reset simulation, utilization, SLVT share, skew over every core_clk sink, the audit), and CI (model tests, bench with coverage and mutants, flow through global placement with the floorplan check, the layout equivalence proof, early sign-off), which passed from a clean clone in 12 minutes at commit 4cc8748.
+- Sign-off: `make signoff` from a clean checkout (run R11) ends with SIGNOFF PASS, and the project's own checks pass: scan shift through all 22 chains, the four-state reset simulation, utilization, SLVT share, skew over every core_clk sink, the manufacturability audit and the hand-off views. The drc item, open since R05, closed once the GDS left the kit's macros empty (run R10): the kit has no layout of them, and the LEF abstracts that we had drawn in their place carried the abstract's own M4 spacing faults.
+- Equivalence: `make equiv-rtl` proves the synthesized netlist equal to the RTL (EQUIVALENT after 718 s on 8 threads; it needs at least 4), and `make equiv-layout` proves the placed netlist equal to the synthesized one. Both run in CI.
+- Hand-off views (`make views`, described in the specification's Hand-off views section): timing models for both modes at SS, TT and FF, each written with its own corner alone, the LEF abstract with the reserved M7 tracks open, per-mode SDC, netlists, SPEF and GDS, with a check that fails on a model out of corner order or a blocked reserved track.
+- CI (model tests, bench with coverage and mutants, both equivalence proofs, flow through global placement with the floorplan check, early sign-off) passed from a clean clone in 16 minutes at commit 6cad322, the RTL proof ending EQUIVALENT after 624 s beside the bench.
 
 Open:
-- Sign-off: run R09 ends SIGNOFF OPEN, with 28 checks passed and drc open on its pending row (below). Every other check, rtl, gatesim (24 of 24) and record included, passes.
-- The RTL half of the equivalence proof: `make equiv-rtl` (synthesized netlist against the RTL) ends without an answer. The sequencer's next-state logic is a unique case on a one-hot copy of its state, which the reference leaves undefined outside one-hot states, so the proof needs the invariant that ties the copy to the state; given as a hint, its induction step still left points open. CI proves the placed netlist against the synthesized one (`make equiv-layout`), sign-off's equiv check holds the final netlist to the synthesized one, and sign-off's rtl check passes (R08, R09), with 1,610 of 29,278 compare points resting on 20,000 random cycles (signoff/pending, `equiv-rtl`).
-- DRC: 32 M4.S.2 markers, each between a signal pin and a supply stripe of the kit's fakeram7_128x64 abstract, which the sign-off command draws into its windows; no shape of the block takes part (run R07, signoff/pending, a `tool:` row). The smallest check that stands in is the rest of the same deck, whose other markers all lie in the stock classes, and the router's own check, which reports no violation.
-- Known weaknesses: the four surviving mutants (27 of 30 and 19 of 20 are caught) were read and judged equivalent or unreachable, with no test that could show them: a Rice parameter above 4 in `res_run`, the reset term of a clock gate over unreset record data, the coefficient FIFO's drain ending while a sealed record waits, which cannot meet an abort, and a state constant in the copy of the sequencer's next-state logic for a bin of 1, which the state that uses it never selects; where OVERRUN or EARLY_PARAM strikes inside a bypass run, the block can end the segment up to three bins away from the model, which checks bin by bin (20 of 630 cuts of a search showed this, and no other difference); the capture-mode test pulses only the core reset; the model accepts a largest transform block bigger than the CTB, which the standard forbids; the workload's I picture carries 47% of its bits, so its bypass share is above a long-GOP average; the GDS holds the fakeram7 macros as their LEF abstracts; the IR check feeds the grid over all M9 pins, not from bumps.
+- Nothing of the specification's targets. signoff/pending is empty.
+- Known weaknesses: the four surviving mutants (27 of 30 and 19 of 20 are caught) were read and judged equivalent or unreachable, with no test that could show them: a Rice parameter above 4 in `res_run`, the reset term of a clock gate over unreset record data, the coefficient FIFO's drain ending while a sealed record waits, which cannot meet an abort, and a state constant in the copy of the sequencer's next-state logic for a bin of 1, which the state that uses it never selects; where OVERRUN or EARLY_PARAM strikes inside a bypass run, the block can end the segment up to three bins away from the model, which checks bin by bin (20 of 630 cuts of a search showed this, and no other difference); the model accepts a largest transform block bigger than the CTB, which the standard forbids; the workload's I picture carries 47% of its bits, so its bypass share is above a long-GOP average; the IR check feeds the grid over all M9 pins, not from bumps; sign-off's drc sees 41 of the die's 204 windows in a run (two samples, R10 and R11, were clean); sign-off's rtl check rests 1,610 of its 29,278 compare points on random cycles, which the separate equivalence proof covers; the RTL proof's time depends on the thread count, and it ended without an answer on 3 threads.
 
 ## Use
 
@@ -47,8 +48,8 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI run: model tests, the bench with coverage and mutants through sign-off, the flow through global placement with the floorplan check, the proof of the placed netlist against the synthesized one, and the early sign-off on the placed DEF |
-| `make equiv-layout`, `make equiv-rtl` | equivalence of the placed netlist to the synthesized one (in CI), and of the synthesized netlist to the RTL (no answer yet, out of CI); `make equiv` runs both |
+| `make test` | the CI run: model tests, synthesis, the bench with coverage and mutants through sign-off beside the proof of the synthesized netlist against the RTL, the flow through global placement with the floorplan check, the proof of the placed netlist against the synthesized one, and the early sign-off on the placed DEF |
+| `make equiv-layout`, `make equiv-rtl` | equivalence of the placed netlist to the synthesized one, and of the synthesized netlist to the RTL (both in CI); `make equiv` runs both |
 | `make signoff` | a clean rebuild to GDS with the ECO stage, the whole sign-off run, the project's own checks and the hand-off views |
 | `make place picture` | synthesis, floorplan, power grid, scan, placement and a picture |
 | `make route eco route-timing audit gds` | clock trees, routing, the ECO stage, extraction and timing at both corners, the manufacturability audit, the GDS |
