@@ -281,7 +281,7 @@ Hand-off views
    * - ``sagaing_cabac.gds``
      - the merged layout, the file that sign-off reads
    * - ``sagaing_cabac.lef``
-     - abstract: pins on M4 and M5, VDD and VSS on M9, every layer blocked over the die except every third M7 track
+     - abstract: signal pins on M4 and M5, VDD and VSS on M9 for the parent's grid (their M1 and M2 rails are in the pins too), every layer blocked over the die except every third M7 track
    * - ``sagaing_cabac_MODE_CORNER.lib``
      - timing model for ``func`` and ``shift`` at SS, TT and FF
    * - ``sagaing_cabac_MODE.sdc``
