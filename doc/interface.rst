@@ -195,7 +195,26 @@ An error sets its sticky bit in ERROR_STATUS, sends an ERROR record (with ``syn_
      - a decoded value lies outside its range in Main and Main 10 (a TransCoeffLevel outside -32768 to 32767, a CuQpDeltaVal outside -(26 + QpBdOffsetY / 2) to 25 + QpBdOffsetY / 2, an MVD outside -2^15 to 2^15 - 1, a coeff_abs_level_remaining prefix longer than 32), or end_of_slice_segment_flag is 0 after the last CTU of the picture, or end_of_subset_one_bit is 0
    * - 3
      - PARAMETER
-     - parameter words are missing, out of order or hold an unsupported value (a bit depth above 10, a CTB size other than 16, 32 or 64, more than 20 tile columns or 22 tile rows)
+     - parameter words are missing or out of order, a word holds a value that the table below rejects, or the segment does not fit the picture size that the core holds
+
+The PARAMETER checks are these. A segment that fails one gives only its ERROR record.
+
+.. list-table:: Parameter checks
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Word
+     - Rejected values
+   * - SLICE
+     - slice_type 3, SliceQpY outside -12 to 51, MaxNumMergeCand outside 1 to 5, num_ref_idx_l0_active_minus1 or num_ref_idx_l1_active_minus1 equal to 15
+   * - SEQUENCE
+     - BitDepthY or BitDepthC outside 8 to 10, log2_min_luma_coding_block_size outside 3 to 6, log2_min_luma_transform_block_size below 2 or not below log2_min_luma_coding_block_size, log2_max_luma_transform_block_size below log2_min_luma_transform_block_size or above 5. With pcm_enabled_flag set also PcmBitDepthY or PcmBitDepthC of 0 or above BitDepthY or BitDepthC, Log2MinIpcmCbSizeY below 3, Log2MaxIpcmCbSizeY above 5 or below Log2MinIpcmCbSizeY
+   * - TILE_COLUMNS, TILE_ROWS
+     - a word index other than the next multiple of 5, more than 20 tile columns or 22 tile rows, a tile count that differs from the first word's, a first start other than 0, starts that do not rise, a start of 512 or more
+   * - picture size
+     - a CtbLog2SizeY outside 4 to 6, a width of 0 or above 8192, a height of 0 or above 4352, a segment's first CTB column or row outside the picture, a last tile start outside the picture, log2_min_luma_coding_block_size above CtbLog2SizeY, diff_cu_qp_delta_depth above CtbLog2SizeY minus log2_min_luma_coding_block_size
+
+Other constraints of the standard on these values are not checked and must hold. Among them are a picture width and height that are multiples of the minimum coding block, log2_max_luma_transform_block_size at most CtbLog2SizeY, the transform hierarchy depths within their ranges and consistent addresses in the ADDRESS word.
 
 Syntax records
 --------------
@@ -244,7 +263,7 @@ Bits 63:58 of a record give its type. Unused bits are zero. Positions are in lum
      - 57:40 CtbAddrInTs of the last CTU. Sent after end_of_slice_segment_flag equal to 1, with ``syn_out_last``
    * - 0x3F
      - ERROR
-     - 57:54 error causes of this segment (bits as in ERROR_STATUS), 53:36 CtbAddrInTs where it was found. Sent with ``syn_out_last``
+     - 57:54 error causes of this segment (bits as in ERROR_STATUS), 53:36 CtbAddrInTs where it was found: the CTU being decoded, or the segment's first CTU where the segment failed the picture-size checks. Where the parameter words themselves failed (the SLICE, SEQUENCE and tile word checks, or words missing or out of order), no CTU address belongs to the segment and bits 53:36 are not defined. Sent with ``syn_out_last``
 
 Coefficient output
 ------------------

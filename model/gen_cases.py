@@ -7,7 +7,7 @@ from dataclasses import replace
 import cabac
 import vectors
 from encoder import Generator, PictureSpec, SegmentSpec
-from params import SLICE_B, SLICE_I, SLICE_P, SequenceParams, SliceParams
+from params import SLICE_B, SLICE_I, SLICE_P, AddressParams, SequenceParams, SliceParams, segment_words
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_FOLDER = os.path.join(ROOT, "tests", "cases")
@@ -361,9 +361,50 @@ def case_errors():
         found = maker(seed)
         found[0] = truncate(found[0], length, complete)
         segments += found
+
+    # Parameter checks, each broken by one value just outside its range in a copy of a picture that is then
+    # sent intact and must decode
+    small = replace(sequence, log2_max_tb=3, max_depth_intra=0, max_depth_inter=0)
+    pcm = replace(small, pcm_enabled_flag=1, log2_min_pcm=3, log2_max_pcm=4)
+    tiles = replace(small, tiles_enabled_flag=1, column_starts=[0, 1, 2])
+    for seed, layout, slice_fields, broken in (
+            (2012, (32, 32, 4, small), slice_params(SLICE_P, 51), dict(slice_qp=52)),
+            (2013, (32, 32, 4, small), slice_params(SLICE_B, 30, num_ref_idx_l1_active_minus1=14),
+             dict(num_ref_idx_l1_active_minus1=15)),
+            (2014, (32, 32, 4, small), slice_params(SLICE_I, 30), dict(log2_min_tb=3)),
+            (2015, (64, 64, 6, replace(small, log2_max_tb=5)), slice_params(SLICE_I, 30), dict(log2_max_tb=6)),
+            (2016, (32, 32, 4, pcm), slice_params(SLICE_I, 30), dict(pcm_bit_depth_luma=9)),
+            # A start that wraps to 2 in nine bits
+            (2017, (64, 16, 4, tiles), slice_params(SLICE_P, 30), dict(column_starts=[0, 1, 514])),
+            (2018, (32, 32, 4, small), slice_params(SLICE_I, 30), dict(log2_min_cb=5)),
+            (2019, (32, 32, 4, replace(small, cu_qp_delta_enabled_flag=1, diff_cu_qp_delta_depth=1)),
+             slice_params(SLICE_I, 30), dict(diff_cu_qp_delta_depth=2)),
+            (2020, (32, 32, 4, small), slice_params(SLICE_P, 30), dict(width=8200))):
+        width, height, ctb_log2, picture_sequence = layout
+        count = (width >> ctb_log2) * (height >> ctb_log2)
+        intact = picture(Generator(seed), width, height, ctb_log2, picture_sequence, [(0, count, 0, slice_fields)])
+        segments += [rejected(intact[0], picture_sequence, **broken)] + intact
+
+    # The second segment starts in CTB row 2 of a picture that is two CTB rows high in the ring registers, and
+    # the first segment holds exactly those two rows.
+    rows = picture(Generator(2021), 64, 48, 4, small, [
+        (0, 8, 0, slice_params(SLICE_P, 30)),
+        (8, 4, 0, slice_params(SLICE_I, 31)),
+    ])
+    segments += [replace(segment, height=32) for segment in rows] + rows
+
     if not robust(segments):
         raise RuntimeError("error case outputs depend on the bypass check grouping")
     return segments
+
+
+def rejected(segment, sequence, width=None, **fields):
+    """Copy of a segment with one parameter field or the picture width changed."""
+    slice_fields = {name: value for name, value in fields.items() if hasattr(SliceParams, name)}
+    sequence_fields = {name: value for name, value in fields.items() if name not in slice_fields}
+    words = segment_words(replace(SliceParams.from_word(segment.words[0]), **slice_fields),
+                          AddressParams.from_word(segment.words[1]), replace(sequence, **sequence_fields))
+    return replace(segment, words=words, width=width or segment.width)
 
 
 CASES = {
@@ -384,7 +425,9 @@ EXPECTED_ERRORS = {"errors": [1, 0, 4, 0, 2, 0, 0, 0,
                               1, 0, 4, 0, 2, 0, 1, 0,
                               1, DROPPED, DROPPED, 0, 0, 0, 2, DROPPED, 0,
                               1, 0,
-                              1, 0, 1, 0, 2, 0, 1, 0, 1, 0]}
+                              1, 0, 1, 0, 2, 0, 1, 0, 1, 0,
+                              8, 0, 8, 0, 8, 0, 8, 0, 8, 0, 8, 0, 8, 0, 8, 0, 8, 0,
+                              0, 8, 0, 0]}
 
 
 def outcome(result):

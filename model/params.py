@@ -10,6 +10,7 @@ PARAM_TILE_ROWS = 5
 
 MAX_TILE_COLUMNS = 20
 MAX_TILE_ROWS = 22
+MAX_TILE_START = 512
 
 SLICE_B = 0
 SLICE_P = 1
@@ -162,12 +163,8 @@ def parse_words(words):
     slice_params = SliceParams.from_word(words[0])
     address = AddressParams.from_word(words[1])
     sequence = SequenceParams.from_word(words[2])
-    if slice_params.slice_type == 3:
-        raise ParameterError("slice_type 3")
-    if not 8 <= sequence.bit_depth_luma <= 10 or not 8 <= sequence.bit_depth_chroma <= 10:
-        raise ParameterError("bit depth outside 8 to 10")
-    if not 1 <= slice_params.max_num_merge_cand <= 5:
-        raise ParameterError("MaxNumMergeCand outside 1 to 5")
+    _check_slice(slice_params)
+    _check_sequence(sequence)
 
     groups = {PARAM_TILE_COLUMNS: [], PARAM_TILE_ROWS: []}
     last_kind = PARAM_SEQUENCE
@@ -181,6 +178,35 @@ def parse_words(words):
         sequence.column_starts = _tile_starts(groups[PARAM_TILE_COLUMNS], MAX_TILE_COLUMNS)
         sequence.row_starts = _tile_starts(groups[PARAM_TILE_ROWS], MAX_TILE_ROWS)
     return slice_params, address, sequence
+
+
+def _check_slice(slice_params):
+    if slice_params.slice_type == 3:
+        raise ParameterError("slice_type 3")
+    if not -12 <= slice_params.slice_qp <= 51:
+        raise ParameterError("SliceQpY outside -12 to 51")
+    if not 1 <= slice_params.max_num_merge_cand <= 5:
+        raise ParameterError("MaxNumMergeCand outside 1 to 5")
+    if 15 in (slice_params.num_ref_idx_l0_active_minus1, slice_params.num_ref_idx_l1_active_minus1):
+        raise ParameterError("num_ref_idx_active_minus1 of 15")
+
+
+def _check_sequence(sequence):
+    if not 8 <= sequence.bit_depth_luma <= 10 or not 8 <= sequence.bit_depth_chroma <= 10:
+        raise ParameterError("bit depth outside 8 to 10")
+    if not 3 <= sequence.log2_min_cb <= 6:
+        raise ParameterError("log2_min_luma_coding_block_size outside 3 to 6")
+    if not 2 <= sequence.log2_min_tb < sequence.log2_min_cb:
+        raise ParameterError("log2_min_luma_transform_block_size below 2 or not below the minimum coding block")
+    if not sequence.log2_min_tb <= sequence.log2_max_tb <= 5:
+        raise ParameterError("log2_max_luma_transform_block_size outside its range")
+    if not sequence.pcm_enabled_flag:
+        return
+    if not 1 <= sequence.pcm_bit_depth_luma <= sequence.bit_depth_luma \
+            or not 1 <= sequence.pcm_bit_depth_chroma <= sequence.bit_depth_chroma:
+        raise ParameterError("PCM bit depth of 0 or above the bit depth")
+    if not 3 <= sequence.log2_min_pcm <= sequence.log2_max_pcm <= 5:
+        raise ParameterError("PCM block sizes outside their range")
 
 
 def _tile_starts(words, limit):
@@ -199,6 +225,8 @@ def _tile_starts(words, limit):
     starts = starts[:count]
     if starts[0] != 0 or any(b <= a for a, b in zip(starts, starts[1:])):
         raise ParameterError("tile boundaries not increasing from 0")
+    if starts[-1] >= MAX_TILE_START:
+        raise ParameterError("tile start of 512 or more")
     return starts
 
 

@@ -107,6 +107,7 @@ class SegmentResult:
     coverage: Counter = field(default_factory=Counter)
     dropped: bool = False
     error_block: tuple = None      # (cIdx, log2 size, sub-block scan index, visible) of a block an error ended
+    address_undefined: bool = False  # the ERROR record's CtbAddrInTs field is not defined and is written as 0
 
 
 class SegmentDecoder:
@@ -849,8 +850,9 @@ class Decoder:
         try:
             slice_params, address, sequence = params.parse_words(words)
         except params.ParameterError:
-            address_word = words[1] if len(words) > 1 and words[1] >> 60 == params.PARAM_ADDRESS else 0
-            self._fail(result, ERR_PARAMETER, params.AddressParams.from_word(address_word).segment_address)
+            # The parameter words themselves failed, so no CTU address belongs to the segment
+            self._fail(result, ERR_PARAMETER, 0)
+            result.address_undefined = True
             return result
 
         if slice_params.first_slice_segment_in_pic_flag:
@@ -858,8 +860,10 @@ class Decoder:
             self.picture = None
         width, height, ctb_log2 = self.size
         problem = None
-        if not 4 <= ctb_log2 <= 6 or width > MAX_WIDTH or height > MAX_HEIGHT:
+        if not 4 <= ctb_log2 <= 6 or not 0 < width <= MAX_WIDTH or not 0 < height <= MAX_HEIGHT:
             problem = "unsupported picture size"
+        elif sequence.log2_min_cb > ctb_log2 or sequence.diff_cu_qp_delta_depth > ctb_log2 - sequence.log2_min_cb:
+            problem = "coding block sizes do not fit the CTB size"
         elif width % (1 << sequence.log2_min_cb) or height % (1 << sequence.log2_min_cb):
             problem = "picture size not a multiple of the minimum coding block"
         else:
@@ -867,6 +871,8 @@ class Decoder:
                 geometry = Geometry(width, height, ctb_log2, sequence.column_starts, sequence.row_starts)
             except ValueError as error:
                 problem = str(error)
+        if problem is None and (address.column >= geometry.width_ctbs or address.row >= geometry.height_ctbs):
+            problem = "first CTB of the segment outside the picture"
         if problem is None and address.segment_address >= geometry.count:
             problem = "segment address outside the picture"
         if problem is None and self.picture is None and not slice_params.first_slice_segment_in_pic_flag:

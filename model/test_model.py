@@ -199,6 +199,127 @@ def test_parameter_errors():
     result = syntax.Decoder(64, 64, 4).decode_segment([words[1], words[0], words[2]], b"\x80")
     assert result.error == cabac.ERR_PARAMETER
     assert result.records[-1][0] >> 58 == params.REC_ERROR and result.records[-1][1]
+    assert result.address_undefined
+
+
+def test_undefined_address_in_vectors():
+    words = params.segment_words(params.SliceParams(slice_qp=52), params.AddressParams(5, 5, 5, 0),
+                                 params.SequenceParams())
+    result = syntax.Decoder(128, 64, 4).decode_segment(words, b"\x80")
+    assert vectors.syntax_lines(result) == [vectors.SYNTAX_ADDRESS_UNDEFINED | vectors.SYNTAX_LAST
+                                            | params.rec_error(cabac.ERR_PARAMETER, 0)]
+    result = syntax.Decoder(64, 64, 4).decode_segment(params.segment_words(
+        params.SliceParams(), params.AddressParams(5, 5, 5, 0), params.SequenceParams()), b"\x80")
+    assert vectors.syntax_lines(result) == [vectors.SYNTAX_LAST | params.rec_error(cabac.ERR_PARAMETER, 5)]
+
+
+# Each check of the interface's parameter table, with a value just outside and one just inside
+PCM = dict(pcm_enabled_flag=1)
+TILES = dict(tiles_enabled_flag=1)
+PARAMETER_CHECKS = [
+    ("slice_type", dict(slice=dict(slice_type=3)), dict(slice=dict(slice_type=2))),
+    ("SliceQpY high", dict(slice=dict(slice_qp=52)), dict(slice=dict(slice_qp=51))),
+    ("SliceQpY low", dict(slice=dict(slice_qp=-13)), dict(slice=dict(slice_qp=-12))),
+    ("MaxNumMergeCand low", dict(slice=dict(max_num_merge_cand=0)), dict(slice=dict(max_num_merge_cand=1))),
+    ("MaxNumMergeCand high", dict(slice=dict(max_num_merge_cand=6)), dict(slice=dict(max_num_merge_cand=5))),
+    ("num_ref_idx_l0", dict(slice=dict(slice_type=0, num_ref_idx_l0_active_minus1=15)),
+     dict(slice=dict(slice_type=0, num_ref_idx_l0_active_minus1=14))),
+    ("num_ref_idx_l1", dict(slice=dict(slice_type=0, num_ref_idx_l1_active_minus1=15)),
+     dict(slice=dict(slice_type=0, num_ref_idx_l1_active_minus1=14))),
+    ("BitDepthY low", dict(sequence=dict(bit_depth_luma=7)), dict(sequence=dict(bit_depth_luma=8))),
+    ("BitDepthY high", dict(sequence=dict(bit_depth_luma=11)), dict(sequence=dict(bit_depth_luma=10))),
+    ("BitDepthC low", dict(sequence=dict(bit_depth_chroma=7)), dict(sequence=dict(bit_depth_chroma=8))),
+    ("BitDepthC high", dict(sequence=dict(bit_depth_chroma=11)), dict(sequence=dict(bit_depth_chroma=10))),
+    # A minimum coding block of 4 leaves no legal minimum transform block, so that value breaks two checks
+    ("min CB low", dict(sequence=dict(log2_min_cb=2)), dict(sequence=dict(log2_min_cb=3))),
+    ("min CB high", dict(sequence=dict(log2_min_cb=7), size=(128, 128, 6)),
+     dict(sequence=dict(log2_min_cb=6), size=(128, 128, 6))),
+    ("min TB low", dict(sequence=dict(log2_min_tb=1)), dict(sequence=dict(log2_min_tb=2))),
+    ("min TB not below min CB", dict(sequence=dict(log2_min_tb=3)), dict(sequence=dict(log2_min_cb=4, log2_min_tb=3))),
+    ("max TB below min TB", dict(sequence=dict(log2_min_cb=4, log2_min_tb=3, log2_max_tb=2)),
+     dict(sequence=dict(log2_min_cb=4, log2_min_tb=3, log2_max_tb=3))),
+    ("max TB high", dict(sequence=dict(log2_max_tb=6), size=(64, 64, 6)),
+     dict(sequence=dict(log2_max_tb=5), size=(64, 64, 6))),
+    ("PcmBitDepthY zero", dict(sequence=dict(PCM, pcm_bit_depth_luma=0)),
+     dict(sequence=dict(PCM, pcm_bit_depth_luma=1))),
+    ("PcmBitDepthY high", dict(sequence=dict(PCM, pcm_bit_depth_luma=9)),
+     dict(sequence=dict(PCM, pcm_bit_depth_luma=8))),
+    ("PcmBitDepthC zero", dict(sequence=dict(PCM, pcm_bit_depth_chroma=0)),
+     dict(sequence=dict(PCM, pcm_bit_depth_chroma=1))),
+    ("PcmBitDepthC high", dict(sequence=dict(PCM, bit_depth_chroma=10, pcm_bit_depth_chroma=11)),
+     dict(sequence=dict(PCM, bit_depth_chroma=10, pcm_bit_depth_chroma=10))),
+    ("Log2MinIpcmCbSizeY low", dict(sequence=dict(PCM, log2_min_pcm=2)), dict(sequence=dict(PCM, log2_min_pcm=3))),
+    ("Log2MaxIpcmCbSizeY high", dict(sequence=dict(PCM, log2_max_pcm=6), size=(64, 64, 6)),
+     dict(sequence=dict(PCM, log2_max_pcm=5), size=(64, 64, 6))),
+    ("Log2MaxIpcmCbSizeY below min", dict(sequence=dict(PCM, log2_min_pcm=4, log2_max_pcm=3)),
+     dict(sequence=dict(PCM, log2_min_pcm=4, log2_max_pcm=4))),
+    ("tile columns", dict(sequence=dict(TILES, column_starts=list(range(21))), size=(336, 16, 4)),
+     dict(sequence=dict(TILES, column_starts=list(range(20))), size=(336, 16, 4))),
+    ("tile rows", dict(sequence=dict(TILES, row_starts=list(range(23))), size=(16, 368, 4)),
+     dict(sequence=dict(TILES, row_starts=list(range(22))), size=(16, 368, 4))),
+    ("first tile column", dict(sequence=dict(TILES, column_starts=[1, 2])),
+     dict(sequence=dict(TILES, column_starts=[0, 2]))),
+    ("tile rows rise", dict(sequence=dict(TILES, row_starts=[0, 2, 2])),
+     dict(sequence=dict(TILES, row_starts=[0, 2, 3]))),
+    ("tile column start", dict(sequence=dict(TILES, column_starts=[0, 512]), size=(8192, 16, 4)),
+     dict(sequence=dict(TILES, column_starts=[0, 511]), size=(8192, 16, 4))),
+    ("tile row start", dict(sequence=dict(TILES, row_starts=[0, 1, 512]), size=(16, 4352, 4)),
+     dict(sequence=dict(TILES, row_starts=[0, 1, 271]), size=(16, 4352, 4))),
+    ("CtbLog2SizeY low", dict(size=(64, 64, 3)), dict(size=(64, 64, 4))),
+    ("CtbLog2SizeY high", dict(size=(128, 128, 7)), dict(size=(128, 128, 6))),
+    ("width zero", dict(size=(0, 64, 4)), dict(size=(8, 64, 4))),
+    ("width high", dict(size=(8200, 64, 4)), dict(size=(8192, 64, 4))),
+    ("height zero", dict(size=(64, 0, 4)), dict(size=(64, 8, 4))),
+    ("height high", dict(size=(64, 4360, 4)), dict(size=(64, 4352, 4))),
+    ("first CTB column", dict(address=(4, 4, 4, 0)), dict(address=(3, 3, 3, 0))),
+    ("first CTB row", dict(address=(4, 4, 0, 4)), dict(address=(12, 12, 0, 3))),
+    ("last tile column", dict(sequence=dict(TILES, column_starts=[0, 4])),
+     dict(sequence=dict(TILES, column_starts=[0, 3]))),
+    ("last tile row", dict(sequence=dict(TILES, row_starts=[0, 4])), dict(sequence=dict(TILES, row_starts=[0, 3]))),
+    ("min CB above CTB", dict(sequence=dict(log2_min_cb=5)), dict(sequence=dict(log2_min_cb=4))),
+    ("cu_qp_delta depth", dict(sequence=dict(diff_cu_qp_delta_depth=2)),
+     dict(sequence=dict(diff_cu_qp_delta_depth=1))),
+]
+
+
+# Checks of the picture size, whose ERROR record gives the segment's first CTU. The others fail the parameter
+# words themselves, which leaves the record's address field undefined.
+PICTURE_SIZE_CHECKS = {"CtbLog2SizeY low", "CtbLog2SizeY high", "width zero", "width high", "height zero",
+                       "height high", "first CTB column", "first CTB row", "last tile column", "last tile row",
+                       "min CB above CTB", "cu_qp_delta depth"}
+
+
+def parameter_outcome(slice=None, sequence=None, size=(64, 64, 4), address=(0, 0, 0, 0)):
+    """Decode a picture start with the given parameter fields and one byte of data."""
+    words = params.segment_words(params.SliceParams(**(slice or {})), params.AddressParams(*address),
+                                 params.SequenceParams(**(sequence or {})))
+    return syntax.Decoder(*size).decode_segment(words, b"\x80")
+
+
+@pytest.mark.parametrize("name, outside, inside", PARAMETER_CHECKS, ids=[check[0] for check in PARAMETER_CHECKS])
+def test_parameter_checks(name, outside, inside):
+    result = parameter_outcome(**outside)
+    picture_size = name in PICTURE_SIZE_CHECKS
+    address = outside.get("address", (0,))[0] if picture_size else 0
+    assert result.error == cabac.ERR_PARAMETER
+    assert result.records == [(params.rec_error(cabac.ERR_PARAMETER, address), True)]
+    assert result.address_undefined != picture_size
+    assert not result.beats
+    assert parameter_outcome(**inside).error != cabac.ERR_PARAMETER
+
+
+def test_parameter_words_in_order():
+    sequence = params.SequenceParams(tiles_enabled_flag=1, column_starts=list(range(7)))
+    words = params.segment_words(params.SliceParams(), params.AddressParams(), sequence)
+    assert params.parse_words(words)[2].column_starts == list(range(7))
+    wrong_index = words[:4] + [words[4] ^ 15 << 50] + words[5:]
+    wrong_count = words[:4] + [words[4] ^ 1 << 55] + words[5:]
+    for changed in (wrong_index, wrong_count):
+        with pytest.raises(params.ParameterError):
+            params.parse_words(changed)
+    # PCM fields count only with pcm_enabled_flag
+    sequence = params.SequenceParams(pcm_bit_depth_luma=0, pcm_bit_depth_chroma=15, log2_min_pcm=7, log2_max_pcm=0)
+    params.parse_words(params.segment_words(params.SliceParams(), params.AddressParams(), sequence))
 
 
 def test_emulation_prevention():
@@ -430,5 +551,12 @@ def test_error_case_outcomes():
             assert not result.records and not result.beats
             continue
         assert result.records[-1][1] and sum(last for _, last in result.records) == 1
+    # Six segments fail a SLICE, SEQUENCE or tile word check, four a picture size check
+    lines = vectors.read_hex(os.path.join(CASES, "errors", "syntax.hex"), vectors.SYNTAX_DIGITS)
+    marked = [line for line in lines if line & vectors.SYNTAX_ADDRESS_UNDEFINED]
+    assert len(marked) == 6
+    for line in marked:
+        assert line >> 58 & 0x3F == params.REC_ERROR and line >> 54 & 15 == cabac.ERR_PARAMETER
+        assert line >> 64 & 1 and not line >> 36 & 0x3FFFF
     again, _, _ = vectors.decode_case(segments, check_bypass_runs=True)
     assert [r.records for r in again] == [r.records for r in results]

@@ -1,6 +1,7 @@
 import os
 
 from cabac import BinStats
+from params import REC_ERROR
 from syntax import Decoder
 
 STIMULUS_DIGITS = 18
@@ -9,6 +10,9 @@ COEF_DIGITS = 44
 RING_DIGITS = 12
 SEGMENTS_DIGITS = 18
 META_DIGITS = 16
+
+SYNTAX_LAST = 1 << 64
+SYNTAX_ADDRESS_UNDEFINED = 1 << 65
 
 RING_PIC_WIDTH = 0x01
 RING_PIC_HEIGHT = 0x02
@@ -63,6 +67,16 @@ def stimulus_lines(segment):
     return lines
 
 
+def syntax_lines(result):
+    """syntax.hex lines of one segment's records, with the flag on an ERROR record whose address is not defined."""
+    lines = [int(last) * SYNTAX_LAST | record for record, last in result.records]
+    if result.address_undefined:
+        if not lines or lines[-1] >> 58 & 0x3F != REC_ERROR:
+            raise ValueError("an undefined address is marked on a segment that does not end in an ERROR record")
+        lines[-1] |= SYNTAX_ADDRESS_UNDEFINED
+    return lines
+
+
 def decode_case(segments, check_bypass_runs=False):
     """Decode a case; returns the per-segment results, the pictures' sizes and the summed statistics."""
     decoder = Decoder(check_bypass_runs=check_bypass_runs)
@@ -98,7 +112,7 @@ def write_case(folder, segments):
     for segment, result in zip(segments, results):
         segment_lines.append(len(stimulus) << 48 | len(syntax) << 24 | len(coef))
         stimulus += stimulus_lines(segment)
-        syntax += [int(last) << 64 | record for record, last in result.records]
+        syntax += syntax_lines(result)
         coef += [info << 128 | data for info, data in result.beats]
     ring = []
     for picture, (width, height, ctb_log2) in enumerate(sizes):
@@ -192,7 +206,7 @@ def check_case(folder):
     problems = []
     segments = read_case(folder)
     results, _, total = decode_case(segments)
-    syntax = [int(last) << 64 | record for result in results for record, last in result.records]
+    syntax = [line for result in results for line in syntax_lines(result)]
     coef = [info << 128 | data for result in results for info, data in result.beats]
     expected = {
         "syntax.hex": (read_hex(os.path.join(folder, "syntax.hex"), SYNTAX_DIGITS), syntax),

@@ -17,11 +17,13 @@ module tb_syntax_checker
   output logic        loaded
 );
 
-  logic [67:0] expected [0:MAX_RECORDS-1];
+  logic [67:0] expected [0:MAX_RECORDS-1];  // 65 address not defined, 64 last, 63:0 record
   logic [63:0] random_state;
   int          stall_left;
   logic        previous_valid, previous_ready, previous_rst_n;
   logic [64:0] previous_word;
+
+  localparam logic [64:0] ADDRESS_FIELD = 65'h0_003f_fff0_0000_0000;  // record bits 53:36
 
   // LOAD
   initial begin
@@ -45,6 +47,9 @@ module tb_syntax_checker
       records++;
     if (records == MAX_RECORDS)
       $fatal(1, "%s has no end line within %0d lines", path, MAX_RECORDS);
+    for (int i = 0; i < records; i++)
+      if (expected[i][65] && expected[i][63:58] != RECORD_ERROR)
+        $fatal(1, "%s record %0d: address marked as not defined on a record that is not ERROR", path, i);
     random_state = seed_state(run_seed(), 2);
     loaded = 1;
   end
@@ -59,17 +64,29 @@ module tb_syntax_checker
   endtask
 
   // COMPARE
+  // Bits 53:36 of an ERROR record marked in bit 65 are not defined, because the segment's parameter words failed,
+  // and only those bits are left out of the comparison.
+  function automatic logic [64:0] compared_bits(input int index);
+    return expected[index][65] ? ~ADDRESS_FIELD : '1;
+  endfunction
+
+  function automatic string address_note(input int index);
+    return expected[index][65] ? " (53:36 not compared)" : "";
+  endfunction
+
   always @(posedge clk) begin
     if (loaded && syn_out_valid && syn_out_ready) begin
       if (matched >= records) begin
         $display("BENCH FAIL: syn_out record %0d is beyond the %0d expected", matched, records);
         bench_failures++;
         $error("syn_out record %0d: none expected, got last %0d data %h", matched, syn_out_last, syn_out_data);
-      end else if ({syn_out_last, syn_out_data} != expected[matched][64:0]) begin
+      end else if (({syn_out_last, syn_out_data} & compared_bits(matched))
+                   != (expected[matched][64:0] & compared_bits(matched))) begin
         $display("BENCH FAIL: syn_out record %0d differs", matched);
         bench_failures++;
-        $error("syn_out record %0d: expected last %0d data %h, got last %0d data %h", matched,
-               expected[matched][64], expected[matched][63:0], syn_out_last, syn_out_data);
+        $error("syn_out record %0d: expected last %0d data %h%s, got last %0d data %h", matched,
+               expected[matched][64], expected[matched][63:0], address_note(matched),
+               syn_out_last, syn_out_data);
       end
       matched <= matched + 1;
     end
