@@ -127,3 +127,13 @@ One row a run that decided something. runs/signoff.csv holds the main figures as
      - 0
      - 50,734
      - 7,575
+   * - R12
+     - 0cf324a
+     - clean make signoff, SIGNOFF PASS, with the parameter-check cases
+     - +15.0
+     - 0.0
+     - +25.3 SS, +8.1 FF
+     - 0
+     - 0
+     - 50,734
+     - 7,575

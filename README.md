@@ -4,43 +4,44 @@ Sagaing-CABAC is the HEVC CABAC slice-data syntax decoder of one decode pipe of 
 
 ![Routed layout](doc/layout.png)
 
-The routed design of run R11 (signal layers M1 to M7, the M8/M9 supply grid hidden): the input FIFO macro in the south-west, the four context snapshot banks on the south edge, the two above-row history macros in the north-east and the two coefficient FIFO macros in the south-east.
+The routed design of runs R11 and R12 (signal layers M1 to M7, the M8/M9 supply grid hidden): the input FIFO macro in the south-west, the four context snapshot banks on the south edge, the two above-row history macros in the north-east and the two coefficient FIFO macros in the south-east.
 
-**Status: signed off.** `make signoff` from a clean checkout of commit 8a7e2a0 (run R11) rebuilt the design to GDS, ended with SIGNOFF PASS (29 checks passed, none open), and every check of the project's own passed. The RTL is frozen (commit eb2f5ea). The layout and sign-off figures below come from run R11, whose layout is the same as R09's; the throughput comes from the bench in the same run. The synthesized netlist is proved equal to the RTL, and the placed netlist to the synthesized one, in CI from commit 6cad322. Run records are in [runs/](runs/runs.rst).
+**Status: signed off.** `make signoff` from a clean checkout of commit 0cf324a (run R12, and before it R11 at 8a7e2a0) rebuilt the design to GDS, ended with SIGNOFF PASS (29 checks passed, none open), and every check of the project's own passed. The RTL is frozen (commit eb2f5ea). The layout and sign-off figures below come from run R12, whose layout is the same as R09's and R11's; the throughput comes from the bench in the same run. The synthesized netlist is proved equal to the RTL, and the placed netlist to the synthesized one, in CI from commit 6cad322. Run records are in [runs/](runs/runs.rst).
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 850 MHz (1,176.47 ps), SS 0.63 V 100 C with 5% OCV | setup WNS +15.0 ps at SS, +199.4 ps at FF (flow, extracted); sign-off slack 36 of 36 items pass, worst setup +32.9 ps (func, SS) | R11 |
-| Hold | met at SS and FF | +25.3 ps at SS, +8.1 ps at FF after the ECO (flow); sign-off worst hold +7.2 ps (FF), +22.5 ps at SS | R11 |
-| Throughput on the workload | at least 1.25 bins a cycle | 1.338 bins a cycle (221,855 bins in 165,756 cycles; ideal at four lanes 1.374) | R11 bench `case=workload,traffic=full` |
-| Cells | about 50,000 (ceiling 100,000) | 50,743 after synthesis (50,734 as sign-off counts them), 56,537 placed and routed | R11 |
-| Utilization, outline | 52%, 1.4:1, fixed at RTL freeze | 7,575.1 um2 of cells after scan and 2,156.9 um2 of macros in a core of 163.296 x 116.640 um (19,046.9 um2): 51.09% at the floorplan, 52.23% with the placed cells (own check), aspect 1.400 | R11, floorplan |
-| SLVT share | at most 35% of cells | 5.3% (2,975 of 56,537 cells) | R11, own check |
-| Clock skew | at most 80 ps over every core_clk sink | 33.0 ps (flow report, macros included), 56.1 ps (own check over 9,206 sinks, macros included) | R11 |
-| Port budgets, slew, capacitance, fanout | the specification's | sign-off electrical 13 of 13, clocks 16 of 16, constrained 19 of 19 | R11 |
-| Static IR drop | at most 3% a rail at SS | 1.25% (VDD, 7.9 mV) and 1.44% (VSS, 9.1 mV), with the supplies fed over the 71 M9 pin shapes of each net | R11 |
-| Clock trunk wire on M6/M7 | 100%, pin-access stubs aside | 100%: 233 trunk nets, 5,032 um on M6/M7, 0 faults | R11 audit |
-| Padding violations | zero | 0 (13,241 padded cells) | R11 audit |
-| Reserved-track violations | zero | 0 of 99,245 M7 shapes | R11 audit |
+| Core clock | 850 MHz (1,176.47 ps), SS 0.63 V 100 C with 5% OCV | setup WNS +15.0 ps at SS, +199.4 ps at FF (flow, extracted); sign-off slack 36 of 36 items pass, worst setup +32.9 ps (func, SS) | R12 |
+| Hold | met at SS and FF | +25.3 ps at SS, +8.1 ps at FF after the ECO (flow); sign-off worst hold +7.2 ps (FF), +22.5 ps at SS | R12 |
+| Throughput on the workload | at least 1.25 bins a cycle | 1.338 bins a cycle (221,855 bins in 165,756 cycles; ideal at four lanes 1.374) | R12 bench `case=workload,traffic=full` |
+| Cells | about 50,000 (ceiling 100,000) | 50,743 after synthesis (50,734 as sign-off counts them), 56,537 placed and routed | R12 |
+| Utilization, outline | 52%, 1.4:1, fixed at RTL freeze | 7,575.1 um2 of cells after scan and 2,156.9 um2 of macros in a core of 163.296 x 116.640 um (19,046.9 um2): 51.09% at the floorplan, 52.23% with the placed cells (own check), aspect 1.400 | R12, floorplan |
+| SLVT share | at most 35% of cells | 5.3% (2,975 of 56,537 cells) | R12, own check |
+| Clock skew | at most 80 ps over every core_clk sink | 33.0 ps (flow report, macros included), 56.1 ps (own check over 9,206 sinks, macros included) | R12 |
+| Port budgets, slew, capacitance, fanout | the specification's | sign-off electrical 13 of 13, clocks 16 of 16, constrained 19 of 19 | R12 |
+| Static IR drop | at most 3% a rail at SS | 1.25% (VDD, 7.9 mV) and 1.44% (VSS, 9.1 mV), with the supplies fed over the 71 M9 pin shapes of each net | R12 |
+| Clock trunk wire on M6/M7 | 100%, pin-access stubs aside | 100%: 233 trunk nets, 5,032 um on M6/M7, 0 faults | R12 audit |
+| Padding violations | zero | 0 (13,241 padded cells) | R12 audit |
+| Reserved-track violations | zero | 0 of 99,245 M7 shapes | R12 audit |
 | Bypass lanes | 4 planned, 2 to 4 accepted | 4; three also clear 1.25 (1.290) but come no nearer the planned size | R02 |
 
 ## Closed and open
 
 Closed:
-- The whole block at full size: RTL of every unit with the nine macros, the reference model (checked on x265 streams), the bench (twelve runs, all passing on the RTL; line coverage 99.2%, branch coverage 98.6%; mutants 27 of 30 and 19 of 20), constraints for `func` and `shift`, and the flow from synthesis through placement, clock trees, routing, the ECO stage, extraction, GDS and the manufacturability audit.
+- The whole block at full size: RTL of every unit with the nine macros, the reference model (checked on x265 streams), the bench (twelve runs, all passing on the RTL; line coverage 99.6%, branch coverage 98.9%; mutants 27 of 30 and 19 of 20), constraints for `func` and `shift`, and the flow from synthesis through placement, clock trees, routing, the ECO stage, extraction, GDS and the manufacturability audit.
 - RTL freeze, declared in the specification (RTL freeze): the outline is fixed at 163.296 x 116.640 um from the measured cell area.
 - The second review's four cases (doc/design_review.rst, DR-14 to DR-17): a fully coded 32x32 block and an error inside a block were already handled and now have directed tests; dependent segments after an error are now dropped, and after a core reset the core now waits for a picture start before it takes the picture size.
 - Error-path faults found by a search of OVERRUN and EARLY_PARAM cuts (a hang before the ERROR record, a stalled next segment, a missing zero sub-block 0, wrong beats of a dropped block), the final 0x03 after two zero bytes, and `coef_out_ready` reaching the coefficient FIFO's walk: fixed, with cases in tests/cases/errors.
-- Sign-off: `make signoff` from a clean checkout (run R11) ends with SIGNOFF PASS, and the project's own checks pass: scan shift through all 22 chains, the four-state reset simulation, utilization, SLVT share, skew over every core_clk sink, the manufacturability audit and the hand-off views. The drc item, open since R05, closed once the GDS left the kit's macros empty (run R10): the kit has no layout of them, and the LEF abstracts that we had drawn in their place carried the abstract's own M4 spacing faults.
+- Sign-off: `make signoff` from a clean checkout (runs R11 and R12) ends with SIGNOFF PASS, and the project's own checks pass: scan shift through all 22 chains, the four-state reset simulation, utilization, SLVT share, skew over every core_clk sink, the manufacturability audit and the hand-off views. The drc item, open since R05, closed once the GDS left the kit's macros empty (run R10): the kit has no layout of them, and the LEF abstracts that we had drawn in their place carried the abstract's own M4 spacing faults.
 - Equivalence: `make equiv-rtl` proves the synthesized netlist equal to the RTL (EQUIVALENT after 718 s on 8 threads; it needs at least 4), and `make equiv-layout` proves the placed netlist equal to the synthesized one. Both run in CI.
+- Parameter checks: the interface lists every value that raises PARAMETER, the model makes each check, and the errors case drives each with a segment that breaks it, followed by one that must decode.
 - Hand-off views (`make views`, described in the specification's Hand-off views section): timing models for both modes at SS, TT and FF, each written with its own corner alone, the LEF abstract with the reserved M7 tracks open, per-mode SDC, netlists, SPEF and GDS, with a check that fails on a model out of corner order or a blocked reserved track.
-- CI (model tests, bench with coverage and mutants, both equivalence proofs, flow through global placement with the floorplan check, early sign-off) passed from a clean clone in 16 minutes at commit 6cad322, the RTL proof ending EQUIVALENT after 624 s beside the bench.
+- CI (model tests, bench with coverage and mutants, both equivalence proofs, flow through global placement with the floorplan check, early sign-off) passed from a clean clone in 16 minutes at commit 6cad322, and in 20 minutes at commit 0cf324a beside a sign-off run, the RTL proof ending EQUIVALENT after 624 s and 808 s beside the bench.
 
 Open:
 - Nothing of the specification's targets. signoff/pending is empty.
-- Known weaknesses: the four surviving mutants (27 of 30 and 19 of 20 are caught) were read and judged equivalent or unreachable, with no test that could show them: a Rice parameter above 4 in `res_run`, the reset term of a clock gate over unreset record data, the coefficient FIFO's drain ending while a sealed record waits, which cannot meet an abort, and a state constant in the copy of the sequencer's next-state logic for a bin of 1, which the state that uses it never selects; where OVERRUN or EARLY_PARAM strikes inside a bypass run, the block can end the segment up to three bins away from the model, which checks bin by bin (20 of 630 cuts of a search showed this, and no other difference); the model accepts a largest transform block bigger than the CTB, which the standard forbids; the workload's I picture carries 47% of its bits, so its bypass share is above a long-GOP average; the IR check feeds the grid over all M9 pins, not from bumps; sign-off's drc sees 41 of the die's 204 windows in a run (two samples, R10 and R11, were clean); sign-off's rtl check rests 1,610 of its 29,278 compare points on random cycles, which the separate equivalence proof covers; the RTL proof's time depends on the thread count, and it ended without an answer on 3 threads.
+- Known weaknesses: the four surviving mutants (27 of 30 and 19 of 20 are caught) were read and judged equivalent or unreachable, with no test that could show them: a Rice parameter above 4 in `res_run`, the reset term of a clock gate over unreset record data, the coefficient FIFO's drain ending while a sealed record waits, which cannot meet an abort, and a state constant in the copy of the sequencer's next-state logic for a bin of 1, which the state that uses it never selects; where OVERRUN or EARLY_PARAM strikes inside a bypass run, the block can end the segment up to three bins away from the model, which checks bin by bin (20 of 630 cuts of a search showed this, and no other difference); the standard's constraints that the interface's Parameter checks list as not checked (for example a largest transform block above the CTB, or a width that is not a multiple of the minimum coding block) are outside the contract, and neither the block nor the bench tries them; after a failure of the parameter words the block puts an earlier CTU address into the ERROR record, where the interface leaves the field undefined and the bench does not compare it; the workload's I picture carries 47% of its bits, so its bypass share is above a long-GOP average; the IR check feeds the grid over all M9 pins, not from bumps; sign-off's drc sees 41 of the die's 204 windows in a run (two samples, R10 and R11, were clean); sign-off's rtl check rests 1,610 of its 29,278 compare points on random cycles, which the separate equivalence proof covers; the RTL proof's time depends on the thread count, and it ended without an answer on 3 threads.
 
 ## Use
 
