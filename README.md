@@ -41,7 +41,7 @@ Closed:
 
 Open:
 - Nothing of the specification's targets. signoff/pending is empty.
-- Known weaknesses: the four surviving mutants (27 of 30 and 19 of 20 are caught) were read and judged equivalent or unreachable, with no test that could show them: a Rice parameter above 4 in `res_run`, the reset term of a clock gate over unreset record data, the coefficient FIFO's drain ending while a sealed record waits, which cannot meet an abort, and a state constant in the copy of the sequencer's next-state logic for a bin of 1, which the state that uses it never selects; where OVERRUN or EARLY_PARAM strikes inside a bypass run, the block can end the segment up to three bins away from the model, which checks bin by bin (20 of 630 cuts of a search showed this, and no other difference); the standard's constraints that the interface's Parameter checks list as not checked (for example a largest transform block above the CTB, or a width that is not a multiple of the minimum coding block) are outside the contract, and neither the block nor the bench tries them; after a failure of the parameter words the block puts an earlier CTU address into the ERROR record, where the interface leaves the field undefined and the bench does not compare it; the workload's I picture carries 47% of its bits, so its bypass share is above a long-GOP average; the IR check feeds the grid over all M9 pins, not from bumps; sign-off's drc sees 41 of the die's 204 windows in a run (two samples, R10 and R11, were clean); sign-off's rtl check rests 1,610 of its 29,278 compare points on random cycles, which the separate equivalence proof covers; the RTL proof's time depends on the thread count, and it ended without an answer on 3 threads.
+- Known weaknesses: the four surviving mutants (27 of 30 and 19 of 20 are caught) were read and judged equivalent or unreachable, with no test that could show them: a Rice parameter above 4 in `res_run`, the reset term of a clock gate over unreset record data, the coefficient FIFO's drain ending while a sealed record waits, which cannot meet an abort, and a state constant in the copy of the sequencer's next-state logic for a bin of 1, which the state that uses it never selects; where OVERRUN or EARLY_PARAM strikes inside a bypass run, the block can end the segment up to three bins away from the model, which checks bin by bin (20 of 630 cuts of a search showed this, and no other difference); the standard's constraints that the interface's Parameter checks list as not checked (for example a largest transform block above the CTB, or a width that is not a multiple of the minimum coding block) are outside the contract, and neither the block nor the bench tries them; after a failure of the parameter words the block puts an earlier CTU address into the ERROR record, where the interface leaves the field undefined and the bench does not compare it; the workload's I picture carries 47% of its bits, so its bypass share is above a long-GOP average; the IR check feeds the grid over all M9 pins, not from bumps; sign-off's drc sees 41 of the die's 204 windows in a run (two different samples were clean in R10, and the first again in R11 and R12); sign-off's rtl check rests 1,610 of its 29,278 compare points on random cycles, which the separate equivalence proof covers; the RTL proof's time depends on the thread count, and it ended without an answer on 3 threads.
 
 ## Use
 
