@@ -37,7 +37,7 @@ Closed:
 - Equivalence: `make equiv-rtl` proves the synthesized netlist equal to the RTL (EQUIVALENT after 718 s on 8 threads; it needs at least 4), and `make equiv-layout` proves the placed netlist equal to the synthesized one. Both run in CI.
 - Parameter checks: the interface lists every value that raises PARAMETER, the model makes each check, and the errors case drives each with a segment that breaks it, followed by one that must decode.
 - Hand-off views (`make views`, described in the specification's Hand-off views section): timing models for both modes at SS, TT and FF, each written with its own corner alone, the LEF abstract with the reserved M7 tracks open, per-mode SDC, netlists, SPEF and GDS, with a check that fails on a model out of corner order or a blocked reserved track.
-- CI (model tests, bench with coverage and mutants, both equivalence proofs, flow through global placement with the floorplan check, early sign-off) passed from a clean clone in 16 minutes at commit 6cad322, and in 20 minutes at commit 0cf324a beside a sign-off run, the RTL proof ending EQUIVALENT after 624 s and 808 s beside the bench.
+- CI (model tests, bench with coverage and mutants, both equivalence proofs, flow through global placement with the floorplan check, early sign-off) passed from a clean clone in 15 minutes at commit 078c466, the RTL proof ending EQUIVALENT after 603 s beside the bench (808 s at commit 0cf324a, with a sign-off run on the machine too).
 
 Open:
 - Nothing of the specification's targets. signoff/pending is empty.
