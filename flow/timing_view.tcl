@@ -32,8 +32,20 @@ close $file
 read_constraints $view_sdc
 read_spef $build_dir/final.spef
 
-# TIMING MODEL
+# CLOCK INSERTION DELAY
+# The parent balances its own tree to the mean arrival at our registers, taken midway between
+# the early and the late arrival, as the port budgets are.
 set name ${design}_$::sdc_mode
+set latency_file $view_dir/${name}_${corner}_latency.rpt
+set file [open $latency_file w]
+foreach clock {core_clk ring_clk} {
+    puts $file [format "Mean clock arrival: %s %.1f ps, corner %s" $clock [mean_clock_arrival $clock] $corner]
+}
+close $file
+tee -quiet -append -file $latency_file {report_clock_latency}
+puts [exec cat $latency_file]
+
+# TIMING MODEL
 write_timing_model -library_name ${name}_$corner -cell_name $design $view_dir/${name}_$corner.lib
 report_checks -path_delay max -format end -group_path_count 3
 

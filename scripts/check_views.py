@@ -5,6 +5,7 @@ import sys
 
 CORNERS = ("SS", "TT", "FF")      # slowest first
 MODES = ("func", "shift")
+CLOCKS = ("core_clk", "ring_clk")
 
 
 def clock_to_output(path):
@@ -64,6 +65,7 @@ def main():
 
     # FILES
     names = [f"{args.design}_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS]
+    names += [f"{args.design}_{mode}_{corner}_latency.rpt" for mode in MODES for corner in CORNERS]
     names += [f"{args.design}_{mode}.sdc" for mode in MODES]
     names += [f"{args.design}.{suffix}" for suffix in ("lef", "v", "spef", "gds")]
     for name in names:
@@ -91,6 +93,25 @@ def main():
               + f", {len(out_of_order)} outputs out of corner order")
         if out_of_order:
             faults.append(f"{mode}: clock-to-output not slower at SS than TT than FF on {', '.join(out_of_order[:5])}")
+
+    # CLOCK INSERTION DELAY
+    # The parent balances its tree to these, so they must fall from SS to TT to FF as well.
+    for mode in MODES:
+        means = {}
+        for corner in CORNERS:
+            text = (args.views / f"{args.design}_{mode}_{corner}_latency.rpt").read_text()
+            found = {clock: float(value) for clock, value in
+                     re.findall(r"^Mean clock arrival: (\w+) (-?[\d.]+) ps, corner " + corner + "$", text, re.M)}
+            if set(found) != set(CLOCKS):
+                faults.append(f"{mode} {corner}: latency report has mean arrivals for {sorted(found)}, not {list(CLOCKS)}")
+                continue
+            means[corner] = found
+        if len(means) < len(CORNERS):
+            continue
+        for clock in CLOCKS:
+            print(f"Clock arrival {mode}: {clock} mean " + ", ".join(f"{corner} {means[corner][clock]:.1f} ps" for corner in CORNERS))
+            if not all(means[slow][clock] > means[fast][clock] > 0 for slow, fast in zip(CORNERS, CORNERS[1:])):
+                faults.append(f"{mode}: mean arrival of {clock} not larger at SS than TT than FF")
 
     # ABSTRACT
     lef = (args.views / f"{args.design}.lef").read_text()
