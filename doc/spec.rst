@@ -3,7 +3,7 @@ Sagaing-CABAC block specification
 
 Sagaing-CABAC is the HEVC slice-data syntax decoder of one decode pipe of an 8K TV SoC, which carries two copies of it. It takes slice segment data with in-band slice parameter words on a 64-bit stream, removes emulation prevention bytes, decodes bins with a CABAC engine, and parses the coding-tree, prediction, transform-tree, SAO and residual syntax of the Main and Main 10 profiles (ITU-T H.265, clauses 7.3.8 and 9.3). Decoded syntax leaves as 64-bit records and decoded coefficients as 4x4 sub-blocks, eight 16-bit coefficients a beat. Picture width, height, CTB size, error status and counters sit in a register ring node on its own clock.
 
-The block is flat, about 50,000 standard cells and nine fakeram7 SRAM macros, and is signed off as one level named ``sagaing_cabac`` on ASAP7 at 850 MHz. Ports, records, registers and collision outcomes are in the interface note (doc/interface.rst). Unit ports and the core loop's timing contract are in the microarchitecture note (doc/microarchitecture.rst).
+The block is flat, about 50,000 standard cells and nine fakeram7 SRAM macros, and is signed off as one level named ``sagaing_cabac`` on ASAP7 at 850 MHz. Ports, records, registers and collision outcomes are in the interface note (Sagaing-CABAC interface). Unit ports and the core loop's timing contract are in the microarchitecture note (Sagaing-CABAC microarchitecture), and what chip integration needs to place, feed, clock and test the block is in the integration notes (Sagaing-CABAC integration notes).
 
 Function
 --------
@@ -213,7 +213,7 @@ The die is the core, with no ring around it, so the die is also 163.296 x 116.64
 
 - West band: the front end, with the input FIFO macro flush to the west edge in the south-west, mirrored so its pins face east. Bitstream pins are on the west edge north of it.
 - Center: window, bin engine and context store as one tight group, with the next-context logic of the sequencer and the residual decoder on either side.
-- South, under the context store: the four snapshot banks side by side, flush to the south edge.
+- South, under the context store: the four snapshot banks stacked in one column from the middle of the south edge.
 - North-east: the two above-row macros stacked flush to the north edge, pins facing west to the sequencer. The ring node sits on the north edge next to its pins.
 - South-east: the coefficient FIFO macros stacked flush to the east edge, pins facing west, with the residual decoder west of them. Coefficient pins are on the east edge above them and syntax pins north of those, with the output stages against the pins.
 - Macros keep a halo for hold buffers at their pins (all on M4, on the west side in R0) and sit flush to an edge or at least 15 um from one, so no narrow rows are left.
@@ -284,6 +284,8 @@ Hand-off views
      - abstract: signal pins on M4 and M5, VDD and VSS on M9 for the parent's grid (their M1 and M2 rails are in the pins too), every layer blocked over the die except every third M7 track
    * - ``sagaing_cabac_MODE_CORNER.lib``
      - timing model for ``func`` and ``shift`` at SS, TT and FF
+   * - ``sagaing_cabac_MODE_CORNER_latency.rpt``
+     - insertion delay of both clocks at each corner, the mean arrival at the registers and the range over every sink, from an ideal edge at the pin
    * - ``sagaing_cabac_MODE.sdc``
      - constraints of each mode with the port budgets written as numbers, counted from the mean clock arrival of the built tree
    * - ``sagaing_cabac.v``, ``sagaing_cabac_power.v``
@@ -293,4 +295,4 @@ Hand-off views
 
 Each timing model is written in a session that loads only its own corner, because a model written with several corners loaded can take the slow corner's clock-to-output delays at the fast corner, which hides hold misses in the parent. The models are timed from the constraints less the ``set_driving_cell`` line, so that the parent's own drivers are not counted twice. The model writer leaves out exceptions with ``-to`` or ``-through``. Ours are the clock-domain crossing bounds, which lie inside the block, so no arc at a port depends on them.
 
-The reserved M7 tracks are kept open in the abstract for the video partition's feedthroughs. The M7 blockage is written as strips between them, each clear of the reserved track's wire by the layer's spacing. ``make views`` ends with a check that every file is there, that each output's clock-to-output delay falls from SS to TT to FF in both modes, that the abstract has a pin for each port of the netlist and both supplies, and that no reserved M7 track lies under a blockage.
+The reserved M7 tracks are kept open in the abstract for the video partition's feedthroughs. The M7 blockage is written as strips between them, each clear of the reserved track's wire by the layer's spacing. ``make views`` ends with a check that every file is there, that each output's clock-to-output delay and each clock's mean insertion delay fall from SS to TT to FF in both modes, that the abstract has a pin for each port of the netlist and both supplies, and that no reserved M7 track lies under a blockage.

@@ -1,7 +1,7 @@
 """HEVC Annex B stream reading: NAL units, parameter sets, slice segment headers.
 
 parse_stream() turns a Main or Main 10 byte stream into the block's input: for
-every slice segment its parameter words (see doc/interface.rst, Bitstream input)
+every slice segment its parameter words (see the interface note, section Bitstream input)
 and its slice data bytes, with emulation prevention bytes still in place.
 """
 
@@ -810,7 +810,7 @@ def parameter_words(header, sps, pps, to_tile_scan):
 
 
 def check_supported(sps, pps):
-    """Reject what the block does not take (see doc/interface.rst, Bitstream errors)."""
+    """Reject what the block does not take (see the interface note, section Bitstream errors)."""
     if sps.bit_depth_luma > 10 or sps.bit_depth_chroma > 10:
         raise StreamError("bit depth above 10")
     if sps.log2_ctb not in (4, 5, 6):
