@@ -10,7 +10,7 @@ FLOW_SETTINGS := flow/settings.tcl
 
 export THREADS BUILD_DIR PLATFORM_DIR RTL_FILES
 
-.PHONY: synth floorplan pdn global-place place picture cts route eco route-timing gds views audit ci-flow equiv equiv-layout equiv-rtl early bench model-test test clean-flow signoff
+.PHONY: ir-taps synth floorplan pdn global-place place picture cts route eco route-timing gds views audit ci-flow equiv equiv-layout equiv-rtl early bench model-test test clean-flow signoff
 
 # FLOW
 synth: $(BUILD_DIR)/synth/$(DESIGN).v
@@ -240,6 +240,23 @@ own-checks:
 		if test -n "$(TREE_DEF)"; then $(MAKE) --no-print-directory skew || status=1; \
 		else echo "Clock skew: no clock tree yet, not judged"; fi; \
 		exit $$status
+
+# SUPPLY TAPS
+# Static drop with the supplies fed only at rows of taps across every M9 finger, one run a pitch,
+# for the integration notes. Not part of the sign-off, which feeds the fingers along their length.
+TAP_PITCHES ?= 5 10 20 40
+TAP_RUNS := $(foreach pitch,$(TAP_PITCHES),ir-taps-$(pitch))
+
+ir-taps: $(TAP_RUNS)
+
+$(TAP_RUNS): ir-taps-%: $(BUILD_DIR)/final.def scripts/supply_taps.py | $(LOG_DIR)
+	$(PYTHON) scripts/supply_taps.py $< $* $(BUILD_DIR)/ir_taps/taps_$*.toml
+	-$(SIGNOFF) run $(BUILD_DIR)/ir_taps/taps_$*.toml --only power,ir -v --out $(BUILD_DIR)/signoff/ir_taps_$* > $(LOG_DIR)/ir_taps_$*.log 2>&1
+	@grep -E 'drop/' $(LOG_DIR)/ir_taps_$*.log | sed 's/^ */taps every $* um: /'
+	@for net in VDD VSS; do \
+		grep -Eq "(pass|fail) drop/$$net: [0-9.]+ %" $(LOG_DIR)/ir_taps_$*.log \
+		|| { echo "taps every $* um: no drop figure for $$net, see $(LOG_DIR)/ir_taps_$*.log FAIL"; exit 1; }; \
+	done
 
 # SIGN-OFF
 # The layout is built anew to GDS, the ECO included. Sign-off, every own check and the hand-off
