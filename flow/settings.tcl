@@ -94,12 +94,21 @@ set tap_distance 25
 
 # POWER GRID
 # M9 carries pairs of narrow VDD and VSS fingers, each centred between two reserved M7 tracks,
-# so the via stacks to the rails land on free tracks only. M8 straps tie the fingers together.
+# so the via stacks to the rails land on free tracks only. Between the pairs, wide M9 straps of
+# each net in turn carry the current along the die, and M8 straps tie both together.
 set m9_finger_width 0.064
 set m9_pair_pitch 2.304                 ;# a multiple of three M7 pitches
+set m9_strap_width 0.960                ;# 0.5 from the fingers, the spacing of M9 under 1 um wide
 set m8_strap_width 0.200
 set m8_strap_pitch 2.700                ;# ten rails
 set macro_grid_halo 0.5
+
+# Over a macro, M8 straps of 0.16 um lie in the gaps between its M4 supply stripes, which repeat
+# every 0.768 um from its origin (VSS at 0, VDD at 0.384), so their V8 cuts keep clear of the
+# stacks that rise from the stripes.
+set macro_strap_width 0.160
+set macro_stripe_pitch 0.768
+set macro_stripe_height 0.096
 
 # SCAN
 set scan_twins {
