@@ -10,7 +10,7 @@ FLOW_SETTINGS := flow/settings.tcl
 
 export THREADS BUILD_DIR PLATFORM_DIR RTL_FILES
 
-.PHONY: ir-taps synth floorplan pdn global-place place picture cts route eco route-timing gds views audit ci-flow equiv equiv-layout equiv-rtl early bench model-test test clean-flow signoff
+.PHONY: supply-taps ir-taps synth floorplan pdn global-place place picture cts route eco route-timing gds views audit ci-flow equiv equiv-layout equiv-rtl early bench model-test test clean-flow signoff
 
 # FLOW
 synth: $(BUILD_DIR)/synth/$(DESIGN).v
@@ -242,15 +242,23 @@ own-checks:
 		exit $$status
 
 # SUPPLY TAPS
-# Static drop with the supplies fed only at rows of taps across every M9 finger, one run a pitch,
-# for the integration notes. Not part of the sign-off, which feeds the fingers along their length.
-TAP_PITCHES ?= 5 10 20 40
+# Sign-off feeds the supplies at rows of V9 taps across every M9 stripe, listed in the taps file,
+# which must match the layout. make ir-taps runs the power and IR checks alone at other pitches.
+TAP_PITCH := 20
+TAPS_FILE := signoff/$(DESIGN).taps.toml
+TAP_PITCHES ?= 10 20 40
 TAP_RUNS := $(foreach pitch,$(TAP_PITCHES),ir-taps-$(pitch))
+
+supply-taps: $(BUILD_DIR)/final.def scripts/supply_taps.py | $(LOG_DIR)
+	@$(PYTHON) scripts/supply_taps.py $< $(TAP_PITCH) $(BUILD_DIR)/$(DESIGN).taps.toml
+	@cmp -s $(BUILD_DIR)/$(DESIGN).taps.toml $(TAPS_FILE) \
+		&& echo "Supply taps: $(TAPS_FILE) matches the layout PASS" \
+		|| { echo "Supply taps: $(TAPS_FILE) differs from the layout's, see $(BUILD_DIR)/$(DESIGN).taps.toml FAIL"; exit 1; }
 
 ir-taps: $(TAP_RUNS)
 
 $(TAP_RUNS): ir-taps-%: $(BUILD_DIR)/final.def scripts/supply_taps.py | $(LOG_DIR)
-	$(PYTHON) scripts/supply_taps.py $< $* $(BUILD_DIR)/ir_taps/taps_$*.toml
+	$(PYTHON) scripts/supply_taps.py $< $* $(BUILD_DIR)/ir_taps/taps_$*.toml --config $(SIGNOFF_CONFIG) --taps-file $(TAPS_FILE)
 	-$(SIGNOFF) run $(BUILD_DIR)/ir_taps/taps_$*.toml --only power,ir -v --out $(BUILD_DIR)/signoff/ir_taps_$* > $(LOG_DIR)/ir_taps_$*.log 2>&1
 	@grep -E 'drop/' $(LOG_DIR)/ir_taps_$*.log | sed 's/^ */taps every $* um: /'
 	@for net in VDD VSS; do \
@@ -268,7 +276,7 @@ signoff:
 		$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff/full -j 4 > $(LOG_DIR)/signoff.log 2>&1 \
 		|| status=1; tail -n 40 $(LOG_DIR)/signoff.log; \
 		tail -n 1 $(LOG_DIR)/signoff.log | grep -Eq '^SIGNOFF (PASS|OPEN) ' || status=1; \
-		for check in scan-sim reset-sim own-checks audit views; do \
+		for check in supply-taps scan-sim reset-sim own-checks audit views; do \
 			$(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \
 		done; \
 		exit $$status

@@ -1,4 +1,6 @@
-include = "signoff/sagaing_cabac.limits.toml"
+# The taps file holds the supplies' feed points: rows of V9 taps 20 um apart across every M9
+# stripe, which the integration notes ask of the parent. make signoff checks it against the layout.
+include = ["signoff/sagaing_cabac.limits.toml", "signoff/sagaing_cabac.taps.toml"]
 design = "design.json"
 
 [[macro]]
