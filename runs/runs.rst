@@ -137,3 +137,33 @@ One row a run that decided something. runs/signoff.csv holds the main figures as
      - 0
      - 50,734
      - 7,575
+   * - R13
+     - c61512a
+     - power and IR only, on R12's layout, fed at rows of taps every 5, 10, 20 and 40 um
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 50,734
+     - 7,575
+   * - R14
+     - c61512a
+     - clean make signoff, SIGNOFF PASS, with the latency reports in the views
+     - +15.0
+     - 0.0
+     - +25.3 SS, +8.1 FF
+     - 0
+     - 0
+     - 50,734
+     - 7,575
+   * - R15
+     - 27b018d
+     - clean make signoff, SIGNOFF PASS, wide M9 straps and the supplies fed at rows of taps
+     - +15.0
+     - 0.0
+     - +26.3 SS, +8.1 FF
+     - 0
+     - 0
+     - 50,734
+     - 7,575
