@@ -3,7 +3,7 @@ Sagaing-CABAC integration notes
 
 The SoC carries two instances of ``sagaing_cabac``, one in each decode pipe. Each is a hard block of 163.296 by 116.640 um with its supplies on M9, its signal pins on M4 and M5, and every third M7 track left open for the video partition's feedthroughs. These notes give what the parent needs to place, feed, clock, time and test it. What is seen at the ports and in the registers is in the interface note (Sagaing-CABAC interface), and the files handed over are listed in the specification (Sagaing-CABAC block specification, section Hand-off views).
 
-Figures below come from run R14 unless another run is named. Power and IR drop rest on the abstract SRAM models, so they are estimates.
+Figures below come from run R15 unless another run is named. Power and IR drop rest on the abstract SRAM models, so they are estimates.
 
 Placement
 ---------
@@ -35,39 +35,33 @@ The abstract is drawn for orientation R0 (north up), and only that orientation w
      - 48
      - ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[21:0]``, ``scan_out[21:0]``
 
-Every layer from M1 to M9 is blocked over the whole die except the supply fingers on M9 and the reserved M7 tracks. The reserved tracks are the vertical M7 tracks at x = 0.016 + 0.192 k um from the block's origin (851 tracks). The parent can route north-south feedthroughs on them at minimum width. No shape of the block lies on them, supply vias included.
+Every layer from M1 to M9 is blocked over the whole die except the reserved M7 tracks. The supply stripes are pins on M9 under that blockage, so the parent reaches them from above with V9 vias. The reserved tracks are the vertical M7 tracks at x = 0.016 + 0.192 k um from the block's origin (851 tracks). The parent can route north-south feedthroughs on them at minimum width. No shape of the block lies on them, supply vias included.
 
 Supplies
 --------
 
-VDD and VSS are pins on M9. Each net has 71 fingers, 0.064 um wide and running the full height of the die at a pitch of 2.304 um. VDD fingers are centred at x = 0.304 + 2.304 k um and VSS fingers at x = 0.112 + 2.304 k um. Below them, M8 straps and via stacks reach the M1 and M2 rails and the macros' M4 supply pins. The parent joins the fingers from its Pad-layer grid with V9 vias.
+VDD and VSS are pins on M9, in two kinds of stripe that run the full height of the die. Narrow fingers, 0.064 um wide, come in pairs every 2.304 um, with VSS centred at x = 0.112 + 2.304 k um and VDD at x = 0.304 + 2.304 k um (71 of each). Their via stacks go down to the M1 and M2 rails and to the macros' M4 supply pins, between the reserved M7 tracks. Wide straps, 0.96 um wide, lie between the pairs, VDD centred at x = 1.360 + 4.608 k um (36) and VSS at x = 3.664 + 4.608 k um (35). M8 straps over the rails, and over each macro between its M4 stripes, tie the fingers to the wide straps. The parent joins the stripes from its Pad-layer grid with V9 vias.
 
-The fingers are narrow, because their via stacks to the rails must land between the reserved M7 tracks, so the block's drop depends on how densely the parent taps them. Sign-off feeds each net along the whole length of every finger, and reads a static drop of 1.25% on VDD and 1.44% on VSS at SS on the workload (run R12), against the specification's 3% a rail. With the fingers fed only at V9 taps on every finger, evenly spaced along it, the same layout reads (run R13):
+The parent must tap every M9 stripe of each net, fingers and wide straps alike, in rows at most 20 um apart along the die. Sign-off feeds the supplies at exactly such rows (VDD from 10 um and VSS from 0.5 um above the south edge), and reads a static drop of 1.89% on VDD and 2.23% on VSS at SS on the workload, against the specification's 3% a rail. The parent's own grid and bumps add their drop on top. Other pitches, on the same grid (run R15):
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Taps on every finger
+   * - Rows of taps
      - VDD
      - VSS
-   * - along the whole length
-     - 1.25%
-     - 1.44%
-   * - every 5 um
-     - 1.54%
-     - 1.76%
    * - every 10 um
-     - 2.54%
-     - 2.75%
-   * - every 20 um
-     - 6.00%
-     - 6.45%
+     - 1.50%
+     - 1.74%
+   * - every 20 um (sign-off)
+     - 1.89%
+     - 2.23%
    * - every 40 um
-     - 20.40%
-     - 14.26%
+     - 3.51%
+     - 3.42%
 
-The worst point is always at the four snapshot banks, which stand in one column of 25 um from the south edge and draw their supply only through the fingers that cross them. The parent must therefore feed every finger along its length, or at least every 5 um along it, to keep the block's own drop under 2% and leave the rest of the 3% to its own grid and bumps.
+The worst point is at the four snapshot banks, which stand in one column of 25 um from the middle of the south edge and draw about 12 mW together at sign-off's estimate. Before run R15 the grid had only the fingers, and needed taps every 5 um on every finger to stay under 2% (run R13).
 
 .. list-table::
    :header-rows: 1
@@ -78,13 +72,13 @@ The worst point is always at the four snapshot banks, which stand in one column 
      - Run
    * - block total
      - 36.6
-     - R12
+     - R15
    * - of which the nine SRAM macros (Liberty figures and the specification's estimates of 1.5 and 0.6 mW)
      - 31.7
-     - R12
+     - R15
    * - of which leakage
      - 1.5
-     - R12
+     - R15
 
 Clocks
 ------
@@ -100,15 +94,15 @@ Clocks
      - TT
      - FF
    * - ``core_clk``
-     - 195.4 ps
-     - 145.8 ps
-     - 118.1 ps
+     - 197.4 ps
+     - 147.2 ps
+     - 119.3 ps
    * - ``ring_clk``
-     - 115.6 ps
-     - 84.9 ps
-     - 67.9 ps
+     - 116.2 ps
+     - 85.3 ps
+     - 68.1 ps
 
-The nine SRAM macros hang on the register tree of ``core_clk``. The spread of arrivals over every ``core_clk`` sink, macros included, is 56.1 ps at SS (run R12).
+The nine SRAM macros hang on the register tree of ``core_clk``. The spread of arrivals over every ``core_clk`` sink, macros included, is 57.4 ps at SS.
 
 Timing at the boundary
 ----------------------
@@ -138,7 +132,7 @@ The port budgets are the specification's, counted from the mean clock arrival ab
      - 3 ns in and out, shift mode only
      -
 
-Minimum input and output delays are 0 ps from the mean arrival. The worst hold slack inside the block was +7.2 ps at FF (run R12), judged with an ideal edge at the clock pins, so the parent should time the boundary paths flat once its own tree is built. The crossings between the two clocks are inside the block and carry their own bounds. None of them reaches a port.
+Minimum input and output delays are 0 ps from the mean arrival. The worst hold slack inside the block is +7.2 ps at FF, judged with an ideal edge at the clock pins, so the parent should time the boundary paths flat once its own tree is built. The crossings between the two clocks are inside the block and carry their own bounds. None of them reaches a port.
 
 Resets
 ------

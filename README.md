@@ -4,26 +4,26 @@ Sagaing-CABAC is the HEVC CABAC slice-data syntax decoder of one decode pipe of 
 
 ![Routed layout](doc/layout.png)
 
-The routed design of runs R11 and R12 (signal layers M1 to M7, the M8/M9 supply grid hidden): the input FIFO macro in the south-west, the four context snapshot banks on the south edge, the two above-row history macros in the north-east and the two coefficient FIFO macros in the south-east.
+The routed design of run R15 (signal layers M1 to M7, the M8/M9 supply grid hidden): the input FIFO macro in the south-west, the column of four context snapshot banks on the south edge, the two above-row history macros in the north-east and the two coefficient FIFO macros in the south-east.
 
-**Status: signed off.** `make signoff` from a clean checkout of commit 0cf324a (run R12, and before it R11 at 8a7e2a0) rebuilt the design to GDS, ended with SIGNOFF PASS (29 checks passed, none open), and every check of the project's own passed. The RTL is frozen (commit eb2f5ea). The layout and sign-off figures below come from run R12, whose layout is the same as R09's and R11's; the throughput comes from the bench in the same run. The synthesized netlist is proved equal to the RTL, and the placed netlist to the synthesized one, in CI from commit 6cad322. Run records are in [runs/](runs/runs.rst).
+**Status: signed off.** `make signoff` from a clean checkout of commit 27b018d (run R15) rebuilt the design to GDS, ended with SIGNOFF PASS (29 checks passed, none open), and every check of the project's own passed. Since R12 the power grid has wide M9 straps, and sign-off feeds the supplies at rows of taps 20 um apart, the feed that the integration notes ask of the parent, instead of along every M9 pin (runs R13 and R15). The RTL is frozen (commit eb2f5ea). The layout and sign-off figures below come from run R15, and the throughput from the bench in the same run. The synthesized netlist is proved equal to the RTL, and the placed netlist to the synthesized one, in CI from commit 6cad322. Run records are in [runs/](runs/runs.rst).
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 850 MHz (1,176.47 ps), SS 0.63 V 100 C with 5% OCV | setup WNS +15.0 ps at SS, +199.4 ps at FF (flow, extracted); sign-off slack 36 of 36 items pass, worst setup +32.9 ps (func, SS) | R12 |
-| Hold | met at SS and FF | +25.3 ps at SS, +8.1 ps at FF after the ECO (flow); sign-off worst hold +7.2 ps (FF), +22.5 ps at SS | R12 |
-| Throughput on the workload | at least 1.25 bins a cycle | 1.338 bins a cycle (221,855 bins in 165,756 cycles; ideal at four lanes 1.374) | R12 bench `case=workload,traffic=full` |
-| Cells | about 50,000 (ceiling 100,000) | 50,743 after synthesis (50,734 as sign-off counts them), 56,537 placed and routed | R12 |
-| Utilization, outline | 52%, 1.4:1, fixed at RTL freeze | 7,575.1 um2 of cells after scan and 2,156.9 um2 of macros in a core of 163.296 x 116.640 um (19,046.9 um2): 51.09% at the floorplan, 52.23% with the placed cells (own check), aspect 1.400 | R12, floorplan |
-| SLVT share | at most 35% of cells | 5.3% (2,975 of 56,537 cells) | R12, own check |
-| Clock skew | at most 80 ps over every core_clk sink | 33.0 ps (flow report, macros included), 56.1 ps (own check over 9,206 sinks, macros included) | R12 |
-| Port budgets, slew, capacitance, fanout | the specification's | sign-off electrical 13 of 13, clocks 16 of 16, constrained 19 of 19 | R12 |
-| Static IR drop | at most 3% a rail at SS | 1.25% (VDD, 7.9 mV) and 1.44% (VSS, 9.1 mV), with the supplies fed over the 71 M9 pin shapes of each net | R12 |
-| Clock trunk wire on M6/M7 | 100%, pin-access stubs aside | 100%: 233 trunk nets, 5,032 um on M6/M7, 0 faults | R12 audit |
-| Padding violations | zero | 0 (13,241 padded cells) | R12 audit |
-| Reserved-track violations | zero | 0 of 99,245 M7 shapes | R12 audit |
+| Core clock | 850 MHz (1,176.47 ps), SS 0.63 V 100 C with 5% OCV | setup WNS +15.0 ps at SS, +199.2 ps at FF (flow, extracted); sign-off slack 36 of 36 items pass, worst setup +33.3 ps (func, SS) | R15 |
+| Hold | met at SS and FF | +26.3 ps at SS, +8.1 ps at FF after the ECO (flow); sign-off worst hold +7.2 ps (FF), +23.2 ps at SS | R15 |
+| Throughput on the workload | at least 1.25 bins a cycle | 1.338 bins a cycle (221,855 bins in 165,756 cycles; ideal at four lanes 1.374) | R15 bench `case=workload,traffic=full` |
+| Cells | about 50,000 (ceiling 100,000) | 50,743 after synthesis (50,734 as sign-off counts them), 56,536 placed and routed | R15 |
+| Utilization, outline | 52%, 1.4:1, fixed at RTL freeze | 7,575.1 um2 of cells after scan and 2,156.9 um2 of macros in a core of 163.296 x 116.640 um (19,046.9 um2): 51.09% at the floorplan, 52.23% with the placed cells (own check), aspect 1.400 | R15, floorplan |
+| SLVT share | at most 35% of cells | 5.3% (2,975 of 56,536 cells) | R15, own check |
+| Clock skew | at most 80 ps over every core_clk sink | 32.6 ps (flow report, macros included), 57.4 ps (own check over 9,206 sinks, macros included) | R15 |
+| Port budgets, slew, capacitance, fanout | the specification's | sign-off electrical 13 of 13, clocks 16 of 16, constrained 19 of 19 | R15 |
+| Static IR drop | at most 3% a rail at SS | 1.89% (VDD, 11.9 mV) and 2.23% (VSS, 14.0 mV), with the supplies fed at rows of V9 taps 20 um apart across every M9 stripe | R15 |
+| Clock trunk wire on M6/M7 | 100%, pin-access stubs aside | 100%: 233 trunk nets, 5,032 um on M6/M7, 0 faults | R15 audit |
+| Padding violations | zero | 0 (13,241 padded cells) | R15 audit |
+| Reserved-track violations | zero | 0 of 99,245 M7 shapes | R15 audit |
 | Bypass lanes | 4 planned, 2 to 4 accepted | 4; three also clear 1.25 (1.290) but come no nearer the planned size | R02 |
 
 ## Closed and open
@@ -33,15 +33,27 @@ Closed:
 - RTL freeze, declared in the specification (RTL freeze): the outline is fixed at 163.296 x 116.640 um from the measured cell area.
 - The second review's four cases (doc/design_review.rst, DR-14 to DR-17): a fully coded 32x32 block and an error inside a block were already handled and now have directed tests; dependent segments after an error are now dropped, and after a core reset the core now waits for a picture start before it takes the picture size.
 - Error-path faults found by a search of OVERRUN and EARLY_PARAM cuts (a hang before the ERROR record, a stalled next segment, a missing zero sub-block 0, wrong beats of a dropped block), the final 0x03 after two zero bytes, and `coef_out_ready` reaching the coefficient FIFO's walk: fixed, with cases in tests/cases/errors.
-- Sign-off: `make signoff` from a clean checkout (runs R11 and R12) ends with SIGNOFF PASS, and the project's own checks pass: scan shift through all 22 chains, the four-state reset simulation, utilization, SLVT share, skew over every core_clk sink, the manufacturability audit and the hand-off views. The drc item, open since R05, closed once the GDS left the kit's macros empty (run R10): the kit has no layout of them, and the LEF abstracts that we had drawn in their place carried the abstract's own M4 spacing faults.
+- Sign-off: `make signoff` from a clean checkout (runs R11, R12, R14 and R15) ends with SIGNOFF PASS, and the project's own checks pass: scan shift through all 22 chains, the four-state reset simulation, utilization, SLVT share, skew over every core_clk sink, the manufacturability audit, the supply taps against the layout and the hand-off views. The drc item, open since R05, closed once the GDS left the kit's macros empty (run R10): the kit has no layout of them, and the LEF abstracts that we had drawn in their place carried the abstract's own M4 spacing faults.
+- Power grid and supply feed: with only the 0.064 um M9 fingers, the drop stayed under 3% only if the parent fed every finger at least every 10 um (run R13). Wide M9 straps between the finger pairs and M8 straps over the macros (run R15) bring the drop with rows of taps every 20 um to 1.89% and 2.23%, and sign-off now judges that feed, which the integration notes ask of the parent.
 - Equivalence: `make equiv-rtl` proves the synthesized netlist equal to the RTL (EQUIVALENT after 718 s on 8 threads; it needs at least 4), and `make equiv-layout` proves the placed netlist equal to the synthesized one. Both run in CI.
 - Parameter checks: the interface lists every value that raises PARAMETER, the model makes each check, and the errors case drives each with a segment that breaks it, followed by one that must decode.
-- Hand-off views (`make views`, described in the specification's Hand-off views section): timing models for both modes at SS, TT and FF, each written with its own corner alone, the LEF abstract with the reserved M7 tracks open, per-mode SDC, netlists, SPEF and GDS, with a check that fails on a model out of corner order or a blocked reserved track.
+- Hand-off views (`make views`, described in the specification's Hand-off views section): timing models for both modes at SS, TT and FF, each written with its own corner alone, each clock's insertion delay at each corner, the LEF abstract with the reserved M7 tracks open, per-mode SDC, netlists, SPEF and GDS, with a check that fails on a model or a latency report out of corner order or a blocked reserved track.
+- Integration notes (doc/integration.rst): pin edges and layers, the supply stripes and the feed the parent must give, the reserved M7 tracks, clock insertion delays, port budgets, resets and scan chains.
 - CI (model tests, bench with coverage and mutants, both equivalence proofs, flow through global placement with the floorplan check, early sign-off) passed from a clean clone in 15 minutes at commit 078c466, the RTL proof ending EQUIVALENT after 603 s beside the bench (808 s at commit 0cf324a, with a sign-off run on the machine too).
 
 Open:
 - Nothing of the specification's targets. signoff/pending is empty.
-- Known weaknesses: the four surviving mutants (27 of 30 and 19 of 20 are caught) were read and judged equivalent or unreachable, with no test that could show them: a Rice parameter above 4 in `res_run`, the reset term of a clock gate over unreset record data, the coefficient FIFO's drain ending while a sealed record waits, which cannot meet an abort, and a state constant in the copy of the sequencer's next-state logic for a bin of 1, which the state that uses it never selects; where OVERRUN or EARLY_PARAM strikes inside a bypass run, the block can end the segment up to three bins away from the model, which checks bin by bin (20 of 630 cuts of a search showed this, and no other difference); the standard's constraints that the interface's Parameter checks list as not checked (for example a largest transform block above the CTB, or a width that is not a multiple of the minimum coding block) are outside the contract, and neither the block nor the bench tries them; after a failure of the parameter words the block puts an earlier CTU address into the ERROR record, where the interface leaves the field undefined and the bench does not compare it; the workload's I picture carries 47% of its bits, so its bypass share is above a long-GOP average; the IR check feeds the grid over all M9 pins, not from bumps; sign-off's drc sees 41 of the die's 204 windows in a run (two different samples were clean in R10, and the first again in R11 and R12); sign-off's rtl check rests 1,610 of its 29,278 compare points on random cycles, which the separate equivalence proof covers; the RTL proof's time depends on the thread count, and it ended without an answer on 3 threads.
+- Known weaknesses:
+  - Four surviving mutants (27 of 30 and 19 of 20 are caught) were read and judged equivalent or unreachable, with no test that could show them: a Rice parameter above 4 in `res_run`, the reset term of a clock gate over unreset record data, the coefficient FIFO's drain ending while a sealed record waits, which cannot meet an abort, and a state constant in the copy of the sequencer's next-state logic for a bin of 1, which the state that uses it never selects.
+  - Where OVERRUN or EARLY_PARAM strikes inside a bypass run, the block can end the segment up to three bins away from the model, which checks bin by bin (20 of 630 cuts of a search showed this, and no other difference).
+  - The standard's constraints that the interface's Parameter checks list as not checked (for example a largest transform block above the CTB, or a width that is not a multiple of the minimum coding block) are outside the contract, and neither the block nor the bench tries them.
+  - After a failure of the parameter words the block puts an earlier CTU address into the ERROR record, where the interface leaves the field undefined and the bench does not compare it.
+  - The workload's I picture carries 47% of its bits, so its bypass share is above a long-GOP average.
+  - Sign-off's drc sees 41 of the die's 204 windows in a run (two different samples were clean in R10, and the first again in R11, R12, R14 and R15).
+  - Sign-off's rtl check rests 1,610 of its 29,278 compare points on random cycles, which the separate equivalence proof covers.
+  - The RTL proof's time depends on the thread count, and it ended without an answer on 3 threads.
+  - Power and IR drop rest on the kit's abstract SRAM models, whose Liberty power sign-off adds to the specification's estimates, and the drop report gives each macro's supply a single point. The worst point is always the column of snapshot banks on the south edge, and with taps only every 40 um the block reads 3.51% and 3.42%, over the limit; spreading those banks along the edge is the first change for a later floorplan.
+  - The power grid generator's failed-via report lists 1,260 refused via stacks from the macros' M4 stripes to the wide M9 straps, besides the 33 to fingers that it refused before the change. They would cross the reserved M7 tracks, and the M8 straps over the macros take their place.
 
 ## Use
 
@@ -55,6 +67,7 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 | `make place picture` | synthesis, floorplan, power grid, scan, placement and a picture |
 | `make route eco route-timing audit gds` | clock trees, routing, the ECO stage, extraction and timing at both corners, the manufacturability audit, the GDS |
 | `make scan-sim reset-sim own-checks` | the project's own checks |
+| `make ir-taps` | the power and IR checks alone with the supplies fed at rows of taps every 10, 20 and 40 um (`TAP_PITCHES`), on the routed layout |
 | `make views` | the hand-off views in build/views/ (GDS, LEF abstract, timing models for both modes at SS, TT and FF, SDC, netlists, SPEF) and their check; the specification's Hand-off views section describes them |
 | `python3 model/gen_cases.py` | regenerates the bench cases in tests/cases/ |
 | `python3 model/workload.py`, `python3 model/x265_check.py` | regenerate the workload and check the model on x265 streams (need Debian's x265) |
@@ -66,6 +79,7 @@ The design is flat, so flat timing across a hierarchy is not needed.
 - [doc/spec.rst](doc/spec.rst): the block specification, with the floorplan, clocking, throughput budget and derived budgets
 - [doc/interface.rst](doc/interface.rst): ports, parameter words, records, coefficient beats, ring registers, resets
 - [doc/microarchitecture.rst](doc/microarchitecture.rst): units, the core loop and unit ports
+- [doc/integration.rst](doc/integration.rst): what chip integration needs to place, feed, clock, time and test the block
 - [doc/design_review.rst](doc/design_review.rst): the plan review table
 - [tests/cases/README.rst](tests/cases/README.rst): the bench cases and the workload
 - [runs/runs.rst](runs/runs.rst): the table of runs, with a record of each
