@@ -41,6 +41,6 @@ The worst point is always at the four snapshot banks. They stand in one column o
 Fix
 ---
 
-The drop must not hang on a feed that no parent can give, so the grid was changed (run R15). In a scratch power grid we first added M9 straps 0.768 um wide between the finger pairs, one for each net every 4.608 um, tied to the M8 straps by V8 arrays. Two faults showed. The grid's M8 to M9 connection also put V8 arrays on the fingers, next to the rail stacks' own cuts and closer than the V8 spacing by our reading of their positions, so they are now removed after the grid is built. And the power grid generator refused every via stack from a macro's M4 stripes to a wide strap as obstructed, since it would cross the reserved M7 tracks, while the M8 straps stop at the macros' halos. The macros now get M8 straps of their own, in the gaps between their M4 stripes, which tie their fingers to the wide straps above them. With straps of 0.768 um the scratch layout read 2.00% and 2.41% with taps every 20 um, 3.96% and 3.75% every 40 um, and 9.51% and 4.06% every 80 um. The straps were then widened to 0.96 um, the most that keeps 0.5 um from the fingers.
+The drop must not hang on a feed that no parent can give, so the grid was changed (run R15). In a scratch power grid we first added M9 straps 0.768 um wide between the finger pairs, one for each net every 4.608 um, tied to the M8 straps by V8 arrays. Two faults showed. The grid's M8 to M9 connection also put V8 arrays on the fingers, next to the rail stacks' own cuts and closer than the V8 spacing by our reading of their positions, so they are now removed after the grid is built. And the power grid generator refused every via stack from a macro's M4 stripes to a wide strap as obstructed, since it would cross the reserved M7 tracks, while the M8 straps stop at the macros' halos. The macros now get M8 straps of their own, in the gaps between their M4 stripes, which tie their fingers to the wide straps above them. With straps of 0.768 um the scratch layout read 2.00% and 2.41% with taps every 20 um, 3.96% and 3.75% every 40 um, and 9.51% and 4.06% every 80 um. The straps were then widened to 0.96 um, which still keeps the fingers at the 0.5 um spacing that M9 wires under 1 um wide need.
 
 Not run: a drop with the parent's grid and bumps, which is the parent's analysis.
