@@ -39,7 +39,7 @@ Closed:
 - Parameter checks: the interface lists every value that raises PARAMETER, the model makes each check, and the errors case drives each with a segment that breaks it, followed by one that must decode.
 - Hand-off views (`make views`, described in the specification's Hand-off views section): timing models for both modes at SS, TT and FF, each written with its own corner alone, each clock's insertion delay at each corner, the LEF abstract with the reserved M7 tracks open, per-mode SDC, netlists, SPEF and GDS, with a check that fails on a model or a latency report out of corner order or a blocked reserved track.
 - Integration notes (doc/integration.rst): pin edges and layers, the supply stripes and the feed the parent must give, the reserved M7 tracks, clock insertion delays, port budgets, resets and scan chains.
-- CI (model tests, bench with coverage and mutants, both equivalence proofs, flow through global placement with the floorplan check, early sign-off) passed from a clean clone in 15 minutes at commit 078c466, the RTL proof ending EQUIVALENT after 603 s beside the bench (808 s at commit 0cf324a, with a sign-off run on the machine too).
+- CI (model tests, bench with coverage and mutants, both equivalence proofs, flow through global placement with the floorplan check, early sign-off) passed from a clean clone in 14 minutes at commit 50a304e, the RTL proof ending EQUIVALENT after 555 s beside the bench.
 
 Open:
 - Nothing of the specification's targets. signoff/pending is empty.
