@@ -132,7 +132,7 @@ The port budgets are the specification's, counted from the mean clock arrival ab
      - 3 ns in and out, shift mode only
      -
 
-Minimum input and output delays are 0 ps from the mean arrival. The worst hold slack inside the block is +7.2 ps at FF, judged with an ideal edge at the clock pins, so the parent should time the boundary paths flat once its own tree is built. The crossings between the two clocks are inside the block and carry their own bounds. None of them reaches a port.
+Minimum input and output delays are 0 ps from the mean arrival. The worst hold slack inside the block is +7.2 ps at FF, with the constraints' BUFx4 driving every input, the clock pins included, so the parent should time the boundary paths flat once its own tree is built. The crossings between the two clocks are inside the block and carry their own bounds. None of them reaches a port.
 
 Resets
 ------
