@@ -83,6 +83,127 @@ foreach net_name {VDD VSS} {
 }
 puts "Power grid: $removed V8 arrays on fingers under M8 straps removed"
 
+# STACKS UNDER THE WIDE STRAPS
+# pdngen refuses a stack from a macro's M4 stripe to a wide strap, because its via arrays would
+# span the strap and cross reserved M7 tracks. A stripe then feeds only through the single-cut
+# stacks at its fingers, which gave the small snapshot banks the block's worst drop. Single
+# stacks copied from a finger's are added under each wide strap of the stripe's net, one on
+# every free track centre, with one M8 pad along each row of them.
+set tech [ord::get_db_tech]
+set m4 [$tech findLayer M4]
+set m9 [$tech findLayer M9]
+set track_pitch [expr {round($reserved_pitch * $dbu)}]
+set track_offset [expr {round($finger_offset * $dbu)}]
+set strap_margin [expr {round($stack_strap_margin * $dbu)}]
+set stripe_margin [expr {round($stack_stripe_margin * $dbu)}]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+set added 0
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+
+    # Reference stack over the first macro
+    set box_list [concat {*}[lmap swire [$net getSWires] {$swire getWires}]]
+    set area [[lindex $macros 0] getBBox]
+    set centre {}
+    foreach box $box_list {
+        if {![$box isVia] || [$box xMin] < [$area xMin] || [$box xMax] > [$area xMax]
+            || [$box yMin] < [$area yMin] || [$box yMax] > [$area yMax]} {
+            continue
+        }
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        if {[$via getBottomLayer] eq $m4} {
+            set centre [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            break
+        }
+    }
+    if {$centre eq ""} {
+        error "no via stack from an M4 supply stripe of $net_name over [[lindex $macros 0] getName]"
+    }
+    lassign $centre cx cy
+    set stack_vias {}
+    set stack_pads {}
+    set row_pad {}
+    foreach box $box_list {
+        if {([$box xMin] + [$box xMax]) / 2 != $cx || ([$box yMin] + [$box yMax]) / 2 != $cy} {
+            continue
+        }
+        if {[$box isVia]} {
+            lappend stack_vias [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        } elseif {[[$box getTechLayer] getName] eq "M8"} {
+            set row_pad [list [$box getTechLayer] [expr {[$box getDX] / 2}] [expr {[$box getDY] / 2}]]
+        } elseif {[$box getTechLayer] ne $m9} {
+            lappend stack_pads [list [$box getTechLayer] [expr {[$box getDX] / 2}] [expr {[$box getDY] / 2}]]
+        }
+    }
+    if {[llength $stack_vias] != 5 || $row_pad eq ""} {
+        error "the via stack of $net_name at $cx $cy has [llength $stack_vias] vias and M8 pad '$row_pad'"
+    }
+
+    set straps {}
+    foreach box $box_list {
+        if {![$box isVia] && [$box getTechLayer] eq $m9 && [$box getDX] == round($m9_strap_width * $dbu)} {
+            lappend straps [list [$box xMin] [$box xMax]]
+        }
+    }
+
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach inst $macros {
+        set bbox [$inst getBBox]
+        set orient [$inst getOrient]
+        foreach pin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+            foreach shape [$pin getGeometry] {
+                if {[$shape getTechLayer] ne $m4} {
+                    continue
+                }
+                switch $orient {
+                    R0 {
+                        set x0 [expr {[$bbox xMin] + [$shape xMin]}]
+                        set x1 [expr {[$bbox xMin] + [$shape xMax]}]
+                    }
+                    MY {
+                        set x0 [expr {[$bbox xMax] - [$shape xMax]}]
+                        set x1 [expr {[$bbox xMax] - [$shape xMin]}]
+                    }
+                    default {
+                        error "[$inst getName]: orientation $orient is not handled"
+                    }
+                }
+                set y [expr {[$bbox yMin] + ([$shape yMin] + [$shape yMax]) / 2}]
+                foreach strap $straps {
+                    lassign $strap strap_x0 strap_x1
+                    set low [expr {max($strap_x0 + $strap_margin, $x0 + $stripe_margin)}]
+                    set high [expr {min($strap_x1 - $strap_margin, $x1 - $stripe_margin)}]
+                    set first [expr {$track_offset + $track_pitch * int(ceil(double($low - $track_offset) / $track_pitch))}]
+                    if {$first > $high} {
+                        continue
+                    }
+                    for {set x $first} {$x <= $high} {incr x $track_pitch} {
+                        foreach via $stack_vias {
+                            odb::dbSBox_create $swire $via $x $y STRIPE
+                        }
+                        foreach pad $stack_pads {
+                            lassign $pad layer half_x half_y
+                            odb::dbSBox_create $swire $layer [expr {$x - $half_x}] [expr {$y - $half_y}] \
+                                [expr {$x + $half_x}] [expr {$y + $half_y}] STRIPE
+                        }
+                        incr added
+                        set last $x
+                    }
+                    lassign $row_pad layer half_x half_y
+                    odb::dbSBox_create $swire $layer [expr {$first - $half_x}] [expr {$y - $half_y}] \
+                        [expr {$last + $half_x}] [expr {$y + $half_y}] STRIPE
+                }
+            }
+        }
+    }
+}
+puts "Power grid: $added via stacks from macro stripes to wide straps added"
+
 check_power_grid -net VDD -error_file $build_dir/reports/pdn_VDD.rpt
 check_power_grid -net VSS -error_file $build_dir/reports/pdn_VSS.rpt
 

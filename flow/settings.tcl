@@ -109,6 +109,8 @@ set macro_grid_halo 0.5
 set macro_strap_width 0.160
 set macro_stripe_pitch 0.768
 set macro_stripe_height 0.096
+set stack_strap_margin 0.096            ;# stack centre to a wide strap's edge
+set stack_stripe_margin 0.5             ;# stack centre to the ends of a macro stripe
 
 # SCAN
 set scan_twins {
