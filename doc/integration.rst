@@ -3,7 +3,7 @@ Sagaing-CABAC integration notes
 
 The SoC carries two instances of ``sagaing_cabac``, one in each decode pipe. Each is a hard block of 163.296 by 116.640 um with its supplies on M9, its signal pins on M4 and M5, and every third M7 track left open for the video partition's feedthroughs. These notes give what the parent needs to place, feed, clock, time and test it. What is seen at the ports and in the registers is in the interface note (Sagaing-CABAC interface), and the files handed over are listed in the specification (Sagaing-CABAC block specification, section Hand-off views).
 
-Figures below come from run R15 unless another run is named. Power and IR drop rest on the abstract SRAM models, so they are estimates.
+Figures below come from run R16 unless another run is named. Power and IR drop rest on the abstract SRAM models, so they are estimates.
 
 Placement
 ---------
@@ -40,9 +40,9 @@ Every layer from M1 to M9 is blocked over the whole die except the reserved M7 t
 Supplies
 --------
 
-VDD and VSS are pins on M9, in two kinds of stripe that run the full height of the die. Narrow fingers, 0.064 um wide, come in pairs every 2.304 um, with VSS centred at x = 0.112 + 2.304 k um and VDD at x = 0.304 + 2.304 k um (71 of each). Their via stacks go down to the M1 and M2 rails and to the macros' M4 supply pins, between the reserved M7 tracks. Wide straps, 0.96 um wide, lie between the pairs, VDD centred at x = 1.360 + 4.608 k um (36) and VSS at x = 3.664 + 4.608 k um (35). M8 straps over the rails, and over each macro between its M4 stripes, tie the fingers to the wide straps. The parent joins the stripes from its Pad-layer grid with V9 vias.
+VDD and VSS are pins on M9, in two kinds of stripe that run the full height of the die. Narrow fingers, 0.064 um wide, come in pairs every 2.304 um, with VSS centred at x = 0.112 + 2.304 k um and VDD at x = 0.304 + 2.304 k um (71 of each). Their via stacks go down to the M1 and M2 rails and to the macros' M4 supply pins, between the reserved M7 tracks. Wide straps, 0.96 um wide, lie between the pairs, VDD centred at x = 1.360 + 4.608 k um (36) and VSS at x = 3.664 + 4.608 k um (35). M8 straps over the rails, and over each macro between its M4 stripes, tie the fingers to the wide straps. Each macro stripe also has single via stacks up to every wide strap of its net that crosses it, one on each free M7 track under the strap. The parent joins the stripes from its Pad-layer grid with V9 vias.
 
-The parent must tap every M9 stripe of each net, fingers and wide straps alike, in rows at most 20 um apart along the die. Sign-off feeds the supplies at exactly such rows (VDD from 10 um and VSS from 0.5 um above the south edge), and reads a static drop of 1.89% on VDD and 2.23% on VSS at SS on the workload, against the specification's 3% a rail. The parent's own grid and bumps add their drop on top. Other pitches, on the same grid (run R15):
+The parent must tap every M9 stripe of each net, fingers and wide straps alike, in rows at most 20 um apart along the die. Sign-off feeds the supplies at exactly such rows (VDD from 10 um and VSS from 0.5 um above the south edge), and reads a static drop of 1.32% on VDD and 1.23% on VSS at SS on the workload. The parent's own grid and bumps add their drop on top, so the specification's 3% a rail is shared. We take 1.5% of it for the block, fed this way, which leaves 1.5% for the parent. Other pitches, on the same grid (run R16):
 
 .. list-table::
    :header-rows: 1
@@ -52,16 +52,16 @@ The parent must tap every M9 stripe of each net, fingers and wide straps alike, 
      - VDD
      - VSS
    * - every 10 um
-     - 1.50%
-     - 1.74%
+     - 0.93%
+     - 0.73%
    * - every 20 um (sign-off)
-     - 1.89%
-     - 2.23%
+     - 1.32%
+     - 1.23%
    * - every 40 um
-     - 3.51%
-     - 3.42%
+     - 2.91%
+     - 2.38%
 
-The worst point is at the four snapshot banks, which stand in one column of 25 um from the middle of the south edge and draw about 12 mW together at sign-off's estimate. Before run R15 the grid had only the fingers, and needed taps every 5 um on every finger to stay under 2% (run R13).
+The worst point is at the four snapshot banks, which stand in one column of 25 um from the middle of the south edge and draw about 12 mW together at sign-off's estimate. The drop report draws each macro's current from its stripes at the macro's centre, so most of the drop there lies in the stripes and their via stacks. Run R16 added the stacks under the wide straps, which took the drop at 20 um from 1.89% and 2.23% (run R15) to the figures above. Before run R15 the grid had only the fingers, and needed taps every 5 um on every finger to stay under 2% (run R13).
 
 .. list-table::
    :header-rows: 1
@@ -72,13 +72,13 @@ The worst point is at the four snapshot banks, which stand in one column of 25 u
      - Run
    * - block total
      - 36.6
-     - R15
+     - R16
    * - of which the nine SRAM macros (Liberty figures and the specification's estimates of 1.5 and 0.6 mW)
      - 31.7
-     - R15
+     - R16
    * - of which leakage
      - 1.5
-     - R15
+     - R16
 
 Clocks
 ------
@@ -94,15 +94,15 @@ Clocks
      - TT
      - FF
    * - ``core_clk``
-     - 197.4 ps
-     - 147.2 ps
-     - 119.3 ps
-   * - ``ring_clk``
+     - 192.0 ps
+     - 143.3 ps
      - 116.2 ps
+   * - ``ring_clk``
+     - 116.1 ps
      - 85.3 ps
-     - 68.1 ps
+     - 68.2 ps
 
-The nine SRAM macros hang on the register tree of ``core_clk``. The spread of arrivals over every ``core_clk`` sink, macros included, is 57.4 ps at SS.
+The nine SRAM macros hang on the register tree of ``core_clk``. The spread of arrivals over every ``core_clk`` sink, macros included, is 60.8 ps at SS.
 
 Timing at the boundary
 ----------------------
@@ -132,7 +132,7 @@ The port budgets are the specification's, counted from the mean clock arrival ab
      - 3 ns in and out, shift mode only
      -
 
-Minimum input and output delays are 0 ps from the mean arrival. The worst hold slack inside the block is +7.2 ps at FF, with the constraints' BUFx4 driving every input, the clock pins included, so the parent should time the boundary paths flat once its own tree is built. The crossings between the two clocks are inside the block and carry their own bounds. None of them reaches a port.
+Minimum input and output delays are 0 ps from the mean arrival. The worst hold slack of the block is +3.5 ps at FF, from ``scan_in[5]`` to a scan input, with the constraints' BUFx4 driving every input, the clock pins included, so the parent should time the boundary paths flat once its own tree is built. The crossings between the two clocks are inside the block and carry their own bounds. None of them reaches a port.
 
 Resets
 ------

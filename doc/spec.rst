@@ -220,7 +220,7 @@ The die is the core, with no ring around it, so the die is also 163.296 x 116.64
 
 The product's manufacturability rules are designed in from the first floorplan:
 
-- Signals route on M1 to M7, supplies on M8 and M9 with via stacks down to the M1 and M2 rails and to the macros' M4 supply pins. There are no supply straps on M3 to M7. M9 carries pairs of narrow VDD and VSS fingers, whose stacks land between the reserved M7 tracks, and between the pairs wide straps of each net in turn, which carry the current along the die. M8 straps over the rails, and over each macro between its M4 stripes, tie the fingers to the wide straps.
+- Signals route on M1 to M7, supplies on M8 and M9 with via stacks down to the M1 and M2 rails and to the macros' M4 supply pins. There are no supply straps on M3 to M7. M9 carries pairs of narrow VDD and VSS fingers, whose stacks land between the reserved M7 tracks, and between the pairs wide straps of each net in turn, which carry the current along the die. M8 straps over the rails, and over each macro between its M4 stripes, tie the fingers to the wide straps. Under each wide strap, every macro stripe of the strap's net takes single via stacks on the free M7 tracks, since the grid generator's own arrays there would cross reserved tracks.
 - Every third M7 track across the block is blocked by a routing obstruction from the floorplan on, and no shape of ours, supply vias included, lands on those tracks.
 - Clock trunks, from the root to the last buffer level above the leaf clusters, route only on M6 and M7 on free tracks; only pin-access stubs go lower. Every free M7 track has a reserved neighbour at minimum spacing, so trunk legs on M7 are of minimum width and spacing, and any wider or double-spaced clock rule applies on M6 only.
 - Every cell with six or more signal pins and every clock gate gets one site of padding on each side, before every legalization.

@@ -167,3 +167,13 @@ One row a run that decided something. runs/signoff.csv holds the main figures as
      - 0
      - 50,734
      - 7,575
+   * - R16
+     - 138a1b4
+     - clean make signoff, SIGNOFF PASS, via stacks from the macro stripes to the wide straps
+     - +26.6
+     - 0.0
+     - +10.9 SS, +8.1 FF
+     - 0
+     - 0
+     - 50,734
+     - 7,575
