@@ -88,7 +88,8 @@ puts "Power grid: $removed V8 arrays on fingers under M8 straps removed"
 # span the strap and cross reserved M7 tracks. A stripe then feeds only through the single-cut
 # stacks at its fingers, which gave the small snapshot banks the block's worst drop. Single
 # stacks copied from a finger's are added under each wide strap of the stripe's net, one on
-# every free track centre, with one M8 pad along each row of them.
+# every free track centre, with one M8 pad along each row of them. The pads keep the shape type
+# of the finger stack's pads, which marks them as via landings and not as straps.
 set tech [ord::get_db_tech]
 set m4 [$tech findLayer M4]
 set m9 [$tech findLayer M9]
@@ -135,9 +136,9 @@ foreach net_name {VDD VSS} {
         if {[$box isVia]} {
             lappend stack_vias [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
         } elseif {[[$box getTechLayer] getName] eq "M8"} {
-            set row_pad [list [$box getTechLayer] [expr {[$box getDX] / 2}] [expr {[$box getDY] / 2}]]
+            set row_pad [list [$box getTechLayer] [expr {[$box getDX] / 2}] [expr {[$box getDY] / 2}] [$box getWireShapeType]]
         } elseif {[$box getTechLayer] ne $m9} {
-            lappend stack_pads [list [$box getTechLayer] [expr {[$box getDX] / 2}] [expr {[$box getDY] / 2}]]
+            lappend stack_pads [list [$box getTechLayer] [expr {[$box getDX] / 2}] [expr {[$box getDY] / 2}] [$box getWireShapeType]]
         }
     }
     if {[llength $stack_vias] != 5 || $row_pad eq ""} {
@@ -187,16 +188,16 @@ foreach net_name {VDD VSS} {
                             odb::dbSBox_create $swire $via $x $y STRIPE
                         }
                         foreach pad $stack_pads {
-                            lassign $pad layer half_x half_y
+                            lassign $pad layer half_x half_y shape
                             odb::dbSBox_create $swire $layer [expr {$x - $half_x}] [expr {$y - $half_y}] \
-                                [expr {$x + $half_x}] [expr {$y + $half_y}] STRIPE
+                                [expr {$x + $half_x}] [expr {$y + $half_y}] $shape
                         }
                         incr added
                         set last $x
                     }
-                    lassign $row_pad layer half_x half_y
+                    lassign $row_pad layer half_x half_y shape
                     odb::dbSBox_create $swire $layer [expr {$first - $half_x}] [expr {$y - $half_y}] \
-                        [expr {$last + $half_x}] [expr {$y + $half_y}] STRIPE
+                        [expr {$last + $half_x}] [expr {$y + $half_y}] $shape
                 }
             }
         }
