@@ -3,7 +3,7 @@ Sagaing-CABAC integration notes
 
 The SoC carries two instances of ``sagaing_cabac``, one in each decode pipe. Each is a hard block of 163.296 by 116.640 um with its supplies on M9, its signal pins on M4 and M5, and every third M7 track left open for the video partition's feedthroughs. These notes give what the parent needs to place, feed, clock, time and test it. What is seen at the ports and in the registers is in the interface note (Sagaing-CABAC interface), and the files handed over are listed in the specification (Sagaing-CABAC block specification, section Hand-off views).
 
-Figures below come from run R16 unless another run is named. Power and IR drop rest on the abstract SRAM models, so they are estimates.
+Figures below come from run R17 unless another run is named. Power and IR drop rest on the abstract SRAM models, so they are estimates.
 
 Placement
 ---------
@@ -42,7 +42,7 @@ Supplies
 
 VDD and VSS are pins on M9, in two kinds of stripe that run the full height of the die. Narrow fingers, 0.064 um wide, come in pairs every 2.304 um, with VSS centred at x = 0.112 + 2.304 k um and VDD at x = 0.304 + 2.304 k um (71 of each). Their via stacks go down to the M1 and M2 rails and to the macros' M4 supply pins, between the reserved M7 tracks. Wide straps, 0.96 um wide, lie between the pairs, VDD centred at x = 1.360 + 4.608 k um (36) and VSS at x = 3.664 + 4.608 k um (35). M8 straps over the rails, and over each macro between its M4 stripes, tie the fingers to the wide straps. Each macro stripe also has single via stacks up to every wide strap of its net that crosses it, one on each free M7 track under the strap. The parent joins the stripes from its Pad-layer grid with V9 vias.
 
-The parent must tap every M9 stripe of each net, fingers and wide straps alike, in rows at most 20 um apart along the die. Sign-off feeds the supplies at exactly such rows (VDD from 10 um and VSS from 0.5 um above the south edge), and reads a static drop of 1.32% on VDD and 1.23% on VSS at SS on the workload. The parent's own grid and bumps add their drop on top, so the specification's 3% a rail is shared. We take 1.5% of it for the block, fed this way, which leaves 1.5% for the parent. Other pitches, on the same grid (run R16):
+The parent must tap every M9 stripe of each net, fingers and wide straps alike, in rows at most 20 um apart along the die. Sign-off feeds the supplies at exactly such rows (VDD from 10 um and VSS from 0.5 um above the south edge), and reads a static drop of 1.32% on VDD and 1.23% on VSS at SS on the workload. The parent's own grid and bumps add their drop on top, so the specification's 3% a rail is shared. We take 1.5% of it for the block, fed this way, which leaves 1.5% for the parent. Other pitches, on the same grid (run R16, whose layout R17 repeats):
 
 .. list-table::
    :header-rows: 1
@@ -72,13 +72,13 @@ The worst point is at the four snapshot banks, which stand in one column of 25 u
      - Run
    * - block total
      - 36.6
-     - R16
+     - R17
    * - of which the nine SRAM macros (Liberty figures and the specification's estimates of 1.5 and 0.6 mW)
      - 31.7
-     - R16
+     - R17
    * - of which leakage
      - 1.5
-     - R16
+     - R17
 
 Clocks
 ------

@@ -57,4 +57,6 @@ Global placement was the same as R15's, and from detailed placement on the layou
 
 Drops are VDD / VSS. The 10 and 40 um rows ran as ``make ir-taps TAP_PITCHES="10 40"`` on R16's build. A second drc sample (``--seed 2``) on R16's GDS also passed, and windows of both samples cover parts of the input FIFO, snapshot and coefficient FIFO macros with their new stacks.
 
+CI then failed at this commit in the floorplan check, which takes a supply wire on M3 to M7 for a strap unless it carries the shape type that the grid generator gives its via landings, and the added M6 and M7 pads had the strap type (9,200 failures). Commit 9e8409c gives them the finger pads' type. Run R17, ``make signoff THREADS=8`` from a clean clone of that commit (63 minutes), rebuilt the same layout, with placed, routed and final DEFs equal to R16's once the shape type is set aside, and ended with SIGNOFF PASS and the same figures. CI passed at 9e8409c in 13 minutes.
+
 Not run: drc on all windows (the above-row macros lie in no window of either sample), and the parent's own grid and bumps.

@@ -177,3 +177,13 @@ One row a run that decided something. runs/signoff.csv holds the main figures as
      - 0
      - 50,734
      - 7,575
+   * - R17
+     - 9e8409c
+     - clean make signoff, SIGNOFF PASS, R16's layout with the added pads marked as via landings
+     - +26.6
+     - 0.0
+     - +10.9 SS, +8.1 FF
+     - 0
+     - 0
+     - 50,734
+     - 7,575

@@ -4,26 +4,26 @@ Sagaing-CABAC is the HEVC CABAC slice-data syntax decoder of one decode pipe of 
 
 ![Routed layout](doc/layout.png)
 
-The routed design of run R16 (signal layers M1 to M7, the M8/M9 supply grid hidden): the input FIFO macro in the south-west, the column of four context snapshot banks on the south edge, the two above-row history macros in the north-east and the two coefficient FIFO macros in the south-east.
+The routed design of run R17 (signal layers M1 to M7, the M8/M9 supply grid hidden): the input FIFO macro in the south-west, the column of four context snapshot banks on the south edge, the two above-row history macros in the north-east and the two coefficient FIFO macros in the south-east.
 
-**Status: signed off.** `make signoff` from a clean checkout of commit 138a1b4 (run R16) rebuilt the design to GDS, ended with SIGNOFF PASS (29 checks passed, none open), and every check of the project's own passed. Since R12 the power grid has wide M9 straps, and sign-off feeds the supplies at rows of taps 20 um apart, the feed that the integration notes ask of the parent, instead of along every M9 pin (runs R13 and R15). Since R16 each macro supply stripe also has via stacks up to the wide straps. The RTL is frozen (commit eb2f5ea). The layout and sign-off figures below come from run R16, and the throughput from the bench in the same run. The synthesized netlist is proved equal to the RTL, and the placed netlist to the synthesized one, in CI from commit 6cad322. Run records are in [runs/](runs/runs.rst).
+**Status: signed off.** `make signoff` from a clean checkout of commit 9e8409c (run R17) rebuilt the design to GDS, ended with SIGNOFF PASS (29 checks passed, none open), and every check of the project's own passed. Since R12 the power grid has wide M9 straps, and sign-off feeds the supplies at rows of taps 20 um apart, the feed that the integration notes ask of the parent, instead of along every M9 pin (runs R13 and R15). Since R16 each macro supply stripe also has via stacks up to the wide straps. The RTL is frozen (commit eb2f5ea). The layout and sign-off figures below come from run R17, and the throughput from the bench in the same run. R17 rebuilt R16's layout unchanged, with the same figures, after the added pads took the grid generator's shape type for via landings. The synthesized netlist is proved equal to the RTL, and the placed netlist to the synthesized one, in CI from commit 6cad322. Run records are in [runs/](runs/runs.rst).
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 850 MHz (1,176.47 ps), SS 0.63 V 100 C with 5% OCV | setup WNS +26.6 ps at SS, +191.9 ps at FF (flow, extracted); sign-off slack 36 of 36 items pass, worst setup +34.6 ps (func, SS) | R16 |
-| Hold | met at SS and FF | +10.9 ps at SS, +8.1 ps at FF after the ECO (flow); sign-off worst hold +3.5 ps (FF), +11.5 ps at SS, both from `scan_in[5]` | R16 |
-| Throughput on the workload | at least 1.25 bins a cycle | 1.338 bins a cycle (221,855 bins in 165,756 cycles; ideal at four lanes 1.374) | R16 bench `case=workload,traffic=full` |
-| Cells | about 50,000 (ceiling 100,000) | 50,743 after synthesis (50,734 as sign-off counts them), 57,196 placed and routed | R16 |
-| Utilization, outline | 52%, 1.4:1, fixed at RTL freeze | 7,575.1 um2 of cells after scan and 2,156.9 um2 of macros in a core of 163.296 x 116.640 um (19,046.9 um2): 51.09% at the floorplan, 52.23% with the placed cells (own check), aspect 1.400 | R16, floorplan |
-| SLVT share | at most 35% of cells | 4.2% (2,402 of 57,196 cells) | R16, own check |
-| Clock skew | at most 80 ps over every core_clk sink | 50.4 ps (flow report, macros included), 60.8 ps (own check over 9,206 sinks, macros included) | R16 |
-| Port budgets, slew, capacitance, fanout | the specification's | sign-off electrical 13 of 13, clocks 16 of 16, constrained 19 of 19 | R16 |
-| Static IR drop | at most 3% a rail at SS | 1.32% (VDD, 8.3 mV) and 1.23% (VSS, 7.7 mV), with the supplies fed at rows of V9 taps 20 um apart across every M9 stripe | R16 |
-| Clock trunk wire on M6/M7 | 100%, pin-access stubs aside | 100%: 228 trunk nets, 5,986 um on M6/M7, 0 faults | R16 audit |
-| Padding violations | zero | 0 (13,209 padded cells) | R16 audit |
-| Reserved-track violations | zero | 0 of 113,720 M7 shapes | R16 audit |
+| Core clock | 850 MHz (1,176.47 ps), SS 0.63 V 100 C with 5% OCV | setup WNS +26.6 ps at SS, +191.9 ps at FF (flow, extracted); sign-off slack 36 of 36 items pass, worst setup +34.6 ps (func, SS) | R17 |
+| Hold | met at SS and FF | +10.9 ps at SS, +8.1 ps at FF after the ECO (flow); sign-off worst hold +3.5 ps (FF), +11.5 ps at SS, both from `scan_in[5]` | R17 |
+| Throughput on the workload | at least 1.25 bins a cycle | 1.338 bins a cycle (221,855 bins in 165,756 cycles; ideal at four lanes 1.374) | R17 bench `case=workload,traffic=full` |
+| Cells | about 50,000 (ceiling 100,000) | 50,743 after synthesis (50,734 as sign-off counts them), 57,196 placed and routed | R17 |
+| Utilization, outline | 52%, 1.4:1, fixed at RTL freeze | 7,575.1 um2 of cells after scan and 2,156.9 um2 of macros in a core of 163.296 x 116.640 um (19,046.9 um2): 51.09% at the floorplan, 52.23% with the placed cells (own check), aspect 1.400 | R17, floorplan |
+| SLVT share | at most 35% of cells | 4.2% (2,402 of 57,196 cells) | R17, own check |
+| Clock skew | at most 80 ps over every core_clk sink | 50.4 ps (flow report, macros included), 60.8 ps (own check over 9,206 sinks, macros included) | R17 |
+| Port budgets, slew, capacitance, fanout | the specification's | sign-off electrical 13 of 13, clocks 16 of 16, constrained 19 of 19 | R17 |
+| Static IR drop | at most 3% a rail at SS | 1.32% (VDD, 8.3 mV) and 1.23% (VSS, 7.7 mV), with the supplies fed at rows of V9 taps 20 um apart across every M9 stripe | R17 |
+| Clock trunk wire on M6/M7 | 100%, pin-access stubs aside | 100%: 228 trunk nets, 5,986 um on M6/M7, 0 faults | R17 audit |
+| Padding violations | zero | 0 (13,209 padded cells) | R17 audit |
+| Reserved-track violations | zero | 0 of 113,720 M7 shapes | R17 audit |
 | Bypass lanes | 4 planned, 2 to 4 accepted | 4; three also clear 1.25 (1.290) but come no nearer the planned size | R02 |
 
 ## Closed and open
@@ -33,13 +33,13 @@ Closed:
 - RTL freeze, declared in the specification (RTL freeze): the outline is fixed at 163.296 x 116.640 um from the measured cell area.
 - The second review's four cases (doc/design_review.rst, DR-14 to DR-17): a fully coded 32x32 block and an error inside a block were already handled and now have directed tests; dependent segments after an error are now dropped, and after a core reset the core now waits for a picture start before it takes the picture size.
 - Error-path faults found by a search of OVERRUN and EARLY_PARAM cuts (a hang before the ERROR record, a stalled next segment, a missing zero sub-block 0, wrong beats of a dropped block), the final 0x03 after two zero bytes, and `coef_out_ready` reaching the coefficient FIFO's walk: fixed, with cases in tests/cases/errors.
-- Sign-off: `make signoff` from a clean checkout (runs R11, R12, R14, R15 and R16) ends with SIGNOFF PASS, and the project's own checks pass: scan shift through all 22 chains, the four-state reset simulation, utilization, SLVT share, skew over every core_clk sink, the manufacturability audit, the supply taps against the layout and the hand-off views. The drc item, open since R05, closed once the GDS left the kit's macros empty (run R10): the kit has no layout of them, and the LEF abstracts that we had drawn in their place carried the abstract's own M4 spacing faults.
+- Sign-off: `make signoff` from a clean checkout (runs R11, R12, R14, R15, R16 and R17) ends with SIGNOFF PASS, and the project's own checks pass: scan shift through all 22 chains, the four-state reset simulation, utilization, SLVT share, skew over every core_clk sink, the manufacturability audit, the supply taps against the layout and the hand-off views. The drc item, open since R05, closed once the GDS left the kit's macros empty (run R10): the kit has no layout of them, and the LEF abstracts that we had drawn in their place carried the abstract's own M4 spacing faults.
 - Power grid and supply feed: with only the 0.064 um M9 fingers, the drop stayed under 3% only if the parent fed every finger at least every 10 um (run R13). Wide M9 straps between the finger pairs and M8 straps over the macros (run R15) brought the drop with rows of taps every 20 um to 1.89% and 2.23%, and sign-off now judges that feed, which the integration notes ask of the parent. Via stacks from the macros' M4 stripes to the wide straps (run R16) take it to 1.32% and 1.23%, within the 1.5% that the integration notes keep for the block out of the specification's 3%.
 - Equivalence: `make equiv-rtl` proves the synthesized netlist equal to the RTL (EQUIVALENT after 718 s on 8 threads; it needs at least 4), and `make equiv-layout` proves the placed netlist equal to the synthesized one. Both run in CI.
 - Parameter checks: the interface lists every value that raises PARAMETER, the model makes each check, and the errors case drives each with a segment that breaks it, followed by one that must decode.
 - Hand-off views (`make views`, described in the specification's Hand-off views section): timing models for both modes at SS, TT and FF, each written with its own corner alone, each clock's insertion delay at each corner, the LEF abstract with the reserved M7 tracks open, per-mode SDC, netlists, SPEF and GDS, with a check that fails on a model or a latency report out of corner order or a blocked reserved track.
 - Integration notes (doc/integration.rst): pin edges and layers, the supply stripes and the feed the parent must give, the reserved M7 tracks, clock insertion delays, port budgets, resets and scan chains.
-- CI (model tests, bench with coverage and mutants, both equivalence proofs, flow through global placement with the floorplan check, early sign-off) passed from a clean clone in 14 minutes at commit 50a304e, the RTL proof ending EQUIVALENT after 555 s beside the bench.
+- CI (model tests, bench with coverage and mutants, both equivalence proofs, flow through global placement with the floorplan check, early sign-off) passed from a clean clone in 13 minutes at commit 9e8409c, the RTL proof ending EQUIVALENT after 435 s beside the bench.
 
 Open:
 - Nothing of the specification's targets. signoff/pending is empty.
@@ -49,11 +49,12 @@ Open:
   - The standard's constraints that the interface's Parameter checks list as not checked (for example a largest transform block above the CTB, or a width that is not a multiple of the minimum coding block) are outside the contract, and neither the block nor the bench tries them.
   - After a failure of the parameter words the block puts an earlier CTU address into the ERROR record, where the interface leaves the field undefined and the bench does not compare it.
   - The workload's I picture carries 47% of its bits, so its bypass share is above a long-GOP average.
-  - Sign-off's drc sees 41 of the die's 204 windows in a run (two different samples were clean in R10, the first again in R11, R12, R14, R15 and R16, and the second again on R16's GDS). Windows of both samples cover parts of the input FIFO, snapshot and coefficient FIFO macros with their new via stacks (R16), but none covers the above-row macros.
+  - Sign-off's drc sees 41 of the die's 204 windows in a run (two different samples were clean in R10, the first again in R11, R12, R14, R15, R16 and R17, and the second again on R16's GDS). Windows of both samples cover parts of the input FIFO, snapshot and coefficient FIFO macros with their new via stacks (R16), but none covers the above-row macros.
   - The worst hold at sign-off is +3.5 ps at FF (R16), from the `scan_in[5]` port to a scan input, with the port's least input delay of 0 after the mean clock arrival. The parent has almost no room to bring that input sooner.
   - Sign-off's rtl check rests 1,610 of its 29,278 compare points on random cycles, which the separate equivalence proof covers.
   - The RTL proof's time depends on the thread count, and it ended without an answer on 3 threads.
   - Power and IR drop rest on the kit's abstract SRAM models, whose Liberty power sign-off adds to the specification's estimates, and the drop report gives each macro's supply a single point. The drop report draws each macro's current from its stripes at the macro's centre. The worst point is always the column of snapshot banks on the south edge. With taps only every 40 um the block reads 2.91% and 2.38% (R16), inside the limit but over the block's 1.5% share, because the four banks draw their current from one short stretch of the south edge.
+  - The floorplan check tells a via landing from a supply strap on M3 to M7 by the shape type that the power grid generator gives its pads, not by the shape's size.
   - The power grid generator's failed-via report still lists 1,260 refused via stacks from the macros' M4 stripes to the wide M9 straps, and 33 to fingers. Its arrays there would cross the reserved M7 tracks, so the power grid stage adds 4,600 single stacks on the free tracks in their place.
 
 ## Use
