@@ -53,7 +53,7 @@ Open:
   - The worst hold at sign-off is +3.5 ps at FF (R16), from the `scan_in[5]` port to a scan input, with the port's least input delay of 0 after the mean clock arrival. The parent has almost no room to bring that input sooner.
   - Sign-off's rtl check rests 1,610 of its 29,278 compare points on random cycles, which the separate equivalence proof covers.
   - The RTL proof's time depends on the thread count, and it ended without an answer on 3 threads.
-  - Power and IR drop rest on the kit's abstract SRAM models, whose Liberty power sign-off adds to the specification's estimates, and the drop report gives each macro's supply a single point. The drop report draws each macro's current from its stripes at the macro's centre. The worst point is always the column of snapshot banks on the south edge. With taps only every 40 um the block reads 2.91% and 2.38% (R16), inside the limit but over the block's 1.5% share, because the four banks draw their current from one short stretch of the south edge.
+  - Power and IR drop rest on the kit's abstract SRAM models, whose Liberty power sign-off adds to the specification's estimates, and the drop report draws each macro's current from its stripes at a single point, the macro's centre. The worst point is always the column of snapshot banks on the south edge, where the four banks draw their current from one short stretch of the edge. With taps only every 40 um the block reads 2.91% and 2.38% (R16), inside the limit but over the block's 1.5% share.
   - The floorplan check tells a via landing from a supply strap on M3 to M7 by the shape type that the power grid generator gives its pads, not by the shape's size.
   - The power grid generator's failed-via report still lists 1,260 refused via stacks from the macros' M4 stripes to the wide M9 straps, and 33 to fingers. Its arrays there would cross the reserved M7 tracks, so the power grid stage adds 4,600 single stacks on the free tracks in their place.
 
