@@ -85,3 +85,7 @@ macro_mw.fakeram7_64x28 = 0.6
 [[goal]]
 figure = "bench_bins_per_cycle"
 min = 1.25
+
+[[goal]]
+figure = "die_area_um2"
+max = 19047.0
