@@ -22,7 +22,7 @@ picture: $(BUILD_DIR)/place.png
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/eco.odb
-route-timing: $(BUILD_DIR)/final.spef
+route-timing: $(BUILD_DIR)/reports/final_paths.rst
 gds: $(BUILD_DIR)/$(DESIGN).gds $(BUILD_DIR)/route.png
 
 # Synthesis through global placement, then the floorplan and scan check.
@@ -41,7 +41,7 @@ $(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/pdn.odb flow/global_place.tcl flow/s
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/global_place.odb flow/place.tcl flow/checks.tcl
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl flow/clock.tcl flow/reports.tcl flow/checks.tcl $(PNR_HOOKS)
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl flow/clock.tcl flow/reports.tcl flow/checks.tcl $(PNR_HOOKS)
-$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb flow/eco.tcl flow/clock.tcl flow/reports.tcl flow/checks.tcl $(PNR_HOOKS)
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb flow/eco.tcl flow/extract.tcl flow/clock.tcl flow/reports.tcl flow/checks.tcl $(PNR_HOOKS)
 
 # Each stage starts from the database of the one before and writes its own. A stage also writes
 # its DEF, whose date is set again after the stage, so that the steps that read it run again.
@@ -66,10 +66,25 @@ $(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco.odb
 $(BUILD_DIR)/final.def: $(BUILD_DIR)/eco.def
 	cp $< $@
 
-# Setup, hold and skew at both corners on extracted parasitics.
-$(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.odb flow/route_timing.tcl flow/clock.tcl flow/reports.tcl $(SDC)
+# Extraction, then skew and the router's view of timing at both corners.
+$(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.odb flow/route_timing.tcl flow/extract.tcl flow/clock.tcl flow/reports.tcl \
+		flow/checks.tcl $(SDC)
 	$(PNR_RUN) flow/route_timing.tcl > $(LOG_DIR)/route_timing.log 2>&1 || { tail -40 $(LOG_DIR)/route_timing.log; exit 1; }
 	cat $(BUILD_DIR)/reports/route_timing.rpt $(BUILD_DIR)/reports/route_skew.rpt
+
+# The timing of record: each mode at SS and FF on sign-off's timer, a session each, with the worst
+# paths and the hold at each input port. A hold under the ECO's margin fails.
+FINAL_TIMING := $(foreach mode,func shift,$(foreach corner,SS FF,$(BUILD_DIR)/reports/final_timing_$(mode)_$(corner).rpt))
+
+$(FINAL_TIMING): $(BUILD_DIR)/reports/final_timing_%.rpt: $(BUILD_DIR)/final.spef $(BUILD_DIR)/final.def \
+		flow/final_timing.tcl $(FLOW_SETTINGS) $(SDC)
+	TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) $(TIMER_RUN) flow/final_timing.tcl \
+		> $(LOG_DIR)/final_timing_$*.log 2>&1 || { tail -20 $(LOG_DIR)/final_timing_$*.log; exit 1; }
+	test -s $@
+
+$(BUILD_DIR)/reports/final_paths.rst: $(FINAL_TIMING) scripts/path_table.py
+	$(PYTHON) scripts/path_table.py $(foreach mode,func shift,$(foreach corner,SS FF,$(BUILD_DIR)/reports/final_paths_$(mode)_$(corner).rpt)) > $@
+	cat $(FINAL_TIMING)
 
 $(BUILD_DIR)/$(DESIGN).gds: $(BUILD_DIR)/final.def flow/gds.py design.json
 	$(LAYOUT_PYTHON) flow/gds.py --def $< --out $@ --design design.json --platform $(PLATFORM_DIR) \
@@ -271,7 +286,7 @@ $(TAP_RUNS): ir-taps-%: $(BUILD_DIR)/final.def scripts/supply_taps.py | $(LOG_DI
 # views then follow, and any failure fails the target. SIGNOFF OPEN, with every miss on the pending list, exits 0.
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) gds route-timing
+	$(MAKE) -j 4 gds route-timing
 	@status=0; \
 		$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff/full -j 4 > $(LOG_DIR)/signoff.log 2>&1 \
 		|| status=1; tail -n 40 $(LOG_DIR)/signoff.log; \

@@ -8,6 +8,24 @@ proc read_constraints {sdc_file} {
     }
 }
 
+# Parasitics of the routed database for the timer. The router's own extraction reads about 11%
+# more capacitance than sign-off's extractor on the same layout (run R18), so the database goes out
+# as DEF to that extractor instead, and the timer reads its SPEF.
+proc read_extracted_parasitics {spef corners} {
+    set def [file rootname $spef]_extract.def
+    set log [file join $::build_dir logs [file tail [file rootname $spef]]_extract.log]
+    file delete $spef
+    write_def $def
+    if {[catch {exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef {*}$::env(EXTRACT_RUN) flow/extract.tcl >& $log} message]
+        || ![file exists $spef]} {
+        error "extraction failed, see $log"
+    }
+    file delete $def
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+}
+
 # Case analysis holds scan_en and scan_mode at 0 in the flow's functional view, so the slews of
 # the trees behind them are never propagated and a plain repair leaves those nets alone.
 # Sign-off checks them in both modes, so electrical rules are judged and repaired with the two

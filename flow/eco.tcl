@@ -18,7 +18,6 @@ foreach lib $fast_libs {
 }
 read_db $build_dir/route.odb
 set ::clock_tree_built 1
-read_constraints $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_placement_padding -masters [padded_masters] -left $padding_sites -right $padding_sites
@@ -42,20 +41,22 @@ lassign [reroute_trunks $clock_ports $trunk_reroute_rounds -output_drc $drc_file
     -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1] rerouted remaining
 
 # HOLD AND ELECTRICAL REPAIR ON EXTRACTED WIRES
-# The first round pads every end under the hold margin and repairs slew and capacitance within
-# the electrical margin. A second takes what the new cells' wires leave short.
+# The first round pads every end under the hold target and repairs slew and capacitance within
+# the electrical margin. A second takes what the new cells' wires leave short. The constraints are
+# read once the first parasitics are in, because the port budgets take their reference register
+# from the clock arrivals at that moment, as sign-off does.
+set hold_target [expr {$eco_hold_margin + $eco_timer_allowance}]
 set buffers 0
 for {set round 1} {1} {incr round} {
-    extract_parasitics -ext_model_file $extraction_rules
-    write_spef $build_dir/eco.spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $build_dir/eco.spef
+    read_extracted_parasitics $build_dir/eco.spef {slow fast}
+    if {$round == 1} {
+        read_constraints $sdc_file
     }
     set hold [worst_hold]
     set headroom [electrical_headroom]
     puts [format "ECO round %d: hold %.1f ps at the worst corner, slew and capacitance headroom %.1f%%, %d cells added" \
         $round $hold [expr {100 * $headroom}] $buffers]
-    if {$round > 2 || ($hold >= ($round == 1 ? $eco_hold_margin : 0) && $headroom >= ($round == 1 ? $electrical_margin / 100 : 0))} {
+    if {$round > 2 || ($hold >= ($round == 1 ? $hold_target : 0) && $headroom >= ($round == 1 ? $electrical_margin / 100 : 0))} {
         break
     }
     write_timing_summary $build_dir/reports/eco_round_$round.rpt "before ECO round $round, extracted parasitics"
@@ -75,7 +76,7 @@ for {set round 1} {1} {incr round} {
 
     global_route -start_incremental
     repair_electrical $electrical_margin
-    repair_hold_missed $eco_hold_margin
+    repair_hold_missed $hold_target
     set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]

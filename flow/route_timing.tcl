@@ -17,19 +17,17 @@ foreach lib $fast_libs {
 }
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
-read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 
 # EXTRACTION
-# Extraction refuses a layout with shorts or opens, and so does this step.
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/final.spef
-}
+# The constraints follow the parasitics, as in the ECO stage and in sign-off.
+read_extracted_parasitics $build_dir/final.spef {slow fast}
+read_constraints $sdc_file
 
 # TIMING AND SKEW
-write_timing_summary $build_dir/reports/route_timing.rpt "final layout, extracted parasitics, derates and uncertainty of the constraints"
+# The router's timer at both corners. The figures of record come from the final timing, one mode
+# and one corner a session.
+write_timing_summary $build_dir/reports/route_timing.rpt "final layout, router's timer, extracted parasitics, derates and uncertainty of the constraints"
 write_skew_summary $build_dir/reports/route_skew.rpt $clock_ports
 tee -quiet -file $build_dir/reports/route_clocks.rpt {report_clock_skew}
 tee -quiet -append -file $build_dir/reports/route_clocks.rpt {test_ports_free {report_check_types -max_slew -max_capacitance -max_fanout -violators}}

@@ -158,3 +158,6 @@ set electrical_margin 10.0              ;# percent of the slew and capacitance l
 
 # ECO
 set eco_hold_margin 8.0                 ;# ps at both corners, on extracted wires
+# On the same parasitics the router's timer read the worst hold at the fast corner 0.45 ps above
+# sign-off's (run R18), so the ECO pads to 1 ps above the margin.
+set eco_timer_allowance 1.0             ;# ps

@@ -29,8 +29,8 @@ set view_sdc $view_dir/constraints_$::sdc_mode.sdc
 set file [open $view_sdc w]
 puts $file [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] \n]
 close $file
-read_constraints $view_sdc
 read_spef $build_dir/final.spef
+read_constraints $view_sdc
 
 # CLOCK INSERTION DELAY
 # The parent balances its own tree to the mean arrival at our registers, taken midway between

@@ -17,7 +17,40 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set spef [expr {[info exists ::env(LAYOUT_SPEF)] ? $::env(LAYOUT_SPEF) : ""}]
 if {$spef ne ""} {
+    # Flat names hold slashes, so the extraction writes another hierarchy divider. Every net must
+    # then be annotated, or the figure would rest on wires without parasitics.
+    set handle [open $spef]
+    set head [read $handle 4096]
+    close $handle
+    if {![regexp -line {^\*DIVIDER (\S)$} $head -> divider]} {
+        error "no *DIVIDER line in the head of $spef"
+    }
+    sta::set_path_divider $divider
     read_spef $spef
+    sta::set_path_divider /
+    set annotation $build_dir/reports/skew_annotation.rpt
+    report_parasitic_annotation -report_unannotated > $annotation
+    set handle [open $annotation]
+    set lines [split [read $handle] \n]
+    close $handle
+    if {[llength [lsearch -all -regexp $lines {^Found \d+ }]] != 2} {
+        error "cannot read the annotation report $annotation"
+    }
+    # A driver whose output reaches nothing has no wire to annotate.
+    set bare 0
+    foreach line $lines {
+        set pin [string trim $line]
+        if {$pin eq "" || [string match "Found *" $pin]} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects [get_pins $pin]]
+        if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+            incr bare
+        }
+    }
+    if {$bare} {
+        error "parasitics of $spef are missing on $bare loaded nets, see $annotation"
+    }
     set parasitics [file tail $spef]
 } else {
     source $platform_dir/setRC.tcl
