@@ -10,7 +10,7 @@ FLOW_SETTINGS := flow/settings.tcl
 
 export THREADS BUILD_DIR PLATFORM_DIR RTL_FILES
 
-.PHONY: supply-taps ir-taps synth floorplan pdn global-place place picture cts route eco route-timing gds views audit ci-flow equiv equiv-layout equiv-rtl early bench model-test test clean-flow signoff
+.PHONY: register-map supply-taps ir-taps synth floorplan pdn global-place place picture cts route eco route-timing gds views audit ci-flow equiv equiv-layout equiv-rtl early bench model-test test clean-flow signoff
 
 # FLOW
 synth: $(BUILD_DIR)/synth/$(DESIGN).v
@@ -108,15 +108,30 @@ $(TIMING_VIEWS): $(VIEW_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/final.spef flow/timin
 $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v &: $(BUILD_DIR)/final.odb flow/views.tcl | $(LOG_DIR)
 	$(PNR_RUN) flow/views.tcl > $(LOG_DIR)/views.log 2>&1 || { tail -20 $(LOG_DIR)/views.log; exit 1; }
 
-views: $(TIMING_VIEWS) $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(BUILD_DIR)/$(DESIGN).gds scripts/check_views.py
+# The ring register map comes from the ring node's address decode. It must agree with the
+# interface's register table, and the bench's copy in tests/cases with a fresh one.
+register-map: | $(LOG_DIR)
+	mkdir -p $(VIEW_DIR)
+	$(PYTHON) scripts/register_map.py rtl/ring_node.sv doc/interface.rst $(VIEW_DIR)/$(DESIGN)_registers.csv \
+		--check-bench tests/cases/ring_registers.hex
+
+views: register-map $(TIMING_VIEWS) $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(BUILD_DIR)/$(DESIGN).gds $(AUDIT_REPORT) \
+		scripts/check_views.py
 	cp $(BUILD_DIR)/final.spef $(VIEW_DIR)/$(DESIGN).spef
 	cp $(BUILD_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).gds
+	cp $(AUDIT_REPORT) $(VIEW_DIR)/$(DESIGN)_audit.rpt
 	$(PYTHON) scripts/check_views.py $(VIEW_DIR) $(DESIGN) --def $(BUILD_DIR)/final.def --ports $(VIEW_DIR)/$(DESIGN).v
 
-# Clock trunk layers, padding and reserved M7 tracks on the final database.
-audit: $(BUILD_DIR)/final.odb scripts/audit.tcl
+# Clock trunk layers, padding and reserved M7 tracks on the final database. The report goes into
+# the hand-off views.
+AUDIT_REPORT := $(BUILD_DIR)/reports/audit.rpt
+
+$(AUDIT_REPORT): $(BUILD_DIR)/final.odb scripts/audit.tcl flow/settings.tcl | $(LOG_DIR)
 	AUDIT_INPUT=$< $(PNR_RUN) scripts/audit.tcl > $(LOG_DIR)/audit.log 2>&1 || { tail -60 $(LOG_DIR)/audit.log; exit 1; }
-	grep -E '^(Audit|Clock trunks|Padding|Reserved tracks|AUDIT)' $(LOG_DIR)/audit.log
+	grep -E '^(Audit|Clock trunks|Padding|Reserved tracks|AUDIT)' $(LOG_DIR)/audit.log > $@
+
+audit: $(AUDIT_REPORT)
+	cat $<
 
 # CHECKS
 SIGNOFF := signoff

@@ -264,12 +264,19 @@ foreach left [lrange $track_xs 0 end-1] right [lrange $track_xs 1 end] {
 set first [lindex $track_xs $reserved_phase]
 set period [expr {$reserved_period * $pitch}]
 set half [expr {[$reserved getWidth] / 2}]
+set spacing [$reserved getSpacing]
+if {$spacing <= 0} {
+    error "no spacing rule on $reserved_layer"
+}
+set keep_out [expr {$half + $spacing}]
 
-# A box on the reserved layer lies on a reserved track when it overlaps the track's own metal.
+# A box on the reserved layer is a fault when it comes closer than the layer's spacing to the
+# metal of a minimum-width wire on a reserved track, since a feedthrough there would then break
+# spacing or short to it.
 proc on_reserved {x1 x2} {
-    global first period half
-    set k [expr {int(floor(double($x1 - $half - $first) / $period)) + 1}]
-    return [expr {$first + $k * $period - $half < $x2 && $x1 < $first + $k * $period + $half}]
+    global first period keep_out
+    set k [expr {int(floor(double($x1 - $keep_out - $first) / $period)) + 1}]
+    return [expr {$first + $k * $period - $keep_out < $x2 && $x1 < $first + $k * $period + $keep_out}]
 }
 
 proc via_boxes_on {via x y layer} {
@@ -325,8 +332,8 @@ foreach net [$block getNets] {
         }
     }
 }
-puts [format "Reserved tracks: every %d of %d %s tracks from %.3f um, %d shapes on %s checked, %d on a reserved track" \
-    $reserved_period [llength $track_xs] $reserved_layer [microns $first] $checked $reserved_layer [llength $track_faults]]
+puts [format "Reserved tracks: every %d of %d %s tracks from %.3f um, %d shapes on %s checked, %d on a reserved track or within %.3f um of one" \
+    $reserved_period [llength $track_xs] $reserved_layer [microns $first] $checked $reserved_layer [llength $track_faults] [microns $spacing]]
 
 # VERDICT
 set failures [concat $trunk_faults $padding_faults $track_faults]

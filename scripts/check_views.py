@@ -68,6 +68,7 @@ def main():
     names += [f"{args.design}_{mode}_{corner}_latency.rpt" for mode in MODES for corner in CORNERS]
     names += [f"{args.design}_{mode}.sdc" for mode in MODES]
     names += [f"{args.design}.{suffix}" for suffix in ("lef", "v", "spef", "gds")]
+    names += [f"{args.design}_audit.rpt", f"{args.design}_registers.csv"]
     for name in names:
         path = args.views / name
         if not path.is_file() or path.stat().st_size == 0:
@@ -139,6 +140,19 @@ def main():
     print(f"Abstract: {len(tracks)} reserved {args.reserved_layer} tracks, {len(covered)} under a blockage")
     if covered:
         faults.append(f"reserved {args.reserved_layer} tracks under a blockage at x {', '.join(f'{x:.3f}' for x in covered[:5])} um")
+
+    # AUDIT AND REGISTER MAP
+    audit = (args.views / f"{args.design}_audit.rpt").read_text()
+    counts = re.search(r"^Audit counts: trunk faults (\d+), padding faults (\d+), reserved-track faults (\d+)$", audit, re.M)
+    if not counts or "AUDIT PASSED" not in audit:
+        faults.append(f"{args.design}_audit.rpt holds no passing audit")
+    else:
+        print(f"Audit report: trunk, padding and reserved-track faults {', '.join(counts.groups())}")
+    registers = (args.views / f"{args.design}_registers.csv").read_text().splitlines()
+    if len(registers) < 2 or not registers[0].startswith("address,"):
+        faults.append(f"{args.design}_registers.csv holds no register table")
+    else:
+        print(f"Register map: {len(registers) - 1} registers")
 
     print("\n".join(faults + ["VIEWS " + ("FAIL" if faults else "PASS")]))
     return 1 if faults else 0
