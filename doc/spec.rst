@@ -125,6 +125,55 @@ The workload is a stream at the 800 Mbit/s operating point, 0.40 bits a luma sam
 
 Two lanes cannot reach 1.25 even without bubbles. At four lanes the bubble events of the workload (8 segment starts, 16 restores, 16 substream ends, 120 CTUs and 2,154 CUs, plus the last-position suffixes) cost about 3,000 cycles at the rates of the table above before the suffix bubbles, well inside the 16,014 allowed. The I picture still carries 47% of the bits, more than in a long broadcast group of pictures, so the workload's bypass share is above a long-run average and its figure is somewhat optimistic. ``BYPASS_LANES`` stays at 4 unless a lower count comes nearer the planned size and still clears 1.25 bins a cycle on the workload.
 
+The bench's workload run also reports each picture and each picture type. A picture's cycles run from the last output of the picture before it to its own last output, so its slice start counts with it and the pictures add up to the whole run. Bits are the slice data as sent, emulation prevention bytes included. Parameter sets and slice segment headers, about 1% of the stream, are left out, so the bins per bit are slightly high and the coverage slightly low. Coverage is the bins a second that the block gives at 850 MHz (850e6 times bins a cycle) over the bins a second that an 800 Mbit/s stream of that type needs (800e6 times its bins per bit).
+
+.. list-table:: Measured throughput by picture type (bench workload run, run R20)
+   :header-rows: 1
+   :widths: 16 10 12 12 12 12 10 16
+
+   * - Picture type
+     - Pictures
+     - Bits
+     - Bins
+     - Cycles
+     - Bins a cycle
+     - Bins a bit
+     - 800 Mbit/s coverage
+   * - I
+     - 1
+     - 91,816
+     - 101,404
+     - 64,216
+     - 1.579
+     - 1.104
+     - 1.52
+   * - P
+     - 2
+     - 46,088
+     - 54,212
+     - 44,942
+     - 1.206
+     - 1.176
+     - 1.09
+   * - B
+     - 5
+     - 57,432
+     - 66,239
+     - 56,598
+     - 1.170
+     - 1.153
+     - 1.08
+   * - whole workload
+     - 8
+     - 195,336
+     - 221,855
+     - 165,756
+     - 1.338
+     - 1.136
+     - 1.25
+
+P and B pictures alone fall below 1.25 bins a cycle, with 1.206 and 1.170. At their own bins per bit an 800 Mbit/s stream needs 1.107 bins a cycle of P pictures and 1.086 of B pictures at 850 MHz, which each type still covers, by 9% and 8%. Their shortfall against 1.25 comes from the bin mix rather than from bubbles, because four lanes without any bubble give only 1.239 (P) and 1.225 (B). The whole workload clears 1.25 because its I picture carries 47% of the bits at a bypass share of 0.51. The slowest single picture, the last B picture, gives 1.106 bins a cycle and covers 800 Mbit/s by 1%. The goal stays on the whole workload, as the specification sets it.
+
 Memories
 --------
 

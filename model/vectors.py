@@ -132,6 +132,26 @@ def write_case(folder, segments):
     return results, total
 
 
+def picture_meta_words(segments, results):
+    """pictures.hex values: the sixteen meta.hex counts of each picture in turn."""
+    pictures = []
+    for segment, result in zip(segments, results):
+        words = _words(segment)
+        first_in_picture = (words[0] >> 60) == 1 and (words[0] >> 59) & 1
+        if first_in_picture or not pictures:
+            pictures.append(BinStats())
+        pictures[-1].merge(result.stats)
+    return [word for stats in pictures for word in stats.meta_words()]
+
+
+def write_pictures(folder, segments, results):
+    """Write pictures.hex, the per-picture counts that the testbench reports the workload by."""
+    values = picture_meta_words(segments, results)
+    text = "".join(_line(value, META_DIGITS) + "\n" for value in values) + _sentinel(META_DIGITS) + "\n"
+    with open(os.path.join(folder, "pictures.hex"), "w") as handle:
+        handle.write(text)
+
+
 # READING BACK
 
 def read_hex(path, digits):
@@ -213,6 +233,9 @@ def check_case(folder):
         "coef.hex": (read_hex(os.path.join(folder, "coef.hex"), COEF_DIGITS), coef),
         "meta.hex": (read_hex(os.path.join(folder, "meta.hex"), META_DIGITS), total.meta_words()),
     }
+    pictures_path = os.path.join(folder, "pictures.hex")
+    if os.path.exists(pictures_path):
+        expected["pictures.hex"] = (read_hex(pictures_path, META_DIGITS), picture_meta_words(segments, results))
     for name, (written, decoded) in expected.items():
         if written != decoded:
             mismatch = next((k for k, (a, b) in enumerate(zip(written, decoded)) if a != b),

@@ -99,6 +99,15 @@ def report_lines(rate_factor, data, segments, results, total, version):
         "Per picture: " + ", ".join(
             f"{kind} {stats.total} bins ({stats.bypass / max(stats.total, 1):.3f} bypass)" for kind, stats in pictures),
         "",
+        "Per picture at 4 bypass lanes, without bubbles:",
+        "  picture  type      bits      bins  bins/bit    cycles  bins/cycle",
+    ]
+    for number, (kind, stats) in enumerate(pictures):
+        cycles = stats.ideal_cycles(4)
+        lines.append(f"  {number:7d}  {kind:>4s} {stats.data_bits:9d} {stats.total:9d} "
+                     f"{stats.total / stats.data_bits:9.3f} {cycles:9d} {stats.total / cycles:11.3f}")
+    lines += [
+        "",
         f"Total bins: {total.total}",
         f"Regular bins: {total.regular}",
         f"Terminate bins: {total.terminate}",
@@ -155,10 +164,11 @@ def main():
         print(f"FAIL size: {total.total} bins, above {BIN_LIMIT}")
         return 1
 
-    _, written = vectors.write_case(args.output, segments)
+    written_results, written = vectors.write_case(args.output, segments)
     if written.meta_words() != total.meta_words():
         print("FAIL vectors: the written case decodes to other statistics")
         return 1
+    vectors.write_pictures(args.output, segments, written_results)
     with open(os.path.join(args.output, "report.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     return 0

@@ -1,8 +1,8 @@
 name,figure,value
 sagaing_cabac,bench_bins_per_cycle,1.3384
 sagaing_cabac,bench_cycles,165756
-sagaing_cabac,bench_workload_end_ns,196059
-sagaing_cabac,bench_workload_start_ns,1129.55
+sagaing_cabac,bench_workload_end_ns,196179
+sagaing_cabac,bench_workload_start_ns,1249.5
 sagaing_cabac,cell_area_um2,8151.24
 sagaing_cabac,core_area_um2,19046.8
 sagaing_cabac,die_area_um2,19046.8

@@ -4,6 +4,8 @@ module sagaing_cabac_tb;
   localparam real RING_PERIOD     = 10.0;
   localparam int  WATCHDOG_CYCLES = 20000;
   localparam int  RESET_EDGES     = 12;
+  localparam real STREAM_RATE     = 800.0e6;  // bit/s at the workload's operating point
+  localparam logic [1:0] PICTURE_TYPES [0:2] = '{2'd2, 2'd1, 2'd0};  // slice_type of I, P and B
 
   // RUN SETTINGS
   string case_name;
@@ -254,6 +256,8 @@ module sagaing_cabac_tb;
   logic [71:0] segment_words [0:MAX_SEGMENTS-1];
   logic [63:0] meta [0:META_WORDS];
   logic [47:0] ring_words [0:MAX_RING-1];
+  logic [47:0] register_words [0:MAX_REGISTERS];
+  int   registers_mapped;
   int   segments;
   int   segment_stimulus [0:MAX_SEGMENTS];
   int   segment_syntax [0:MAX_SEGMENTS];
@@ -270,6 +274,11 @@ module sagaing_cabac_tb;
   logic picture_listed [0:MAX_PICTURES-1];        // ring.hex has entries for the picture
   logic [3:0] segment_errors [0:MAX_SEGMENTS-1];
   logic [3:0] case_error_bits;
+  logic [63:0] picture_meta [0:META_WORDS * MAX_PICTURES];  // pictures.hex of the workload
+  int   picture_record_end [0:MAX_PICTURES-1];
+  int   picture_beat_end [0:MAX_PICTURES-1];
+  longint picture_bits [0:MAX_PICTURES-1];     // slice data as sent
+  logic [1:0] picture_type [0:MAX_PICTURES-1];  // slice_type of its first segment
 
   function automatic logic [67:0] record_at(input int index);
     return u_syntax.expected[index];
@@ -410,6 +419,101 @@ module sagaing_cabac_tb;
     for (int i = 0; i < entries; i++)
       if (int'(ring_words[i][47:40]) >= pictures)
         $fatal(1, "%s line %0d is for picture %0d of %0d", path, i, ring_words[i][47:40], pictures);
+
+    // picture ends, types and bits
+    for (int p = 0; p < pictures; p++) begin
+      int next_segment;
+      int next_line;
+      next_segment = (p + 1 < pictures) ? picture_first_segment[p + 1] : segments;
+      next_line = (p + 1 < pictures) ? picture_first_line[p + 1] : stimulus_lines;
+      picture_record_end[p] = segment_syntax[next_segment];
+      picture_beat_end[p] = segment_coef[next_segment];
+      picture_type[p] = word_at(picture_first_line[p])[57:56];
+      picture_bits[p] = 0;
+      for (int i = picture_first_line[p]; i < next_line; i++)
+        if (!word_at(i)[69])
+          picture_bits[p] += 8 * longint'(word_at(i)[67:64]);
+    end
+
+    // The workload's counts by picture must add up to meta.hex.
+    if (case_name == "workload") begin
+      path = {folder, "pictures.hex"};
+      if (!file_exists(path))
+        $fatal(1, "cannot read %s", path);
+      for (int i = 0; i <= META_WORDS * MAX_PICTURES; i++)
+        picture_meta[i] = '0;
+      $readmemh(path, picture_meta);
+      for (int i = 0; i < META_WORDS * pictures; i++)
+        if (picture_meta[i][63])
+          $fatal(1, "%s ends at line %0d, before the counts of %0d pictures", path, i, pictures);
+      if (picture_meta[META_WORDS * pictures] != 64'h8000000000000000)
+        $fatal(1, "%s does not hold %0d words for each of %0d pictures and its end line", path, META_WORDS, pictures);
+      for (int w = 0; w < META_WORDS; w++) begin
+        logic [63:0] sum;
+        sum = '0;
+        for (int p = 0; p < pictures; p++)
+          sum += picture_meta[META_WORDS * p + w];
+        if (sum != meta[w])
+          $fatal(1, "%s word %0d adds up to %0d over the pictures, meta.hex holds %0d", path, w, sum, meta[w]);
+      end
+      for (int p = 0; p < pictures; p++)
+        if (picture_meta[META_WORDS * p + 15] != 64'(picture_bits[p]))
+          $fatal(1, "%s gives picture %0d %0d bits, its stimulus lines hold %0d", path, p,
+                 picture_meta[META_WORDS * p + 15], picture_bits[p]);
+    end
+  endtask
+
+  // REGISTER TABLE
+  // The table comes from the RTL's address decode. Every register that the bench knows must be in it with
+  // the access and reset value of the interface, and the register test then reads every address it lists.
+  function automatic int mapped_index(input logic [7:0] address);
+    for (int i = 0; i < registers_mapped; i++)
+      if (register_words[i][39:32] == address)
+        return i;
+    return -1;
+  endfunction
+
+  task automatic expect_mapped(input string name, input logic [7:0] address, input logic [3:0] flags, input logic [31:0] reset);
+    int i;
+    i = mapped_index(address);
+    if (i < 0)
+      $fatal(1, "the register table has no %s at %h", name, address);
+    if (register_words[i][43:40] != flags || register_words[i][31:0] != reset)
+      $fatal(1, "the register table gives %s at %h flags %h and reset %h, expected %h and %h",
+             name, address, register_words[i][43:40], register_words[i][31:0], flags, reset);
+  endtask
+
+  task automatic load_register_table();
+    string path;
+    path = "tests/cases/ring_registers.hex";
+    if (!file_exists(path))
+      $fatal(1, "cannot read %s", path);
+    for (int i = 0; i <= MAX_REGISTERS; i++)
+      register_words[i] = '0;
+    $readmemh(path, register_words);
+    registers_mapped = 0;
+    while (registers_mapped < MAX_REGISTERS && !register_words[registers_mapped][47]) begin
+      if (registers_mapped > 0 && register_words[registers_mapped][39:32] <= register_words[registers_mapped - 1][39:32])
+        $fatal(1, "%s line %0d is not in rising address order", path, registers_mapped);
+      registers_mapped++;
+    end
+    if (registers_mapped == 0 || register_words[registers_mapped] != 48'h800000000000)
+      $fatal(1, "%s holds no register or no end line", path);
+
+    // flags: node id, follows the core, writable, readable
+    expect_mapped("NODE_INFO", REG_NODE_INFO, 4'b1001, NODE_INFO_BASE);
+    expect_mapped("PIC_WIDTH", REG_PIC_WIDTH, 4'b0011, RESET_PIC_WIDTH);
+    expect_mapped("PIC_HEIGHT", REG_PIC_HEIGHT, 4'b0011, RESET_PIC_HEIGHT);
+    expect_mapped("CTB_SIZE", REG_CTB_SIZE, 4'b0011, RESET_CTB_SIZE);
+    expect_mapped("ERROR_STATUS", REG_ERROR_STATUS, 4'b0101, 0);
+    expect_mapped("ERROR_CLEAR", REG_ERROR_CLEAR, 4'b0010, 0);
+    expect_mapped("SNAPSHOT", REG_SNAPSHOT, 4'b0010, 0);
+    expect_mapped("STATUS", REG_STATUS, 4'b0101, 0);
+    expect_mapped("BIN_COUNT", REG_BIN_COUNT, 4'b0001, 0);
+    expect_mapped("BUSY_COUNT", REG_BUSY_COUNT, 4'b0001, 0);
+    expect_mapped("BUBBLE_COUNT", REG_BUBBLE_COUNT, 4'b0001, 0);
+    expect_mapped("SEGMENT_COUNT", REG_SEGMENT_COUNT, 4'b0001, 0);
+    expect_mapped("CTU_COUNT", REG_CTU_COUNT, 4'b0001, 0);
   endtask
 
   // FLOW CONTROL OF THE SOURCE
@@ -443,15 +547,20 @@ module sagaing_cabac_tb;
   realtime first_param_time;
   realtime last_output_time;
   int ring_progress;
+  int     pictures_out;                         // pictures whose records and beats have all left
+  longint picture_end_cycle [0:MAX_PICTURES-1];  // cycle of the picture's last output
 
   initial begin
     first_param_cycle = -1;
     last_output_cycle = -1;
+    pictures_out = 0;
     last_progress_cycle = 0;
     ring_progress = 0;
   end
 
   always @(posedge core_clk) begin
+    int taken_records;
+    int taken_beats;
     if (bs_in_valid && bs_in_ready && u_source.picture_start(source_line))
       for (int p = 0; p < pictures; p++)
         if (picture_first_line[p] == source_line)
@@ -463,6 +572,15 @@ module sagaing_cabac_tb;
     if ((syn_out_valid && syn_out_ready) || (coef_out_valid && coef_out_ready)) begin
       last_output_cycle = core_cycle;
       last_output_time = $realtime;
+
+      // The checkers count this transfer only after the edge.
+      taken_records = syntax_matched + int'(syn_out_valid && syn_out_ready);
+      taken_beats = coef_matched + int'(coef_out_valid && coef_out_ready);
+      while (pictures_out < pictures && taken_records >= picture_record_end[pictures_out]
+             && taken_beats >= picture_beat_end[pictures_out]) begin
+        picture_end_cycle[pictures_out] = core_cycle;
+        pictures_out++;
+      end
     end
     if ((bs_in_valid && bs_in_ready) || (syn_out_valid && syn_out_ready) || (coef_out_valid && coef_out_ready)
         || ring_answered + ring_passed != ring_progress) begin
@@ -564,16 +682,19 @@ module sagaing_cabac_tb;
       fail($sformatf("the first %0d ring requests after the ring reset in capture mode were not answered", first_answered));
   endtask
 
+  // Every address of the register table is read and must be answered. Levels that follow the core and
+  // write-only registers are not compared here, since a ring reset alone does not set them.
   task automatic check_reset_values(input bit core_in_reset);
-    u_ring.read_expect(REG_NODE_INFO, NODE_INFO_BASE | 32'(node_id));
-    u_ring.read_expect(REG_PIC_WIDTH, RESET_PIC_WIDTH);
-    u_ring.read_expect(REG_PIC_HEIGHT, RESET_PIC_HEIGHT);
-    u_ring.read_expect(REG_CTB_SIZE, RESET_CTB_SIZE);
-    u_ring.read_expect(REG_BIN_COUNT, 0);
-    u_ring.read_expect(REG_BUSY_COUNT, 0);
-    u_ring.read_expect(REG_BUBBLE_COUNT, 0);
-    u_ring.read_expect(REG_SEGMENT_COUNT, 0);
-    u_ring.read_expect(REG_CTU_COUNT, 0);
+    for (int i = 0; i < registers_mapped; i++) begin
+      logic [47:0] entry;
+      logic [31:0] data;
+      entry = register_words[i];
+      u_ring.read(entry[39:32], data);
+      if (entry[MAP_READABLE] && !entry[MAP_FOLLOWS_CORE]
+          && data !== (entry[31:0] | (entry[MAP_NODE_ID] ? 32'(node_id) : 32'h0)))
+        fail($sformatf("register %h after the ring reset: expected %h, read %h", entry[39:32],
+                       entry[31:0] | (entry[MAP_NODE_ID] ? 32'(node_id) : 32'h0), data));
+    end
     u_ring.read_expect(8'h0D, 0);
     u_ring.read_expect(8'hFF, 0);
     if (core_in_reset)
@@ -946,6 +1067,87 @@ module sagaing_cabac_tb;
     u_ring.release_ring();
   endtask
 
+  // WORKLOAD BY PICTURE
+  // A picture runs from the last output of the one before it (the first parameter word taken, for the first
+  // picture) to its own last output, so the pictures' cycles add up to the workload's. Bins and ideal cycles come
+  // from pictures.hex and bits from the stimulus lines.
+  function automatic string type_name(input logic [1:0] slice_type);
+    case (slice_type)
+      2'd0: return "B";
+      2'd1: return "P";
+      2'd2: return "I";
+      default: return "?";
+    endcase
+  endfunction
+
+  function automatic string rate_line(input longint bits, input longint bin_count, input longint cycles);
+    real per_cycle;
+    real per_bit;
+    real needed;
+    per_cycle = real'(bin_count) / real'(cycles);
+    per_bit = real'(bin_count) / real'(bits);
+    needed = STREAM_RATE * per_bit * core_period * 1.0e-9;
+    return $sformatf("%0d bits, %0d bins in %0d cycles, %.4f bins per cycle, %.4f bins per bit; %.0f Mbit/s needs %.4f bins per cycle at %.1f MHz, covered %.3f times",
+                     bits, bin_count, cycles, per_cycle, per_bit, STREAM_RATE / 1.0e6, needed, 1.0e3 / core_period,
+                     per_cycle / needed);
+  endfunction
+
+  task automatic report_pictures(input longint cycles);
+    longint start;
+    longint picture_cycles [0:MAX_PICTURES-1];
+    longint sum_cycles;
+    longint sum_bins;
+    if (pictures_out != pictures) begin
+      fail($sformatf("the last outputs of %0d of %0d pictures were seen", pictures_out, pictures));
+      return;
+    end
+
+    start = first_param_cycle;
+    sum_cycles = 0;
+    sum_bins = 0;
+    for (int p = 0; p < pictures; p++) begin
+      longint bin_count;
+      longint ideal;
+      picture_cycles[p] = picture_end_cycle[p] - start;
+      start = picture_end_cycle[p];
+      bin_count = longint'(picture_meta[META_WORDS * p]);
+      ideal = longint'(picture_meta[META_WORDS * p + 7]);
+      sum_cycles += picture_cycles[p];
+      sum_bins += bin_count;
+      $display("workload picture %0d (%s): %s; ideal at 4 lanes %0d, bubbles %0d", p, type_name(picture_type[p]),
+               rate_line(picture_bits[p], bin_count, picture_cycles[p]), ideal, picture_cycles[p] - ideal);
+    end
+    if (sum_cycles != cycles || sum_bins != longint'(meta[0]))
+      fail($sformatf("the pictures add up to %0d bins in %0d cycles, the workload to %0d in %0d",
+                     sum_bins, sum_cycles, meta[0], cycles));
+
+    foreach (PICTURE_TYPES[t]) begin
+      int count;
+      longint bits;
+      longint bin_count;
+      longint ideal;
+      longint type_cycles;
+      count = 0;
+      bits = 0;
+      bin_count = 0;
+      ideal = 0;
+      type_cycles = 0;
+      for (int p = 0; p < pictures; p++)
+        if (picture_type[p] == PICTURE_TYPES[t]) begin
+          count++;
+          bits += picture_bits[p];
+          bin_count += longint'(picture_meta[META_WORDS * p]);
+          ideal += longint'(picture_meta[META_WORDS * p + 7]);
+          type_cycles += picture_cycles[p];
+        end
+      if (count > 0)
+        $display("workload %s pictures (%0d): %s; ideal at 4 lanes %0d, bubbles %0d", type_name(PICTURE_TYPES[t]), count,
+                 rate_line(bits, bin_count, type_cycles), ideal, type_cycles - ideal);
+    end
+    $display("workload all pictures (%0d): %s; ideal at 4 lanes %0d, bubbles %0d", pictures,
+             rate_line(meta[15], meta[0], cycles), meta[7], cycles - longint'(meta[7]));
+  endtask
+
   // MAIN
   initial begin
     core_rst_n = 0;
@@ -962,6 +1164,7 @@ module sagaing_cabac_tb;
     error_clear_line = 0;
     wait (source_loaded && syntax_loaded && coef_loaded);
     load_tables();
+    load_register_table();
     $display("case %s, traffic %s, reset %s, scan %s, seed %0d: %0d segments, %0d pictures, %0d words, %0d records, %0d beats",
              case_name, traffic, reset_kind, scan_kind, seed, segments, pictures, stimulus_lines, records, beats);
 
@@ -1065,6 +1268,8 @@ module sagaing_cabac_tb;
       $display("FIGURE cycles %0d", cycles);
       $display("FIGURE workload_start_ns %.3f", first_param_time);
       $display("FIGURE workload_end_ns %.3f", last_output_time);
+      if (core_resets == 0 && scan_kind == "none")
+        report_pictures(cycles);
     end else
       $display("counters: BIN_COUNT %0d, BUSY_COUNT %0d, BUBBLE_COUNT %0d, SEGMENT_COUNT %0d, CTU_COUNT %0d",
                count_bins, count_busy, count_bubbles, count_segments, count_ctus);

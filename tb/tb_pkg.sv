@@ -7,6 +7,7 @@ package tb_pkg;
   localparam int MAX_SEGMENTS = 1 << 16;
   localparam int MAX_RING     = 4096;
   localparam int MAX_PICTURES = 4096;
+  localparam int MAX_REGISTERS = 256;
   localparam int META_WORDS   = 16;
   localparam int NONE         = 32'h7fffffff;
 
@@ -45,6 +46,12 @@ package tb_pkg;
   localparam logic [31:0] RESET_PIC_WIDTH  = 32'd7680;
   localparam logic [31:0] RESET_PIC_HEIGHT = 32'd4320;
   localparam logic [31:0] RESET_CTB_SIZE   = 32'd6;
+
+  // REGISTER TABLE FLAGS
+  localparam int MAP_READABLE     = 40;
+  localparam int MAP_WRITABLE     = 41;
+  localparam int MAP_FOLLOWS_CORE = 42;
+  localparam int MAP_NODE_ID      = 43;
 
   // STATUS BITS
   localparam int STATUS_SNAPSHOT = 0;
