@@ -176,12 +176,13 @@ model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
 
 # CI: the quick checks first, so that a failure shows early. The proof of the synthesized netlist
-# against the RTL runs beside the bench, and the placed netlist is then proved against the
-# synthesized one.
+# against the RTL runs beside the bench, the claim checkers and proofs follow, and the placed
+# netlist is then proved against the synthesized one.
 test:
 	$(MAKE) model-test
 	$(MAKE) synth
 	$(MAKE) -j 2 --output-sync=target bench equiv-rtl
+	$(MAKE) claims
 	$(MAKE) ci-flow
 	$(MAKE) equiv-layout
 	$(MAKE) early
@@ -270,6 +271,33 @@ own-checks:
 		if test -n "$(TREE_DEF)"; then $(MAKE) --no-print-directory skew || status=1; \
 		else echo "Clock skew: no clock tree yet, not judged"; fi; \
 		exit $$status
+
+# CLAIMS
+# States that the RTL must never reach: checkers bound into its units over every bench run of the
+# design description, and proofs of the same claims.
+include tools/claims.mk
+
+.PHONY: claims claims-bench claims-formal
+
+CLAIMS_BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+CLAIMS_PROOFS := rice drain walk_wait
+
+$(CLAIMS_DIR)/obj/claims_bench: $(RTL_FILES) $(CLAIMS_BENCH_FILES) tb/tb_claims.sv | $(LOG_DIR)
+	mkdir -p $(@D)
+	$(CLAIMS_BUILD) $(RTL_FILES) $(CLAIMS_BENCH_FILES) tb/tb_claims.sv > $(LOG_DIR)/claims_build.log 2>&1 \
+		|| { tail -30 $(LOG_DIR)/claims_build.log; exit 1; }
+
+claims-bench: $(CLAIMS_DIR)/obj/claims_bench scripts/run_claims.py
+	$(PYTHON) scripts/run_claims.py design.json $(CLAIMS_DIR)/runs --jobs $(CLAIMS_JOBS) -- $< $(CLAIMS_RUN_ARGS)
+
+claims-formal: | $(LOG_DIR)
+	@status=0; for proof in $(CLAIMS_PROOFS); do \
+		$(call CLAIMS_PROVE,$$proof) > $(LOG_DIR)/claims_$$proof.log 2>&1 \
+			&& echo "proof $$proof: $$(tail -n 1 $(LOG_DIR)/claims_$$proof.log) PASS" \
+			|| { echo "proof $$proof: $$(tail -n 1 $(LOG_DIR)/claims_$$proof.log) FAIL"; status=1; }; \
+	done; exit $$status
+
+claims: claims-bench claims-formal
 
 # SUPPLY TAPS
 # Sign-off feeds the supplies at rows of V9 taps across every M9 stripe, listed in the taps file,
