@@ -326,14 +326,18 @@ $(TAP_RUNS): ir-taps-%: $(BUILD_DIR)/final.def scripts/supply_taps.py | $(LOG_DI
 
 # SIGN-OFF
 # The layout is built anew to GDS, the ECO included. Sign-off, every own check and the hand-off
-# views then follow, and any failure fails the target. SIGNOFF OPEN, with every miss on the pending list, exits 0.
+# views then follow, and any failure fails the target. SIGNOFF OPEN, with every miss on the pending
+# list, exits 0. RELEASE=1 runs sign-off with its release bars, under which only SIGNOFF PASS passes.
+RELEASE ?=
+SIGNOFF_VERDICTS := $(if $(RELEASE),PASS,(PASS|OPEN))
+
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) -j 4 gds route-timing
 	@status=0; \
-		$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff/full -j 4 > $(LOG_DIR)/signoff.log 2>&1 \
-		|| status=1; tail -n 40 $(LOG_DIR)/signoff.log; \
-		tail -n 1 $(LOG_DIR)/signoff.log | grep -Eq '^SIGNOFF (PASS|OPEN) ' || status=1; \
+		$(SIGNOFF) run $(SIGNOFF_CONFIG) $(if $(RELEASE),--release) --out $(BUILD_DIR)/signoff/full -j 4 \
+		> $(LOG_DIR)/signoff.log 2>&1 || status=1; tail -n 40 $(LOG_DIR)/signoff.log; \
+		tail -n 1 $(LOG_DIR)/signoff.log | grep -Eq '^SIGNOFF $(SIGNOFF_VERDICTS) ' || status=1; \
 		for check in supply-taps scan-sim reset-sim own-checks audit views; do \
 			$(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \
 		done; \
