@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that decided something. runs/signoff.csv holds the main figures as ``signoff run ... --record`` wrote them for R09, and R11's record check held its own figures to them. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the specification's uncertainty; before the clock tree, clocks are ideal. Area is standard-cell area after scan, without macros.
+One row a run that decided something. runs/signoff.csv holds the main figures as ``signoff run ... --record`` wrote them for R09, with the bench's figures written again at commit 9f2efc1 after the register test added reads, and each whole run's record check holds its own figures to them. From R18 on, slack and hold are the final timing's, on sign-off's timer. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the specification's uncertainty; before the clock tree, clocks are ideal. Area is standard-cell area after scan, without macros.
 
 .. list-table::
    :header-rows: 1
@@ -183,6 +183,36 @@ One row a run that decided something. runs/signoff.csv holds the main figures as
      - +26.6
      - 0.0
      - +10.9 SS, +8.1 FF
+     - 0
+     - 0
+     - 50,734
+     - 7,575
+   * - R18
+     - a18e532
+     - ECO and final timing again on R17's routed database, hold correlation (study)
+     - +36.9
+     - 0.0
+     - +15.9 SS, +8.8 FF
+     - 0
+     - 0
+     - 50,734
+     - 7,575
+   * - R19
+     - f4993cb
+     - own checks on planted faults in copies of R17's build, each failed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 50,734
+     - 7,575
+   * - R20
+     - e51fcf3
+     - clean make signoff RELEASE=1, SIGNOFF PASS, release 1.0
+     - +36.9
+     - 0.0
+     - +15.9 SS, +8.8 FF
      - 0
      - 0
      - 50,734
