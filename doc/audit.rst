@@ -33,13 +33,13 @@ Counts from the release run, on the routed database that the hand-off views come
      - Checked
      - Faults
    * - clock trunks on M6 and M7
-     - TRUNK_CHECKED
-     - TRUNK_FAULTS
+     - 228 trunk nets, 5,986.1 um on M6 and M7, 11,731 pin-access stubs (228.0 um)
+     - 0
    * - padding
-     - PADDED_CHECKED
-     - PADDING_FAULTS
+     - 13,209 padded cells, both sides
+     - 0
    * - reserved M7 tracks
-     - TRACKS_CHECKED
-     - TRACK_FAULTS
+     - 113,720 M7 shapes against 851 reserved tracks
+     - 0
 
-Each of the three checks was seen to fail once on a planted fault (a trunk wire moved to M5, a padded cell's neighbour moved against it, and a wire laid on a reserved track), as the run record of run R19 describes.
+Each of the three checks was seen to fail once on a planted fault (a trunk wire moved to M4, a padded cell's neighbour moved against it, and a wire laid on a reserved track), as the run record of run R19 describes.

@@ -3,7 +3,7 @@ Sagaing-CABAC integration notes
 
 The SoC carries two instances of ``sagaing_cabac``, one in each decode pipe. Each is a hard block of 163.296 by 116.640 um with its supplies on M9, its signal pins on M4 and M5, and every third M7 track left open for the video partition's feedthroughs. These notes give what the parent needs to place, feed, clock, time and test it. What is seen at the ports and in the registers is in the interface note (Sagaing-CABAC interface), and the files handed over are listed in the specification (Sagaing-CABAC block specification, section Hand-off views).
 
-Figures below come from run R17 unless another run is named. Power and IR drop rest on the abstract SRAM models, so they are estimates.
+Figures below come from run R20, the release run, unless another run is named. Power and IR drop rest on the abstract SRAM models, so they are estimates.
 
 Placement
 ---------
@@ -42,7 +42,7 @@ Supplies
 
 VDD and VSS are pins on M9, in two kinds of stripe that run the full height of the die. Narrow fingers, 0.064 um wide, come in pairs every 2.304 um, with VSS centred at x = 0.112 + 2.304 k um and VDD at x = 0.304 + 2.304 k um (71 of each). Their via stacks go down to the M1 and M2 rails and to the macros' M4 supply pins, between the reserved M7 tracks. Wide straps, 0.96 um wide, lie between the pairs, VDD centred at x = 1.360 + 4.608 k um (36) and VSS at x = 3.664 + 4.608 k um (35). M8 straps over the rails, and over each macro between its M4 stripes, tie the fingers to the wide straps. Each macro stripe also has single via stacks up to every wide strap of its net that crosses it, one on each free M7 track under the strap. The parent joins the stripes from its Pad-layer grid with V9 vias.
 
-The parent must tap every M9 stripe of each net, fingers and wide straps alike, in rows at most 20 um apart along the die. Sign-off feeds the supplies at exactly such rows (VDD from 10 um and VSS from 0.5 um above the south edge), and reads a static drop of 1.32% on VDD and 1.23% on VSS at SS on the workload. The parent's own grid and bumps add their drop on top, so the specification's 3% a rail is shared. We take 1.5% of it for the block, fed this way, which leaves 1.5% for the parent. Other pitches, on the same grid (run R16, whose layout R17 repeats):
+The parent must tap every M9 stripe of each net, fingers and wide straps alike, in rows at most 20 um apart along the die. Sign-off feeds the supplies at exactly such rows (VDD from 10 um and VSS from 0.5 um above the south edge), and reads a static drop of 1.32% on VDD and 1.23% on VSS at SS on the workload. The parent's own grid and bumps add their drop on top, so the specification's 3% a rail is shared. We take 1.5% of it for the block, fed this way, which leaves 1.5% for the parent. Other pitches, on the same grid (run R16, whose grid and macros R20 keeps; not run again):
 
 .. list-table::
    :header-rows: 1
@@ -72,13 +72,13 @@ The worst point is at the four snapshot banks, which stand in one column of 25 u
      - Run
    * - block total
      - 36.6
-     - R17
+     - R20
    * - of which the nine SRAM macros (Liberty figures and the specification's estimates of 1.5 and 0.6 mW)
      - 31.7
-     - R17
+     - R20
    * - of which leakage
      - 1.5
-     - R17
+     - R20
 
 Clocks
 ------
@@ -94,15 +94,15 @@ Clocks
      - TT
      - FF
    * - ``core_clk``
-     - 192.0 ps
-     - 143.3 ps
-     - 116.2 ps
+     - 193.0 ps
+     - 144.6 ps
+     - 117.4 ps
    * - ``ring_clk``
-     - 116.1 ps
-     - 85.3 ps
-     - 68.2 ps
+     - 115.3 ps
+     - 84.7 ps
+     - 67.8 ps
 
-The nine SRAM macros hang on the register tree of ``core_clk``. The spread of arrivals over every ``core_clk`` sink, macros included, is 60.8 ps at SS.
+The nine SRAM macros hang on the register tree of ``core_clk``. The spread of arrivals over every ``core_clk`` sink, macros included, is 55.9 ps at SS on extracted parasitics.
 
 Timing at the boundary
 ----------------------
@@ -132,12 +132,45 @@ The port budgets are the specification's, counted from the mean clock arrival ab
      - 3 ns in and out, shift mode only
      -
 
-Minimum input and output delays are 0 ps from the mean arrival. The worst hold slack of the block is +3.5 ps at FF, from ``scan_in[5]`` to a scan input, with the constraints' BUFx4 driving every input, the clock pins included, so the parent should time the boundary paths flat once its own tree is built. The crossings between the two clocks are inside the block and carry their own bounds. None of them reaches a port.
+Minimum input and output delays are 0 ps from the mean arrival, and the block meets hold at FF with them. The parent's least input delay may go below 0 by no more than the least hold slack of that input at FF, with the constraints' BUFx4 driving every input, the clock pins included. The table gives that slack by interface, from the final timing of run R20 (``build/reports/final_port_hold_MODE_FF.rpt`` lists every port). It is the same in both modes, and at SS every input has at least 15.9 ps. ``scan_en`` and ``scan_mode`` are constant in each mode and are not timed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Inputs
+     - Least hold slack at FF
+     - Least input delay the parent must keep
+   * - ``scan_in[21:1]``
+     - +8.8 ps (``scan_in[12]``)
+     - -8.8 ps; the scan inputs are the tightest, with 8.8 to 39.7 ps
+   * - ``bs_in_*``
+     - +8.9 ps (``bs_in_data[58]``)
+     - -8.9 ps
+   * - ``syn_out_ready``
+     - +9.7 ps
+     - -9.7 ps
+   * - ``coef_out_ready``
+     - +10.9 ps
+     - -10.9 ps
+   * - ``ring_in_*``
+     - +11.8 ps (``ring_in_addr[5]``)
+     - -11.8 ps
+   * - ``ring_node_id``
+     - +18.9 ps
+     - -18.9 ps
+   * - ``scan_in[0]``
+     - +23.8 ps
+     - -23.8 ps
+
+Since these margins are a few picoseconds, the parent should time the boundary paths flat once its own tree is built. The crossings between the two clocks are inside the block and carry their own bounds. None of them reaches a port.
 
 Resets
 ------
 
-``core_rst_n`` and ``ring_rst_n`` are asynchronous inputs, each synchronized by three stages in its own domain. The clock must run while a reset is low, for at least 8 edges of its clock. Either reset can be applied alone. The interface note (section Resets) gives what each does to the ports.
+``core_rst_n`` and ``ring_rst_n`` are asynchronous inputs, each synchronized by three stages in its own domain. The clock must run while a reset is low, for at least 8 edges of its clock. Either reset can be applied alone, and they can be released in either order. The interface note (section Resets) gives what each does to the ports.
+
+At power-up both clocks run and both resets are held low, each for at least 8 edges of its own clock. The ring answers accesses from the first cycle after ``ring_rst_n`` has passed its synchronizer. The picture size is then written through the ring (PIC_WIDTH, PIC_HEIGHT and CTB_SIZE), and the core takes its copy at the first picture start after its own reset, so the bitstream can begin with that picture's parameter words.
 
 Scan
 ----
@@ -166,3 +199,5 @@ Every flip-flop is a scan flip-flop on one of 22 chains, and no chain mixes cloc
      - true
 
 The chains are stitched by location after placement, so their order changes with every layout. The routed netlist in the hand-off views gives the order to take for test patterns.
+
+A test session sets ``scan_mode`` high first, so that the resets bypass their synchronizers, and then raises ``scan_en`` to shift; capture cycles run with ``scan_en`` low and ``scan_mode`` still high. To leave test, ``scan_en`` and then ``scan_mode`` go low, and both resets are applied as at power-up before any functional traffic, since the shifted state is not a state of the design.

@@ -340,8 +340,12 @@ Hand-off views
    * - ``sagaing_cabac.v``, ``sagaing_cabac_power.v``
      - the routed netlist, without and with supply connections
    * - ``sagaing_cabac.spef``
-     - parasitics of the routed layout, from the flow's one extraction
+     - parasitics of the routed layout, from the flow's one extraction (OpenROAD's extractor, with ``|`` as the hierarchy divider because the flat instance names hold slashes)
+   * - ``sagaing_cabac_audit.rpt``
+     - the manufacturability audit of the same database: clock trunks, padding and reserved M7 tracks, with their counts (Sagaing-CABAC manufacturability audit)
+   * - ``sagaing_cabac_registers.csv``
+     - the ring register map: address, name, access, reset value, fields and description, generated from the ring node's address decode
 
 Each timing model is written in a session that loads only its own corner, because a model written with several corners loaded can take the slow corner's clock-to-output delays at the fast corner, which hides hold misses in the parent. The models are timed from the constraints less the ``set_driving_cell`` line, so that the parent's own drivers are not counted twice. The model writer leaves out exceptions with ``-to`` or ``-through``. Ours are the clock-domain crossing bounds, which lie inside the block, so no arc at a port depends on them.
 
-The reserved M7 tracks are kept open in the abstract for the video partition's feedthroughs. The M7 blockage is written as strips between them, each clear of the reserved track's wire by the layer's spacing. ``make views`` ends with a check that every file is there, that each output's clock-to-output delay and each clock's mean insertion delay fall from SS to TT to FF in both modes, that the abstract has a pin for each port of the netlist and both supplies, and that no reserved M7 track lies under a blockage.
+The reserved M7 tracks are kept open in the abstract for the video partition's feedthroughs. The M7 blockage is written as strips between them, each clear of the reserved track's wire by the layer's spacing. ``make views`` ends with a check that every file is there, that each output's clock-to-output delay and each clock's mean insertion delay fall from SS to TT to FF in both modes, that the abstract has a pin for each port of the netlist and both supplies, that no reserved M7 track lies under a blockage, that the audit report holds a passing audit and that the register map is not empty. Before the register map is written, its generator compares it with the interface's register table (address, name, access and reset value) and with the bench's copy in tests/cases, and stops on any difference.

@@ -1,0 +1,80 @@
+Sagaing-CABAC release 1.0
+=========================
+
+Release 1.0 is the first hand-off of ``sagaing_cabac``, the HEVC CABAC syntax decoder of one decode pipe, to chip integration. It is commit e51fcf3 (tag v1.0), signed off by run R20: ``make signoff RELEASE=1`` from a clean checkout of that commit, which rebuilt the design to GDS, ended with ``SIGNOFF PASS sagaing_cabac: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, and passed every check of the project's own. Commits after it add run records, documents and a script that tabulates drc windows for the record, and none of them changes the build.
+
+Contents
+--------
+
+``make views`` builds the hand-off views under build/views/ (the specification, section Hand-off views, lists them):
+
+- the routed GDS and the LEF abstract, with every third M7 track left open for the video partition's feedthroughs,
+- timing models for the ``func`` and ``shift`` modes at SS, TT and FF, each written with its own corner alone, and each clock's insertion delay at each corner,
+- the constraints of each mode with the port budgets as numbers,
+- the routed netlist, with and without supply connections, and its parasitics,
+- the manufacturability audit's report (Sagaing-CABAC manufacturability audit),
+- the ring register map as CSV, generated from the ring node's address decode and checked against the interface's register table.
+
+The integration notes (Sagaing-CABAC integration notes) give the pin edges, the supply feed that the parent must give, the reserved tracks, the clock insertion delays, the hold at the inputs, and the reset and test sequences.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Release 1.0 (run R20)
+   * - core clock
+     - 850 MHz; worst setup +36.9 ps at SS (``func``), +198.2 ps at FF
+   * - hold
+     - +15.9 ps at SS and +8.8 ps at FF in both modes, above the ECO's 8 ps margin; the flow's final timing agrees with sign-off to 0.1 ps
+   * - throughput on the workload
+     - 1.338 bins a cycle (I pictures 1.579, P 1.206, B 1.170)
+   * - die
+     - 163.296 x 116.640 um = 19,046.9 um2, utilization 52.23% with the placed cells, aspect 1.400
+   * - cells
+     - 50,743 after synthesis, 57,559 placed and routed, nine fakeram7 macros
+   * - SLVT share
+     - 4.2%
+   * - clock skew over every ``core_clk`` sink
+     - 55.9 ps at SS
+   * - clock insertion delay, ``core_clk`` at SS / TT / FF
+     - 193.0 / 144.6 / 117.4 ps
+   * - static IR drop at SS, taps every 20 um
+     - 1.32% on VDD, 1.23% on VSS (estimates on abstract SRAM models)
+   * - power at SS on the workload
+     - 36.6 mW, of which the macros 31.7 mW and leakage 1.5 mW (estimates)
+   * - manufacturability audit
+     - trunk faults 0 (228 trunk nets), padding faults 0 (13,209 cells), reserved-track faults 0 (113,720 M7 shapes)
+   * - coverage, mutants
+     - lines 99.6%, branches 98.9%; mutants 27 of 30 and 19 of 20
+   * - drc
+     - no marker in 124 of 204 windows over five samples
+
+Checks
+------
+
+Sign-off ran every check of its block configuration under its release bars. The project's own checks ran in the same run: the scan shift simulation through all 22 chains, the four-state reset simulation of the RTL and the synthesized netlist, utilization, SLVT share, clock skew over every ``core_clk`` sink, the manufacturability audit, the supply taps against the layout, and the check of the hand-off views. CI (``make test``) ran the model tests, the bench with coverage and mutants, the claim checkers and proofs, both equivalence proofs, the flow through global placement with the floorplan check, and the early sign-off. Sign-off's drc reads 41 of the die's 204 windows in a run; further samples on the same GDS covered every macro and every pin edge (run R20).
+
+Known weaknesses
+----------------
+
+- P and B pictures alone decode at 1.206 and 1.170 bins a cycle, under the 1.25 that the whole workload reaches because its I picture carries 47% of the bits. Each type still covers 800 Mbit/s at its own bins per bit, by 9% and 8%, and the slowest single B picture by 1%.
+- The worst setup path is ``coef_out_ready`` to the output stage's clock gate (+36.9 ps at SS), and the worst hold is at the scan inputs (+8.8 ps at FF), so the parent has little room on either (integration notes, Timing at the boundary).
+- The ECO stage repairs hold with the router's timer, with a measured 1 ps allowance over its margin. The final timing on sign-off's timer checks the margin.
+- The timing of record reads the kit's clock gate Liberty from a copy without its conditional fall arc, as sign-off does.
+- One surviving mutant, the reset term of a clock gate over unreset record data, is judged equivalent by reading only, and the drain claim rests on its proof since the bench reaches that state rarely.
+- Under Poppy in four states from X, two bench cases fail where Verilator and sign-off's gate-level runs from random and all-ones starts pass. This has not been traced.
+- Power and IR drop rest on abstract SRAM models with one current point per macro. At taps every 40 um the drop stays under 3% but exceeds the block's 1.5% share.
+- The README lists the other known weaknesses.
+
+Not run
+-------
+
+- Sign-off's drc checks a sample of windows, and five samples covered 124 of the 204 windows of the die, not all of them.
+- The IR drop at tap pitches other than 20 um was not run again on the release layout (run R16's figures stand).
+- Sign-off's rtl check rests part of its compare points on random cycles; the separate equivalence proofs in CI cover them.
+- The timing models were checked for corner order and completeness, not against a parent's own timing.
+- No silicon, and no layout of the fakeram7 macros, which the kit supplies only as abstracts.
