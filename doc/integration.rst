@@ -107,7 +107,7 @@ The nine SRAM macros hang on the register tree of ``core_clk``. The spread of ar
 Timing at the boundary
 ----------------------
 
-The port budgets are the specification's, counted from the mean clock arrival above. Every output comes straight from a flip-flop. Inputs are timed with a BUFx4 driving them and outputs with a load of 10 fF. The timing models carry these arcs at SS, TT and FF for both modes, and the per-mode constraints give the budgets as numbers.
+The port budgets are the specification's, counted from the mean clock arrival above. Every output comes straight from a flip-flop. Inputs are timed with a BUFx4 driving them and outputs with a load of 10 fF. The timing models carry these arcs at SS, TT and FF for both modes. The per-mode constraints in the views give each budget as the specification's number with ``-reference_pin`` on the clock pin of the register whose arrival is nearest the mean (``u_res/u_parse/u_run/g_slot[4].slot_suffix[9]$_DFF_P_/CLK`` in run R20), which holds for flat timing with the routed netlist. For timing against an ideal clock edge at the pin, add the mean insertion delay of the corner to each budget: an input budget of 530 ps, for example, becomes 723.0 ps at SS, 674.6 ps at TT and 647.4 ps at FF on ``core_clk``.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Sagaing-CABAC release 1.0
 =========================
 
-Release 1.0 is the first hand-off of ``sagaing_cabac``, the HEVC CABAC syntax decoder of one decode pipe, to chip integration. It is commit e51fcf3 (tag v1.0), signed off by run R20: ``make signoff RELEASE=1`` from a clean checkout of that commit, which rebuilt the design to GDS, ended with ``SIGNOFF PASS sagaing_cabac: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, and passed every check of the project's own. Commits after it add run records, documents and a script that tabulates drc windows for the record, and none of them changes the build.
+Release 1.0 is the first hand-off of ``sagaing_cabac``, the HEVC CABAC syntax decoder of one decode pipe, to chip integration. It is commit e51fcf3 (tag v1.0), signed off by run R20: ``make signoff RELEASE=1`` from a clean checkout of that commit, which rebuilt the design to GDS, ended with ``SIGNOFF PASS sagaing_cabac: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, and passed every check of the project's own. Commits after it add run records, documents, a corrected comment in the flow and a script that tabulates drc windows for the record, and none of them changes the build.
 
 Contents
 --------
@@ -10,7 +10,7 @@ Contents
 
 - the routed GDS and the LEF abstract, with every third M7 track left open for the video partition's feedthroughs,
 - timing models for the ``func`` and ``shift`` modes at SS, TT and FF, each written with its own corner alone, and each clock's insertion delay at each corner,
-- the constraints of each mode with the port budgets as numbers,
+- the constraints of each mode with the port budgets, each referred to the clock pin of the register nearest the mean clock arrival,
 - the routed netlist, with and without supply connections, and its parasitics,
 - the manufacturability audit's report (Sagaing-CABAC manufacturability audit),
 - the ring register map as CSV, generated from the ring node's address decode and checked against the interface's register table.

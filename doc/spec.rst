@@ -336,7 +336,7 @@ Hand-off views
    * - ``sagaing_cabac_MODE_CORNER_latency.rpt``
      - insertion delay of both clocks at each corner, the mean arrival at the registers and the range over every sink, from an ideal edge at the pin
    * - ``sagaing_cabac_MODE.sdc``
-     - constraints of each mode with the port budgets written as numbers, counted from the mean clock arrival of the built tree
+     - constraints of each mode with the port budgets as the specification's numbers, each with ``-reference_pin`` on the clock pin of the register nearest the mean clock arrival of the built tree, for flat timing with the routed netlist
    * - ``sagaing_cabac.v``, ``sagaing_cabac_power.v``
      - the routed netlist, without and with supply connections
    * - ``sagaing_cabac.spef``

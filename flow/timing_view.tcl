@@ -50,8 +50,8 @@ write_timing_model -library_name ${name}_$corner -cell_name $design $view_dir/${
 report_checks -path_delay max -format end -group_path_count 3
 
 # CONSTRAINTS FOR THE PARENT
-# Written at the slow corner, with the port budgets as numbers counted from the mean clock
-# arrival of the built tree.
+# Written at the slow corner. Each port budget keeps its -reference_pin on the register nearest
+# the mean clock arrival of the built tree.
 if {$corner eq "SS"} {
     write_sdc -no_timestamp $view_dir/$name.sdc
 }

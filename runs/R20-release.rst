@@ -399,6 +399,11 @@ Before and after
      - 68 of 204
      - 124 of 204
 
+Integration notes against the views
+-----------------------------------
+
+We read the integration notes against R20's views. The LEF has 72 signal pins on M4 on the west edge, 241 on M4 on the east edge, 106 on M5 on the north edge and 48 on M5 on the south edge, as the notes' table says, and the views check found all 851 reserved M7 tracks open. The insertion delays and the input hold margins in the notes are R20's (latency reports and ``final_port_hold_*`` reports). The notes and the specification had said that the per-mode SDC gives the budgets as numbers. It gives the specification's numbers with ``-reference_pin`` on one register's clock pin, so the documents now say that and give the budgets against an ideal edge at the pin for each corner.
+
 Not run or not checked
 ----------------------
 

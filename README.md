@@ -6,7 +6,7 @@ Sagaing-CABAC is the HEVC CABAC slice-data syntax decoder of one decode pipe of 
 
 The routed design of run R20 (signal layers M1 to M7, the M8/M9 supply grid hidden): the input FIFO macro in the south-west, the column of four context snapshot banks on the south edge, the two above-row history macros in the north-east and the two coefficient FIFO macros in the south-east.
 
-**Status: release 1.0, signed off.** The release commit is e51fcf3, with the annotated tag v1.0. `make signoff RELEASE=1` from a clean checkout of it (run R20) rebuilt the design to GDS, ran sign-off under its release bars to SIGNOFF PASS (29 passed, none open), and every check of the project's own passed, the hand-off views' check included. The release notes (doc/release-notes.rst) list what the release holds. Commits after e51fcf3 add the run records, documents and the script that tabulates drc windows for the record, and none of them changes the build. The RTL is frozen (commit eb2f5ea). Every figure below comes from run R20 unless another run is named. Run records are in [runs/](runs/runs.rst).
+**Status: release 1.0, signed off.** The release commit is e51fcf3, with the annotated tag v1.0. `make signoff RELEASE=1` from a clean checkout of it (run R20) rebuilt the design to GDS, ran sign-off under its release bars to SIGNOFF PASS (29 passed, none open), and every check of the project's own passed, the hand-off views' check included. The release notes (doc/release-notes.rst) list what the release holds. Commits after e51fcf3 add the run records, documents, a corrected comment in the flow and the script that tabulates drc windows for the record, and none of them changes the build. The RTL is frozen (commit eb2f5ea). Every figure below comes from run R20 unless another run is named. Run records are in [runs/](runs/runs.rst).
 
 ## Targets and results
 
@@ -51,11 +51,11 @@ Open:
   - The ECO stage repairs hold with the router's timer, which read up to 0.45 ps more hold at FF than sign-off on the same parasitics. Its 1 ps allowance is a measured figure, not a bound, and the final timing on sign-off's timer is what checks the margin.
   - The timing of record reads the kit's clock gate Liberty from a copy without the conditional fall arc, as sign-off does. Against the kit's file as it is, OpenROAD's timer reads hold at FF 31 ps lower.
   - Until run R18 the own skew check read a SPEF whose names OpenROAD could not find, so its skew figures before run R18 rested on pin loads alone.
-  - Under Poppy in four states from X, the bench fails two of its cases where Verilator, which sign-off runs, passes them from random and all-ones starts: `last_suffix` gives bits 10:8 of `coef_out_info` (x of the block, 5:3) as 0 from beat 8 on, and `short` fails an assertion of `rtl/bs_window.sv`. With registers started at 0 both pass. We take this for the simulator's X handling and have not traced it.
+  - Under Poppy in four states from X, the bench fails at least two of its cases (the others were not run that way) where Verilator, which sign-off runs, passes them from random and all-ones starts: `last_suffix` gives bits 10:8 of `coef_out_info` (x of the block, 5:3) as 0 from beat 8 on, and `short` fails an assertion of `rtl/bs_window.sv`. With registers started at 0 both pass. We take this for the simulator's X handling and have not traced it.
   - Where OVERRUN or EARLY_PARAM strikes inside a bypass run, the block can end the segment up to three bins away from the model, which checks bin by bin.
   - The standard's constraints that the interface's Parameter checks list as not checked are outside the contract, and neither the block nor the bench tries them.
   - After a failure of the parameter words the block puts an earlier CTU address into the ERROR record, where the interface leaves the field undefined.
-  - Sign-off's rtl check rests 1,610 of its 29,278 compare points on random cycles, which the separate equivalence proof covers. The RTL proof's time depends on the thread count, and it ended without an answer on 3 threads.
+  - Sign-off's rtl check rests 1,593 of its 29,278 compare points on random cycles (R20), which the separate equivalence proof covers. The RTL proof's time depends on the thread count, and it ended without an answer on 3 threads.
   - Power and IR drop rest on the kit's abstract SRAM models, and the drop report draws each macro's current from its stripes at a single point. The worst point is the column of snapshot banks on the south edge. With taps only every 40 um the block read 2.91% and 2.38% (run R16), inside the limit but over the block's 1.5% share.
   - The floorplan check tells a via landing from a supply strap on M3 to M7 by the shape type that the power grid generator gives its pads, not by the shape's size. The grid generator still refuses 1,260 via arrays from the macros' M4 stripes to the wide M9 straps, in whose place the power grid stage adds single stacks on the free tracks.
 
