@@ -66,7 +66,7 @@ Known weaknesses
 - The ECO stage repairs hold with the router's timer, with a measured 1 ps allowance over its margin. The final timing on sign-off's timer checks the margin.
 - The timing of record reads the kit's clock gate Liberty from a copy without its conditional fall arc, as sign-off does.
 - One surviving mutant, the reset term of a clock gate over unreset record data, is judged equivalent by reading only, and the drain claim rests on its proof since the bench reaches that state rarely.
-- Under Poppy in four states from X, two bench cases fail where Verilator and sign-off's gate-level runs from random and all-ones starts pass. This has not been traced.
+- Under the team's simulator in four states from X, two bench cases fail where Verilator and sign-off's gate-level runs from random and all-ones starts pass. This has not been traced.
 - Power and IR drop rest on abstract SRAM models with one current point per macro. At taps every 40 um the drop stays under 3% but exceeds the block's 1.5% share.
 - The README lists the other known weaknesses.
 

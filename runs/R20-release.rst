@@ -409,4 +409,4 @@ Not run or not checked
 
 - Sign-off runs one drc sample a run. The union above covers 124 of 204 windows, not the whole die.
 - The IR drop at other tap pitches was not run again (``make ir-taps``); the figures for 10 and 40 um are run R16's.
-- The Poppy four-state bench difference (README, known weaknesses) was not traced.
+- The four-state bench difference under the team's simulator (README, known weaknesses) was not traced.

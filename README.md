@@ -41,7 +41,7 @@ Closed:
 - Power grid and supply feed: wide M9 straps, M8 straps over the macros and via stacks from the macros' M4 stripes (runs R15 and R16); sign-off feeds the supplies at rows of taps every 20 um, the feed that the integration notes ask of the parent.
 - Equivalence: `make equiv-rtl` proves the synthesized netlist equal to the RTL and `make equiv-layout` the placed netlist equal to the synthesized one, both in CI.
 - Hand-off (release 1.0): `make views` builds the GDS, the LEF abstract with the reserved M7 tracks open, timing models for both modes at SS, TT and FF with each clock's insertion delay, per-mode SDC, netlists, SPEF, the audit report and the ring register map, and checks them. The audit's method is in doc/audit.rst, and the integration notes give the hold that each input needs from the parent, the supply feed and the block's share of the drop, the reserved tracks, the insertion delays and the reset and test sequences.
-- CI (model tests, bench with coverage and mutants, both equivalence proofs, the claim checkers and proofs, flow through global placement with the floorplan check, early sign-off) passed from a clean clone of e51fcf3 in 13 minutes.
+- CI (model tests, bench with coverage and mutants, both equivalence proofs, the claim checkers and proofs, flow through global placement with the floorplan check, early sign-off) passed from clean clones of the release commit e51fcf3 (13 minutes) and of the tree of ac12988, which adds the run records (18 minutes beside other runs).
 
 Open:
 - Nothing of the specification's targets. signoff/pending is empty.
@@ -51,7 +51,7 @@ Open:
   - The ECO stage repairs hold with the router's timer, which read up to 0.45 ps more hold at FF than sign-off on the same parasitics. Its 1 ps allowance is a measured figure, not a bound, and the final timing on sign-off's timer is what checks the margin.
   - The timing of record reads the kit's clock gate Liberty from a copy without the conditional fall arc, as sign-off does. Against the kit's file as it is, OpenROAD's timer reads hold at FF 31 ps lower.
   - Until run R18 the own skew check read a SPEF whose names OpenROAD could not find, so its skew figures before run R18 rested on pin loads alone.
-  - Under Poppy in four states from X, the bench fails at least two of its cases (the others were not run that way) where Verilator, which sign-off runs, passes them from random and all-ones starts: `last_suffix` gives bits 10:8 of `coef_out_info` (x of the block, 5:3) as 0 from beat 8 on, and `short` fails an assertion of `rtl/bs_window.sv`. With registers started at 0 both pass. We take this for the simulator's X handling and have not traced it.
+  - Under the team's simulator in four states from X (tools/README.rst), the bench fails at least two of its cases (the others were not run that way) where Verilator, which sign-off runs, passes them from random and all-ones starts: `last_suffix` gives bits 10:8 of `coef_out_info` (x of the block, 5:3) as 0 from beat 8 on, and `short` fails an assertion of `rtl/bs_window.sv`. With registers started at 0 both pass. We take this for the simulator's X handling and have not traced it.
   - Where OVERRUN or EARLY_PARAM strikes inside a bypass run, the block can end the segment up to three bins away from the model, which checks bin by bin.
   - The standard's constraints that the interface's Parameter checks list as not checked are outside the contract, and neither the block nor the bench tries them.
   - After a failure of the parameter words the block puts an earlier CTU address into the ERROR record, where the interface leaves the field undefined.
