@@ -6,7 +6,7 @@ Release 1.0 is the first hand-off of ``sagaing_cabac``, the HEVC CABAC syntax de
 Contents
 --------
 
-``make views`` builds the hand-off views under build/views/ (the specification, section Hand-off views, lists them):
+``make views`` builds the hand-off views under build/views/ (Sagaing-CABAC block specification, section Hand-off views, lists them):
 
 - the routed GDS and the LEF abstract, with every third M7 track left open for the video partition's feedthroughs,
 - timing models for the ``func`` and ``shift`` modes at SS, TT and FF, each written with its own corner alone, and each clock's insertion delay at each corner,

@@ -46,7 +46,7 @@ Closed:
 Open:
 - Nothing of the specification's targets. signoff/pending is empty.
 - Known weaknesses:
-  - P and B pictures alone decode at 1.206 and 1.170 bins a cycle, under the 1.25 that the whole workload reaches (1.338) because its I picture carries 47% of the bits at 1.579. At their own bins per bit an 800 Mbit/s stream needs 1.107 bins a cycle of P pictures and 1.086 of B pictures at 850 MHz, so each type still covers it, by 9% and 8%, and the slowest single B picture by 1% (the specification, section Throughput).
+  - P and B pictures alone decode at 1.206 and 1.170 bins a cycle, under the 1.25 that the whole workload reaches (1.338) because its I picture carries 47% of the bits at 1.579. At their own bins per bit an 800 Mbit/s stream needs 1.107 bins a cycle of P pictures and 1.086 of B pictures at 850 MHz, so each type still covers it, by 9% and 8%, and the slowest single B picture by 1% (Sagaing-CABAC block specification, section Throughput).
   - One surviving mutant, the reset term of a clock gate over unreset record data, is judged equivalent by reading only. The drain claim is reached by the bench in only 26 cycles of the errors runs, so it rests on its proof.
   - The ECO stage repairs hold with the router's timer, which read up to 0.45 ps more hold at FF than sign-off on the same parasitics. Its 1 ps allowance is a measured figure, not a bound, and the final timing on sign-off's timer is what checks the margin.
   - The timing of record reads the kit's clock gate Liberty from a copy without the conditional fall arc, as sign-off does. Against the kit's file as it is, OpenROAD's timer reads hold at FF 31 ps lower.
