@@ -7,9 +7,25 @@ if {$sdc_mode ni {func shift}} {
     error "sdc_mode is $sdc_mode, and must be func or shift"
 }
 
+# SPEED GRADE
+# 850 MHz unless the sign-off's [[mode]] entry sets grade, or the flow's GRADE names another.
+if {![info exists grade]} {
+    set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 850}]
+}
+# Core period and the func budgets of the bitstream, syntax, coefficient and core scan ports (ps)
+set grades {
+    850 {period 1176.47 bitstream 530 syntax 590 coefficient 765 scan 588.235}
+    950 {period 1052.63 bitstream 475 syntax 528 coefficient 685 scan 526.315}
+}
+if {![dict exists $grades $grade]} {
+    error "grade is $grade, and must be one of [dict keys $grades]"
+}
+set core_period [dict get $grades $grade period]
+set budget [dict get $grades $grade]
+
 # CLOCKS (ps)
 if {$sdc_mode eq "func"} {
-    create_clock -name core_clk -period 1176.47 [get_ports core_clk]
+    create_clock -name core_clk -period $core_period [get_ports core_clk]
 } else {
     create_clock -name core_clk -period 10000 [get_ports core_clk]
 }
@@ -58,21 +74,21 @@ for {set chain 1} {$chain < $scan_chains} {incr chain} {
 if {$sdc_mode eq "func"} {
     # BITSTREAM INPUT
     set_input_delay {*}$core_edge -min 0 [get_ports {bs_in_valid bs_in_data* bs_in_param bs_in_last bs_in_bytes*}]
-    set_input_delay {*}$core_edge -max 530 [get_ports {bs_in_valid bs_in_data* bs_in_param bs_in_last bs_in_bytes*}]
+    set_input_delay {*}$core_edge -max [dict get $budget bitstream] [get_ports {bs_in_valid bs_in_data* bs_in_param bs_in_last bs_in_bytes*}]
     set_output_delay {*}$core_edge -min 0 [get_ports bs_in_ready]
-    set_output_delay {*}$core_edge -max 530 [get_ports bs_in_ready]
+    set_output_delay {*}$core_edge -max [dict get $budget bitstream] [get_ports bs_in_ready]
 
     # SYNTAX OUTPUT
     set_input_delay {*}$core_edge -min 0 [get_ports syn_out_ready]
-    set_input_delay {*}$core_edge -max 590 [get_ports syn_out_ready]
+    set_input_delay {*}$core_edge -max [dict get $budget syntax] [get_ports syn_out_ready]
     set_output_delay {*}$core_edge -min 0 [get_ports {syn_out_valid syn_out_data* syn_out_last}]
-    set_output_delay {*}$core_edge -max 590 [get_ports {syn_out_valid syn_out_data* syn_out_last}]
+    set_output_delay {*}$core_edge -max [dict get $budget syntax] [get_ports {syn_out_valid syn_out_data* syn_out_last}]
 
     # COEFFICIENT OUTPUT
     set_input_delay {*}$core_edge -min 0 [get_ports coef_out_ready]
-    set_input_delay {*}$core_edge -max 765 [get_ports coef_out_ready]
+    set_input_delay {*}$core_edge -max [dict get $budget coefficient] [get_ports coef_out_ready]
     set_output_delay {*}$core_edge -min 0 [get_ports {coef_out_valid coef_out_data* coef_out_info*}]
-    set_output_delay {*}$core_edge -max 765 [get_ports {coef_out_valid coef_out_data* coef_out_info*}]
+    set_output_delay {*}$core_edge -max [dict get $budget coefficient] [get_ports {coef_out_valid coef_out_data* coef_out_info*}]
 
     # REGISTER RING
     set_input_delay {*}$ring_edge -min 0 [get_ports {ring_in_* ring_node_id*}]
@@ -82,9 +98,9 @@ if {$sdc_mode eq "func"} {
 
     # SCAN PORTS
     set_input_delay {*}$core_edge -min 0 [get_ports [concat scan_en scan_mode $core_scan_in]]
-    set_input_delay {*}$core_edge -max 588.235 [get_ports [concat scan_en scan_mode $core_scan_in]]
+    set_input_delay {*}$core_edge -max [dict get $budget scan] [get_ports [concat scan_en scan_mode $core_scan_in]]
     set_output_delay {*}$core_edge -min 0 [get_ports $core_scan_out]
-    set_output_delay {*}$core_edge -max 588.235 [get_ports $core_scan_out]
+    set_output_delay {*}$core_edge -max [dict get $budget scan] [get_ports $core_scan_out]
     set_input_delay {*}$ring_edge -min 0 [get_ports {scan_in[0]}]
     set_input_delay {*}$ring_edge -max 5000 [get_ports {scan_in[0]}]
     set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[0]}]
@@ -116,13 +132,13 @@ if {$sdc_mode eq "func"} {
 # CLOCK DOMAIN CROSSINGS
 # Every crossing goes through a synchronizer or carries data held under a synchronized
 # request, so each path is bounded to one core period and has no hold check.
-set_max_delay 1176.47 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_max_delay 1176.47 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # ASYNCHRONOUS RESETS
 # The reset inputs are asynchronous and reach the logic through three-stage synchronizers,
 # or straight through the test bypass in shift, so they are bounded to one core period.
-set_max_delay 1176.47 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
