@@ -2,13 +2,27 @@ include tools/tools.mk
 
 DESIGN := sagaing_cabac
 THREADS ?= 8
+
+# SPEED GRADE
+# The release is the 850 MHz grade. GRADE=950 builds the faster grade from the same RTL in a
+# folder of its own, with the constraints' figures, layout settings and sign-off configuration
+# of that grade.
+GRADE ?= 850
+ifeq ($(GRADE),850)
 BUILD_DIR ?= build
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+else ifeq ($(GRADE),950)
+BUILD_DIR ?= build/950
+SIGNOFF_CONFIG := signoff/$(DESIGN)_950.toml
+else
+$(error GRADE is $(GRADE), and must be 850 or 950)
+endif
 LOG_DIR := $(BUILD_DIR)/logs
 RTL_FILES := rtl/cabac_pkg.sv $(filter-out rtl/cabac_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := constraints/$(DESIGN).sdc
 FLOW_SETTINGS := flow/settings.tcl
 
-export THREADS BUILD_DIR PLATFORM_DIR RTL_FILES
+export THREADS BUILD_DIR PLATFORM_DIR RTL_FILES GRADE
 
 .PHONY: register-map supply-taps ir-taps synth floorplan pdn global-place place picture cts route eco route-timing gds views audit ci-flow equiv equiv-layout equiv-rtl early bench model-test test clean-flow signoff
 
@@ -115,12 +129,25 @@ register-map: | $(LOG_DIR)
 	$(PYTHON) scripts/register_map.py rtl/ring_node.sv doc/interface.rst $(VIEW_DIR)/$(DESIGN)_registers.csv \
 		--check-bench tests/cases/ring_registers.hex
 
+# The 950 MHz grade drops into the release's place: its abstract must agree with the release's pin
+# for pin, and the release's abstract is built first where it is missing.
+RELEASE_BUILD_DIR := build
+ifeq ($(GRADE),950)
+VIEW_COMPARE := --compare $(RELEASE_BUILD_DIR)/views/$(DESIGN).lef $(RELEASE_BUILD_DIR)/final.def
+VIEW_RELEASE := release-abstract
+endif
+
+.PHONY: release-abstract
+release-abstract:
+	$(MAKE) --no-print-directory GRADE=850 BUILD_DIR=$(RELEASE_BUILD_DIR) $(RELEASE_BUILD_DIR)/views/$(DESIGN).lef \
+		$(RELEASE_BUILD_DIR)/final.def
+
 views: register-map $(TIMING_VIEWS) $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(BUILD_DIR)/$(DESIGN).gds $(AUDIT_REPORT) \
-		scripts/check_views.py
+		scripts/check_views.py $(VIEW_RELEASE)
 	cp $(BUILD_DIR)/final.spef $(VIEW_DIR)/$(DESIGN).spef
 	cp $(BUILD_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).gds
 	cp $(AUDIT_REPORT) $(VIEW_DIR)/$(DESIGN)_audit.rpt
-	$(PYTHON) scripts/check_views.py $(VIEW_DIR) $(DESIGN) --def $(BUILD_DIR)/final.def --ports $(VIEW_DIR)/$(DESIGN).v
+	$(PYTHON) scripts/check_views.py $(VIEW_DIR) $(DESIGN) --def $(BUILD_DIR)/final.def --ports $(VIEW_DIR)/$(DESIGN).v $(VIEW_COMPARE)
 
 # Clock trunk layers, padding and reserved M7 tracks on the final database. The report goes into
 # the hand-off views.
@@ -135,7 +162,6 @@ audit: $(AUDIT_REPORT)
 
 # CHECKS
 SIGNOFF := signoff
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 PYTHON ?= python3
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -177,7 +203,8 @@ model-test:
 
 # CI: the quick checks first, so that a failure shows early. The proof of the synthesized netlist
 # against the RTL runs beside the bench, the claim checkers and proofs follow, and the placed
-# netlist is then proved against the synthesized one.
+# netlist is then proved against the synthesized one. The 950 MHz grade is then synthesized and
+# placed in its own folder, and its early sign-off judges its constraints and taps.
 test:
 	$(MAKE) model-test
 	$(MAKE) synth
@@ -186,6 +213,8 @@ test:
 	$(MAKE) ci-flow
 	$(MAKE) equiv-layout
 	$(MAKE) early
+	$(MAKE) GRADE=950 BUILD_DIR=$(BUILD_DIR)/950 ci-flow
+	$(MAKE) GRADE=950 BUILD_DIR=$(BUILD_DIR)/950 early
 
 $(LOG_DIR):
 	mkdir -p $@ $(BUILD_DIR)/reports
@@ -323,6 +352,14 @@ $(TAP_RUNS): ir-taps-%: $(BUILD_DIR)/final.def scripts/supply_taps.py | $(LOG_DI
 		grep -Eq "(pass|fail) drop/$$net: [0-9.]+ %" $(LOG_DIR)/ir_taps_$*.log \
 		|| { echo "taps every $* um: no drop figure for $$net, see $(LOG_DIR)/ir_taps_$*.log FAIL"; exit 1; }; \
 	done
+
+# LAYOUT COMPARISON
+# The release's layout rebuilt at another commit, in the build folder OTHER, must equal this one byte
+# for byte, the dates in the GDS aside.
+.PHONY: compare-layouts
+compare-layouts: $(BUILD_DIR)/final.def $(BUILD_DIR)/$(DESIGN).gds scripts/compare_layouts.py
+	@test -n "$(OTHER)" || { echo "Layout comparison: OTHER names no build folder FAIL"; exit 1; }
+	$(PYTHON) scripts/compare_layouts.py $(BUILD_DIR) $(OTHER)
 
 # SIGN-OFF
 # The layout is built anew to GDS, the ECO included. Sign-off, every own check and the hand-off

@@ -111,6 +111,7 @@ set macro_stripe_pitch 0.768
 set macro_stripe_height 0.096
 set stack_strap_margin 0.096            ;# stack centre to a wide strap's edge
 set stack_stripe_margin 0.5             ;# stack centre to the ends of a macro stripe
+set stripe_stack_masters {}             ;# macros whose stripes take stacks along their whole length
 
 # SCAN
 set scan_twins {
@@ -161,3 +162,17 @@ set eco_hold_margin 8.0                 ;# ps at both corners, on extracted wire
 # On the same parasitics the router's timer read the worst hold at the fast corner 0.45 ps above
 # sign-off's (run R18), so the ECO pads to 1 ps above the margin.
 set eco_timer_allowance 1.0             ;# ps
+
+# SPEED GRADE
+# The 850 MHz release uses the settings above as they stand. The 950 MHz grade changes only
+# what follows.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 850}]
+if {$grade ni {850 950}} {
+    error "grade is $grade, and must be 850 or 950"
+}
+
+if {$grade == 950} {
+    # The snapshot banks draw the grade's worst drop, through the M4 stripes to the stacks at the
+    # fingers and wide straps above (run R21). Their stripes take stacks along their whole length.
+    set stripe_stack_masters {fakeram7_64x28}
+}
