@@ -103,6 +103,54 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     }
 }
+# Stacks along a whole stripe, for the masters in stripe_stack_masters: one on every track centre
+# of the stripe but those under a finger of the net, which has its own, with a V8 cut only under
+# a wide strap of the net. One M8 pad along the row joins them, so the current reaches the stripe
+# close to any point of it and not only at the fingers and straps above.
+proc add_stripe_stacks {swire x0 x1 y straps fingers} {
+    upvar stack_vias stack_vias lower_vias lower_vias stack_pads stack_pads row_pad row_pad
+    upvar track_offset track_offset track_pitch track_pitch strap_margin strap_margin stripe_margin stripe_margin
+    set low [expr {$x0 + $stripe_margin}]
+    set high [expr {$x1 - $stripe_margin}]
+    set first [expr {$track_offset + $track_pitch * int(ceil(double($low - $track_offset) / $track_pitch))}]
+    set count 0
+    set last ""
+    for {set x $first} {$x <= $high} {incr x $track_pitch} {
+        set under_finger 0
+        foreach finger $fingers {
+            if {[lindex $finger 0] <= $x && $x <= [lindex $finger 1]} {
+                set under_finger 1
+            }
+        }
+        if {$under_finger} {
+            set last $x
+            continue
+        }
+        set vias $lower_vias
+        foreach strap $straps {
+            if {[lindex $strap 0] + $strap_margin <= $x && $x <= [lindex $strap 1] - $strap_margin} {
+                set vias $stack_vias
+            }
+        }
+        foreach via $vias {
+            odb::dbSBox_create $swire $via $x $y STRIPE
+        }
+        foreach pad $stack_pads {
+            lassign $pad layer half_x half_y shape
+            odb::dbSBox_create $swire $layer [expr {$x - $half_x}] [expr {$y - $half_y}] \
+                [expr {$x + $half_x}] [expr {$y + $half_y}] $shape
+        }
+        incr count
+        set last $x
+    }
+    if {$last ne ""} {
+        lassign $row_pad layer half_x half_y shape
+        odb::dbSBox_create $swire $layer [expr {$first - $half_x}] [expr {$y - $half_y}] \
+            [expr {$last + $half_x}] [expr {$y + $half_y}] $shape
+    }
+    return $count
+}
+
 set added 0
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
@@ -146,9 +194,19 @@ foreach net_name {VDD VSS} {
     }
 
     set straps {}
+    set fingers {}
     foreach box $box_list {
         if {![$box isVia] && [$box getTechLayer] eq $m9 && [$box getDX] == round($m9_strap_width * $dbu)} {
             lappend straps [list [$box xMin] [$box xMax]]
+        }
+        if {![$box isVia] && [$box getTechLayer] eq $m9 && [$box getDX] == round($m9_finger_width * $dbu)} {
+            lappend fingers [list [$box xMin] [$box xMax]]
+        }
+    }
+    set lower_vias {}
+    foreach via $stack_vias {
+        if {[[$via getBottomLayer] getName] ne "M8"} {
+            lappend lower_vias $via
         }
     }
 
@@ -175,6 +233,10 @@ foreach net_name {VDD VSS} {
                     }
                 }
                 set y [expr {[$bbox yMin] + ([$shape yMin] + [$shape yMax]) / 2}]
+                if {[[$inst getMaster] getName] in $stripe_stack_masters} {
+                    set added [expr {$added + [add_stripe_stacks $swire $x0 $x1 $y $straps $fingers]}]
+                    continue
+                }
                 foreach strap $straps {
                     lassign $strap strap_x0 strap_x1
                     set low [expr {max($strap_x0 + $strap_margin, $x0 + $stripe_margin)}]
