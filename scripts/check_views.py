@@ -51,6 +51,53 @@ def blockages(lef_text, layer):
     return [tuple(float(value) for value in rect.split()) for rect in re.findall(r"RECT\s+([^;]*);", match.group(1))]
 
 
+def abstract_pins(lef_text):
+    """Each pin's direction, use and shapes (layer and rectangle), and the block's size."""
+    size = re.search(r"^  SIZE ([\d.]+) BY ([\d.]+) ;", lef_text, re.M)
+    if not size:
+        raise ValueError("abstract has no SIZE")
+    pins = {}
+    for match in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1$", lef_text, re.M | re.S):
+        shapes = []
+        layer = None
+        for line in match.group(2).splitlines():
+            line = line.strip()
+            if line.startswith("LAYER "):
+                layer = line.split()[1]
+            elif line.startswith("RECT "):
+                if layer is None:
+                    raise ValueError(f"pin {match.group(1)}: RECT before any LAYER")
+                shapes.append((layer, tuple(float(value) for value in line[5:].rstrip(" ;").split())))
+        kind = tuple(re.findall(r"^\s*(?:DIRECTION|USE) (\w+) ;", match.group(2), re.M))
+        pins[match.group(1)] = (kind, sorted(shapes))
+    if not pins:
+        raise ValueError("abstract has no PIN")
+    return size.groups(), pins
+
+
+def compare_abstracts(lef_text, other_text, tracks, other_tracks, rects, other_rects, wire_half):
+    """Differences between this grade's abstract and another's: size, pins and reserved tracks."""
+    differences = []
+    size, pins = abstract_pins(lef_text)
+    other_size, other_pins = abstract_pins(other_text)
+    if size != other_size:
+        differences.append(f"size {' x '.join(size)} against {' x '.join(other_size)}")
+    for name in sorted(set(pins) | set(other_pins)):
+        if name not in pins or name not in other_pins:
+            differences.append(f"pin {name} only in {'this' if name in pins else 'the other'} abstract")
+        elif pins[name] != other_pins[name]:
+            shapes = ", ".join(f"{layer} {' '.join(f'{v:g}' for v in rect)}" for layer, rect in pins[name][1][:2])
+            other = ", ".join(f"{layer} {' '.join(f'{v:g}' for v in rect)}" for layer, rect in other_pins[name][1][:2])
+            differences.append(f"pin {name}: {' '.join(pins[name][0])} {shapes} against {' '.join(other_pins[name][0])} {other}")
+    if tracks != other_tracks:
+        differences.append(f"reserved tracks: {len(tracks)} from x {tracks[0]:.3f} against {len(other_tracks)} from x {other_tracks[0]:.3f} um")
+    for track in tracks:
+        for name, blockage in (("this", rects), ("the other", other_rects)):
+            if any(x1 < track + wire_half and x2 > track - wire_half for x1, _, x2, _ in blockage):
+                differences.append(f"reserved track at x {track:.3f} um under a blockage in {name} abstract")
+    return len(pins), differences
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("views", type=pathlib.Path)
@@ -60,6 +107,8 @@ def main():
     parser.add_argument("--reserved-layer", default="M7")
     parser.add_argument("--reserved-period", type=int, default=3)
     parser.add_argument("--wire-half", type=float, default=0.016, help="half the reserved layer's wire width, um")
+    parser.add_argument("--compare", nargs=2, type=pathlib.Path, metavar=("LEF", "DEF"),
+                        help="the other grade's abstract and final DEF, which must agree pin for pin")
     args = parser.parse_args()
     faults = []
 
@@ -140,6 +189,22 @@ def main():
     print(f"Abstract: {len(tracks)} reserved {args.reserved_layer} tracks, {len(covered)} under a blockage")
     if covered:
         faults.append(f"reserved {args.reserved_layer} tracks under a blockage at x {', '.join(f'{x:.3f}' for x in covered[:5])} um")
+
+    # THE OTHER GRADE
+    # Both grades drop into the same place: the same size, pins (name, direction, layer, rectangle)
+    # and reserved tracks, free in both abstracts.
+    if args.compare:
+        other_lef, other_def = args.compare
+        other_rects = blockages(other_lef.read_text(), args.reserved_layer)
+        other_tracks = reserved_tracks(other_def, args.reserved_layer, args.reserved_period)
+        count, differences = compare_abstracts(lef, other_lef.read_text(), tracks, other_tracks, rects, other_rects,
+                                               args.wire_half)
+        print(f"Other grade: {count} pins and {len(tracks)} reserved tracks compared with {other_lef}, "
+              f"{len(differences)} differences")
+        for difference in differences[:10]:
+            print(f"Other grade: {difference}")
+        if differences:
+            faults.append(f"abstract differs from {other_lef} in {len(differences)} places")
 
     # AUDIT AND REGISTER MAP
     audit = (args.views / f"{args.design}_audit.rpt").read_text()
