@@ -112,6 +112,7 @@ $(BUILD_DIR)/route.png: $(BUILD_DIR)/final.def flow/route_picture.tcl
 # A timing model for each mode and corner, each written in a session of its own, then the
 # abstract, the netlists, the parasitics and the GDS beside them.
 VIEW_DIR := $(BUILD_DIR)/views
+AUDIT_REPORT := $(BUILD_DIR)/reports/audit.rpt
 VIEW_CORNERS := SS TT FF
 TIMING_VIEWS := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
 
@@ -151,8 +152,6 @@ views: register-map $(TIMING_VIEWS) $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESI
 
 # Clock trunk layers, padding and reserved M7 tracks on the final database. The report goes into
 # the hand-off views.
-AUDIT_REPORT := $(BUILD_DIR)/reports/audit.rpt
-
 $(AUDIT_REPORT): $(BUILD_DIR)/final.odb scripts/audit.tcl flow/settings.tcl | $(LOG_DIR)
 	AUDIT_INPUT=$< $(PNR_RUN) scripts/audit.tcl > $(LOG_DIR)/audit.log 2>&1 || { tail -60 $(LOG_DIR)/audit.log; exit 1; }
 	grep -E '^(Audit|Clock trunks|Padding|Reserved tracks|AUDIT)' $(LOG_DIR)/audit.log > $@
