@@ -57,6 +57,24 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl flow/clock.tcl flow/re
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl flow/clock.tcl flow/reports.tcl flow/checks.tcl $(PNR_HOOKS)
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb flow/eco.tcl flow/extract.tcl flow/clock.tcl flow/reports.tcl flow/checks.tcl $(PNR_HOOKS)
 
+# The 950 MHz grade takes its pins from a table of the release's floorplan, which is built first
+# where it is missing.
+RELEASE_BUILD_DIR := build
+ifeq ($(GRADE),950)
+export RELEASE_PINS := $(RELEASE_BUILD_DIR)/floorplan_pins.txt
+
+$(BUILD_DIR)/floorplan.odb: $(RELEASE_PINS)
+
+$(RELEASE_PINS): $(RELEASE_BUILD_DIR)/floorplan.odb scripts/write_pins.tcl | $(LOG_DIR)
+	PINS_INPUT=$< PINS_OUTPUT=$@ $(PNR_RUN) scripts/write_pins.tcl > $(LOG_DIR)/release_pins.log 2>&1 \
+		|| { tail -20 $(LOG_DIR)/release_pins.log; exit 1; }
+
+$(RELEASE_BUILD_DIR)/floorplan.odb: FORCE
+	$(MAKE) --no-print-directory GRADE=850 BUILD_DIR=$(RELEASE_BUILD_DIR) $@
+endif
+
+FORCE:
+
 # Each stage starts from the database of the one before and writes its own. A stage also writes
 # its DEF, whose date is set again after the stage, so that the steps that read it run again.
 $(BUILD_DIR)/%.odb: $(SDC) $(FLOW_SETTINGS) | $(LOG_DIR)
@@ -132,7 +150,6 @@ register-map: | $(LOG_DIR)
 
 # The 950 MHz grade drops into the release's place: its abstract must agree with the release's pin
 # for pin, and the release's abstract is built first where it is missing.
-RELEASE_BUILD_DIR := build
 ifeq ($(GRADE),950)
 VIEW_COMPARE := --compare $(RELEASE_BUILD_DIR)/views/$(DESIGN).lef $(RELEASE_BUILD_DIR)/final.def
 VIEW_RELEASE := release-abstract

@@ -209,7 +209,34 @@ for {set x [expr {0.016 + $reserved_pitch / 2}]} {$x < $die_width} {set x [expr 
         }
     }
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$excluded
+if {$release_pins eq ""} {
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$excluded
+} else {
+    # The pin placer places by the netlist, which synthesis at another clock changes, so a grade
+    # that must drop into the release's place takes the release's pins as they are.
+    set file [open $release_pins]
+    set lines [lsearch -all -inline -not -regexp [split [read $file] \n] {^(#|\s*$)}]
+    close $file
+    set placed {}
+    foreach line $lines {
+        lassign $line name layer_name x1 y1 x2 y2
+        set bterm [$block findBTerm $name]
+        set layer [$tech findLayer $layer_name]
+        if {$bterm eq "NULL" || $layer eq "NULL" || [llength $line] != 6} {
+            error "$release_pins: no port or layer for '$line'"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+        $bpin setPlacementStatus PLACED
+        dict set placed $name 1
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $placed [$bterm getName]]} {
+            error "port [$bterm getName] has no pin in $release_pins"
+        }
+    }
+    puts "Pins: [dict size $placed] pins placed as in $release_pins"
+}
 
 # RESERVED M7 TRACKS
 set layer [$tech findLayer $reserved_layer]
