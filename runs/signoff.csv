@@ -16,3 +16,20 @@ sagaing_cabac,setup_slack_ns,0.032896
 sagaing_cabac,synth_cells,50734
 sagaing_cabac,timed_endpoints,39778
 sagaing_cabac,wire_length_um,306330
+sagaing_cabac_950,bench_bins_per_cycle,1.3384
+sagaing_cabac_950,bench_cycles,165756
+sagaing_cabac_950,bench_workload_end_ns,196179
+sagaing_cabac_950,bench_workload_start_ns,1249.5
+sagaing_cabac_950,cell_area_um2,8228.28
+sagaing_cabac_950,core_area_um2,19046.8
+sagaing_cabac_950,die_area_um2,19046.8
+sagaing_cabac_950,excepted_endpoints,3710
+sagaing_cabac_950,exceptions,10
+sagaing_cabac_950,hold_slack_ns,0.009046
+sagaing_cabac_950,max_delays_ns,1.05263
+sagaing_cabac_950,period_ns,1.05263
+sagaing_cabac_950,power_mw,41.0136
+sagaing_cabac_950,setup_slack_ns,0.015145
+sagaing_cabac_950,synth_cells,50709
+sagaing_cabac_950,timed_endpoints,39778
+sagaing_cabac_950,wire_length_um,307079
