@@ -309,6 +309,72 @@ Derived budgets
      - at most 35% of cells
      -
 
+Speed grade 950 MHz
+-------------------
+
+The block is also built as a faster speed grade at 950 MHz. The grade is the same frozen RTL and bench, with the same outline of 163.296 x 116.640 um, the same pins (names, layers and positions), the same reserved M7 tracks, the same supply feed and the same modes, so that chip integration can put either grade into the same place. Only the figures that follow from the clock and from that drop-in change. The sign-off configuration of the grade holds its limits, and ``make GRADE=950`` builds it in a folder of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 36
+
+   * - Item
+     - 850 MHz
+     - 950 MHz
+     - Derivation
+   * - core clock period, ``func``
+     - 1,176.47 ps
+     - 1,052.63 ps
+     - 1 / 950 MHz
+   * - setup and hold uncertainty
+     - 35 and 10 ps
+     - 35 and 10 ps
+     - unchanged
+   * - bitstream input and ``bs_in_ready`` budget
+     - 530 ps
+     - 475 ps
+     - the same 45.05% of the cycle, 474.2 ps, rounded up
+   * - syntax output and ``syn_out_ready`` budget
+     - 590 ps
+     - 528 ps
+     - the same 50.15%, 527.9 ps, rounded up
+   * - coefficient budget, both directions
+     - 765 ps
+     - 685 ps
+     - 65%, 684.2 ps, rounded up
+   * - internal budget of a bitstream input, a syntax output, a coefficient port
+     - 611, 551, 376 ps
+     - 543, 490, 333 ps
+     - period less the outside budget and the setup uncertainty
+   * - core scan ports in ``func``
+     - 588.235 ps
+     - 526.315 ps
+     - half the period, the specification's default share for ports that it names no budget for
+   * - ring and scan budgets, ``ring_clk`` and ``shift``
+     - 4 ns and 3 ns at 100 MHz
+     - unchanged
+     - the clocks are unchanged
+   * - bound on crossings and reset inputs
+     - 1,176.47 ps
+     - 1,052.63 ps
+     - one core period
+   * - macro power estimates
+     - 1.5 and 0.6 mW
+     - 1.68 and 0.67 mW
+     - scaled with the clock, 950 / 850
+   * - static IR drop a rail at SS
+     - 3%, of which the block keeps 1.5%
+     - 1.5%
+     - the block's share in the integration notes. The parent keeps its grid and taps for both grades, so a grade that took more than 1.5% would push the chip over 3%
+   * - supply feed
+     - rows of V9 taps 20 um apart across every M9 stripe
+     - the same taps
+     - the parent's grid does not change
+
+Everything else is the same as at 850 MHz: SS 0.63 V 100 C with 5% OCV, hold at SS and FF, SLVT at most 35% of cells, skew at most 80 ps, clock trunks only on M6 and M7 with no padding or reserved-track fault, signals on M1 to M7, full scan with no chain over 500 flip-flops, a die of at most 19,047 um2 and at least 1.25 bins a cycle on the workload.
+
+Bins a cycle do not depend on the clock, so the grade decodes the workload in the same cycles. At 950 MHz it covers an 800 Mbit/s stream by 1.70 on the I picture, 1.22 on P pictures, 1.20 on B pictures and 1.40 on the whole workload, from the bins a cycle and bins a bit of the throughput table above (the slowest single B picture by about 1.13). Power rises with the clock, and with it the drop.
+
 Verification
 ------------
 
