@@ -219,18 +219,21 @@ model-test:
 
 # CI: the quick checks first, so that a failure shows early. The proof of the synthesized netlist
 # against the RTL runs beside the bench, the claim checkers and proofs follow, and the placed
-# netlist is then proved against the synthesized one. The 950 MHz grade is then synthesized and
-# placed in its own folder, and its early sign-off judges its constraints and taps.
+# netlist is then proved against the synthesized one, beside the synthesis and placement of the
+# 950 MHz grade in its own folder. The early sign-offs of both grades, which judge constraints and
+# taps on the placed layouts, run last, side by side.
 test:
 	$(MAKE) model-test
 	$(MAKE) synth
 	$(MAKE) -j 2 --output-sync=target bench equiv-rtl
 	$(MAKE) claims
 	$(MAKE) ci-flow
-	$(MAKE) equiv-layout
-	$(MAKE) early
-	$(MAKE) GRADE=950 BUILD_DIR=$(BUILD_DIR)/950 ci-flow
-	$(MAKE) GRADE=950 BUILD_DIR=$(BUILD_DIR)/950 early
+	$(MAKE) -j 2 --output-sync=target equiv-layout grade-ci-flow
+	$(MAKE) -j 2 --output-sync=target early grade-early
+
+.PHONY: grade-ci-flow grade-early
+grade-ci-flow grade-early: grade-%:
+	$(MAKE) --no-print-directory GRADE=950 BUILD_DIR=$(BUILD_DIR)/950 $*
 
 $(LOG_DIR):
 	mkdir -p $@ $(BUILD_DIR)/reports
