@@ -1,7 +1,7 @@
 R21: first build of the 950 MHz grade
 =====================================
 
-Commit 186f585 with the working tree of a6a7796's constraints, ``make -j 2 GRADE=950 THREADS=4 gds route-timing`` in the working checkout, then sign-off's power, ir and timing checks alone on its layout (``signoff run signoff/sagaing_cabac_950.toml --only power,ir`` and ``--only parasitics,slack,corners,clocks,electrical,sdc,constrained,exceptions``, each with its own ``--out``). The flow took 9 minutes to the final timing.
+The working checkout that became commit 186f585, ``make -j 2 GRADE=950 THREADS=4 gds route-timing`` in the working checkout, then sign-off's power, ir and timing checks alone on its layout (``signoff run signoff/sagaing_cabac_950.toml --only power,ir`` and ``--only parasitics,slack,corners,clocks,electrical,sdc,constrained,exceptions``, each with its own ``--out``). The flow took 9 minutes to the final timing.
 
 This is the release's flow with nothing changed but the grade's constraints: synthesis now maps for 1,052.63 ps, and placement, the tree, the repairs and the ECO time against that period and the grade's port budgets.
 

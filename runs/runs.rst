@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that decided something. runs/signoff.csv holds the main figures as ``signoff run ... --record`` wrote them for R09, with the bench's figures written again at commit 9f2efc1 after the register test added reads, and each whole run's record check holds its own figures to them. From R18 on, slack and hold are the final timing's, on sign-off's timer. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the specification's uncertainty; before the clock tree, clocks are ideal. Area is standard-cell area after scan, without macros.
+One row a run that decided something. runs/signoff.csv holds the main figures as ``signoff run ... --record`` wrote them for R09, with the bench's figures written again at commit 9f2efc1 after the register test added reads, and the 950 MHz grade's rows as written on R23's layout; each whole run's record check holds its own figures to them. From R18 on, slack and hold are the final timing's, on sign-off's timer. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the specification's uncertainty; before the clock tree, clocks are ideal. Area is standard-cell area after scan, without macros.
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +217,53 @@ One row a run that decided something. runs/signoff.csv holds the main figures as
      - 0
      - 50,734
      - 7,575
+   * - R21
+     - 186f585
+     - 950 MHz grade, first build to the final timing, power, ir and timing checks of sign-off
+     - +28.5
+     - 0.0
+     - +32.2 SS, +9.1 FF
+     - 0
+     - 0
+     - 50,709
+     - not measured
+   * - R22
+     - a40c851
+     - 950 MHz grade with stacks along the snapshot banks' stripes, power and ir, three drc samples
+     - +17.1
+     - 0.0
+     - +33.1 SS, +9.1 FF
+     - 0
+     - 0
+     - 50,709
+     - 7,807.5
+   * - R23
+     - a9d5195
+     - 950 MHz grade with the release's pins, views with the abstract comparison, recorded for sign-off
+     - +15.1
+     - 0.0
+     - +33.1 SS, +9.0 FF
+     - 0
+     - 0
+     - 50,709
+     - 7,804.1
+   * - R24
+     - e51fcf3, e510763, b49291d
+     - 850 MHz release rebuilt from clean clones and compared byte for byte; make signoff RELEASE=1 at e510763, SIGNOFF PASS
+     - +36.9
+     - 0.0
+     - +15.9 SS, +8.8 FF
+     - 0
+     - 0
+     - 50,734
+     - 7,575
+   * - R25
+     - 91ba7fe
+     - clean make signoff GRADE=950 RELEASE=1, SIGNOFF PASS (29 passed, none open) with every own check and the views check passing, release 1.1's 950 MHz grade
+     - +15.1
+     - 0.0
+     - +33.1 SS, +9.0 FF
+     - 0
+     - 0
+     - 50,709
+     - 7,804.1
