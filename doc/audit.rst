@@ -23,23 +23,27 @@ The reserved tracks are every third track of the M7 track grid from its first tr
 Result
 ------
 
-Counts from the release run, on the routed database that the hand-off views come from (run R20):
+Counts from the release runs, on the routed databases that the hand-off views come from (run R20 for 850 MHz, run R25 for 950 MHz):
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 30 30 12
 
    * - Rule
-     - Checked
+     - Checked, 850 MHz
+     - Checked, 950 MHz
      - Faults
    * - clock trunks on M6 and M7
      - 228 trunk nets, 5,986.1 um on M6 and M7, 11,731 pin-access stubs (228.0 um)
-     - 0
+     - 224 trunk nets, 6,673.3 um on M6 and M7, 11,913 pin-access stubs (235.6 um)
+     - 0 and 0
    * - padding
      - 13,209 padded cells, both sides
-     - 0
+     - 13,237 padded cells, both sides
+     - 0 and 0
    * - reserved M7 tracks
      - 113,720 M7 shapes against 851 reserved tracks
-     - 0
+     - 123,045 M7 shapes against 851 reserved tracks
+     - 0 and 0
 
 Each of the three checks was seen to fail once on a planted fault (a trunk wire moved to M4, a padded cell's neighbour moved against it, and a wire laid on a reserved track), as the run record of run R19 describes.

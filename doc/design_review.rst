@@ -114,3 +114,43 @@ A second reading of the plan worked four more cases through the coefficient FIFO
      - high
      - After a core reset the core drops input up to a segment that starts a picture and takes its copy there, never at the reset itself.
      - bench run ``case=resolution,traffic=random,reset=core,reset_percent=5,seed=10`` (reset in picture 0 after picture 1's registers were written), and the core-reset runs of ``inter`` and ``short``, which now send segments that are not picture starts after the reset and check that they give nothing. All three failed on the RTL before the fix
+
+Speed grade 950 MHz
+-------------------
+
+The plan for the 950 MHz grade (the same RTL, bench, outline and pins as release 1.0, with the clock and the port budgets scaled) was reviewed once before work, against the requirements, the plan, the release run's record, the integration notes and both grades' limits. All five findings were accepted, and the grade's limits and build carry the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-01
+     - The integration notes give the block 1.5% of the 3% drop and the parent the other 1.5%. A drop-in keeps the parent's grid and taps, yet a grade limit left at 3% would pass a grade at 1.6% while the chip sees 3.1%. The macros' power rises with the clock, and the release's 1.32% forecasts to about 1.47% at 950 MHz before any added SLVT leakage.
+     - high
+     - The grade's drop limit is 1.5% a rail, with the release's taps file.
+     - the grade's sign-off ir check (runs R21, R22 and R25)
+   * - SG-02
+     - A figure of the 850 MHz build that moves passes sign-off if it stays within its limit. Hold at FF on a ``bs_in_*`` input falling from +8.9 to +2.0 ps passes, while a parent built to the release's integration notes misses hold by 6.9 ps on a build sold as unchanged.
+     - high
+     - Every change for the grade sits behind ``GRADE=950``. The 850 MHz layout is rebuilt at the release commit and at the new head from clean clones at the same thread count, its final DEF and GDS are compared byte for byte (``make compare-layouts``), and its figures must equal the release run's. A moved figure is a fault.
+     - the rebuild and comparison of the 850 MHz layout (run R24)
+   * - SG-03
+     - The bench's runs are listed in the design description, not in tb/. A grade description that left out one run (the capture-mode run, say) would pass the lock, the bench and sign-off.
+     - medium
+     - The lock holds the design description as well as the bench. The grade uses it as it stands, and its sign-off configuration gives the workload the grade's period through the power settings.
+     - sign-off's lock check; the grade's power check, which reads core_clk at 1.052 ns in the workload run (runs R21 and R25)
+   * - SG-04
+     - CI could leave the grade's constraints unchecked. A literal one-period bound of 1,176.47 ps left in the shared constraints passes every 850 MHz landing and fails the grade's limit only at a full run.
+     - medium
+     - The period, the port budgets and the one-period bounds are variables of the constraints, chosen by the grade. CI synthesizes and places the grade in its own folder and runs the grade's early sign-off (constraints and taps) on that placed layout.
+     - CI (``make test``), the grade's early sign-off; seen to fail on a planted literal bound (run R25)
+   * - SG-05
+     - Once the lock holds the grade's limits, a clean checkout of the release commit fails sign-off's lock check, since one locked file is missing there, so 1.0 can't be signed off again from its own commit.
+     - low
+     - The release notes say that 1.0 is rebuilt by the default build of later commits, whose layout is identical to the release commit's.
+     - the comparison of SG-02 (run R24)

@@ -1,9 +1,9 @@
 Sagaing-CABAC integration notes
 ===============================
 
-The SoC carries two instances of ``sagaing_cabac``, one in each decode pipe. Each is a hard block of 163.296 by 116.640 um with its supplies on M9, its signal pins on M4 and M5, and every third M7 track left open for the video partition's feedthroughs. These notes give what the parent needs to place, feed, clock, time and test it. What is seen at the ports and in the registers is in the interface note (Sagaing-CABAC interface), and the files handed over are listed in the specification (Sagaing-CABAC block specification, section Hand-off views).
+The SoC carries two instances of ``sagaing_cabac``, one in each decode pipe. Each is a hard block of 163.296 by 116.640 um with its supplies on M9, its signal pins on M4 and M5, and every third M7 track left open for the video partition's feedthroughs. The block comes in two speed grades, 850 MHz and 950 MHz, built from the same RTL with the same outline, pins, reserved tracks and supply feed, so that either drops into the same place. These notes give what the parent needs to place, feed, clock, time and test it, with each grade's figures where they differ. What is seen at the ports and in the registers is in the interface note (Sagaing-CABAC interface), and the files handed over are listed in the specification (Sagaing-CABAC block specification, section Hand-off views).
 
-Figures below come from run R20, the release run, unless another run is named. Power and IR drop rest on the abstract SRAM models, so they are estimates.
+Figures of the 850 MHz grade come from run R20, its release run, and those of the 950 MHz grade from run R25, unless another run is named. Power and IR drop rest on the abstract SRAM models, so they are estimates.
 
 Placement
 ---------
@@ -42,7 +42,7 @@ Supplies
 
 VDD and VSS are pins on M9, in two kinds of stripe that run the full height of the die. Narrow fingers, 0.064 um wide, come in pairs every 2.304 um, with VSS centred at x = 0.112 + 2.304 k um and VDD at x = 0.304 + 2.304 k um (71 of each). Their via stacks go down to the M1 and M2 rails and to the macros' M4 supply pins, between the reserved M7 tracks. Wide straps, 0.96 um wide, lie between the pairs, VDD centred at x = 1.360 + 4.608 k um (36) and VSS at x = 3.664 + 4.608 k um (35). M8 straps over the rails, and over each macro between its M4 stripes, tie the fingers to the wide straps. Each macro stripe also has single via stacks up to every wide strap of its net that crosses it, one on each free M7 track under the strap. The parent joins the stripes from its Pad-layer grid with V9 vias.
 
-The parent must tap every M9 stripe of each net, fingers and wide straps alike, in rows at most 20 um apart along the die. Sign-off feeds the supplies at exactly such rows (VDD from 10 um and VSS from 0.5 um above the south edge), and reads a static drop of 1.32% on VDD and 1.23% on VSS at SS on the workload. The parent's own grid and bumps add their drop on top, so the specification's 3% a rail is shared. We take 1.5% of it for the block, fed this way, which leaves 1.5% for the parent. Other pitches, on the same grid (run R16, whose grid and macros R20 keeps; not run again):
+The parent must tap every M9 stripe of each net, fingers and wide straps alike, in rows at most 20 um apart along the die. Sign-off feeds the supplies at exactly such rows (VDD from 10 um and VSS from 0.5 um above the south edge), and reads a static drop at SS on the workload of 1.32% on VDD and 1.23% on VSS at 850 MHz, and of 1.12% and 1.14% at 950 MHz. The parent's own grid and bumps add their drop on top, so the specification's 3% a rail is shared. We take 1.5% of it for the block, fed this way, which leaves 1.5% for the parent, and the 950 MHz grade is held to that 1.5% by its own limit. Both grades use the same taps. Below M9 the 950 MHz grade's grid differs only over the four snapshot banks, whose stripes take stacks along their whole length (run R22), and its pins are placed from a table of the release's floorplan (run R23). Other pitches, for the 850 MHz grade on the same grid (run R16, whose grid and macros R20 keeps; not run again, and not run for the 950 MHz grade):
 
 .. list-table::
    :header-rows: 1
@@ -61,29 +61,29 @@ The parent must tap every M9 stripe of each net, fingers and wide straps alike, 
      - 2.91%
      - 2.38%
 
-The worst point is at the four snapshot banks, which stand in one column of 25 um from the middle of the south edge and draw about 12 mW together at sign-off's estimate. The drop report draws each macro's current from its stripes at the macro's centre, so most of the drop there lies in the stripes and their via stacks. Run R16 added the stacks under the wide straps, which took the drop at 20 um from 1.89% and 2.23% (run R15) to the figures above. Before run R15 the grid had only the fingers, and needed taps every 5 um on every finger to stay under 2% (run R13).
+The worst point in both grades is at the four snapshot banks, which stand in one column of 25 um from the middle of the south edge and draw about 11 mW together at sign-off's estimate at 950 MHz. The drop report draws each macro's current from its stripes at the macro's centre, so most of the drop there lies in the stripes and their via stacks. Run R16 added the stacks under the wide straps, which took the drop at 20 um from 1.89% and 2.23% (run R15) to the figures above. Before run R15 the grid had only the fingers, and needed taps every 5 um on every finger to stay under 2% (run R13).
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Power at SS 0.63 V 100 C, on the sustained workload
-     - mW
-     - Run
+   * - Power at SS 0.63 V 100 C, on the sustained workload (mW)
+     - 850 MHz (R20)
+     - 950 MHz (R25)
    * - block total
      - 36.6
-     - R20
-   * - of which the nine SRAM macros (Liberty figures and the specification's estimates of 1.5 and 0.6 mW)
+     - 41.0
+   * - of which the nine SRAM macros (Liberty figures and the specification's estimates, 1.5 and 0.6 mW at 850 MHz, 1.68 and 0.67 mW at 950 MHz)
      - 31.7
-     - R20
+     - 35.3
    * - of which leakage
      - 1.5
-     - R20
+     - 1.7
 
 Clocks
 ------
 
-``core_clk`` runs at 850 MHz and ``ring_clk`` at 100 MHz, asynchronous to each other. In scan shift both run at 100 MHz. Each has its own tree inside the block, so the parent brings each to its pin and balances its own tree against the block's insertion delay below. The figures are the mean arrival at the block's registers, midway between early and late, from an ideal edge at the pin. The parent's own driver at the pin adds its delay on top.
+``core_clk`` runs at 850 MHz or 950 MHz by grade and ``ring_clk`` at 100 MHz, asynchronous to each other. In scan shift both run at 100 MHz. Each has its own tree inside the block, so the parent brings each to its pin and balances its own tree against the block's insertion delay below. The figures are the mean arrival at the block's registers, midway between early and late, from an ideal edge at the pin. The parent's own driver at the pin adds its delay on top.
 
 .. list-table::
    :header-rows: 1
@@ -93,75 +93,97 @@ Clocks
      - SS
      - TT
      - FF
-   * - ``core_clk``
+   * - ``core_clk``, 850 MHz
      - 193.0 ps
      - 144.6 ps
      - 117.4 ps
-   * - ``ring_clk``
+   * - ``ring_clk``, 850 MHz
      - 115.3 ps
      - 84.7 ps
      - 67.8 ps
+   * - ``core_clk``, 950 MHz
+     - 192.2 ps
+     - 144.2 ps
+     - 117.2 ps
+   * - ``ring_clk``, 950 MHz
+     - 114.4 ps
+     - 84.3 ps
+     - 67.6 ps
 
-The nine SRAM macros hang on the register tree of ``core_clk``. The spread of arrivals over every ``core_clk`` sink, macros included, is 55.9 ps at SS on extracted parasitics.
+The nine SRAM macros hang on the register tree of ``core_clk``. The spread of arrivals over every ``core_clk`` sink, macros included, is 55.9 ps (850 MHz) and 50.3 ps (950 MHz) at SS on extracted parasitics. A parent that takes either grade balances its tree to that grade's figures, which differ by under 1 ps on ``core_clk``.
 
 Timing at the boundary
 ----------------------
 
-The port budgets are the specification's, counted from the mean clock arrival above. Every output comes straight from a flip-flop. Inputs are timed with a BUFx4 driving them and outputs with a load of 10 fF. The timing models carry these arcs at SS, TT and FF for both modes. The per-mode constraints in the views give each budget as the specification's number with ``-reference_pin`` on the clock pin of the register whose arrival is nearest the mean (``u_res/u_parse/u_run/g_slot[4].slot_suffix[9]$_DFF_P_/CLK`` in run R20), which holds for flat timing with the routed netlist. For timing against an ideal clock edge at the pin, add the mean insertion delay of the corner to each budget: an input budget of 530 ps, for example, becomes 723.0 ps at SS, 674.6 ps at TT and 647.4 ps at FF on ``core_clk``.
+The port budgets are the specification's for each grade, counted from the mean clock arrival above. Every output comes straight from a flip-flop. Inputs are timed with a BUFx4 driving them and outputs with a load of 10 fF. The timing models carry these arcs at SS, TT and FF for both modes. The per-mode constraints in the views give each budget as the specification's number with ``-reference_pin`` on the clock pin of the register whose arrival is nearest the mean (``u_res/u_parse/u_run/g_slot[4].slot_suffix[9]$_DFF_P_/CLK`` in run R20; the 950 MHz views name their own), which holds for flat timing with the routed netlist. For timing against an ideal clock edge at the pin, add the mean insertion delay of the corner to each budget: an input budget of 530 ps at 850 MHz, for example, becomes 723.0 ps at SS, 674.6 ps at TT and 647.4 ps at FF on ``core_clk``, and one of 475 ps at 950 MHz becomes 667.2, 619.2 and 592.2 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 22 18 18 42
 
    * - Interface
-     - Outside the block
+     - Outside the block, 850 MHz
+     - Outside the block, 950 MHz
      - Note
    * - bitstream input
      - 530 ps in and out
+     - 475 ps in and out
      -
    * - syntax output
      - 590 ps in and out
+     - 528 ps in and out
      -
    * - coefficient output
      - 765 ps in and out
-     - ``coef_out_ready`` reaches only the load enables of the two-beat output stage at the east pins, about 376 ps inside
+     - 685 ps in and out
+     - ``coef_out_ready`` reaches only the load enables of the two-beat output stage at the east pins, about 376 ps (850 MHz) or 333 ps (950 MHz) inside
    * - register ring
+     - 4 ns in and out
      - 4 ns in and out
      - ``ring_node_id`` is a strap and is timed as a ring input
    * - scan
      - 3 ns in and out, shift mode only
+     - 3 ns in and out, shift mode only
      -
 
-Minimum input and output delays are 0 ps from the mean arrival, and the block meets hold at FF with them. The parent's least input delay may go below 0 by no more than the least hold slack of that input at FF, with the constraints' BUFx4 driving every input, the clock pins included. The table gives that slack by interface, from the final timing of run R20 (``build/reports/final_port_hold_MODE_FF.rpt`` lists every port). It is the same in both modes, and at SS every input has at least 15.9 ps. ``scan_en`` and ``scan_mode`` are constant in each mode and are not timed.
+Minimum input and output delays are 0 ps from the mean arrival, and the block meets hold at FF with them. The parent's least input delay may go below 0 by no more than the least hold slack of that input at FF, with the constraints' BUFx4 driving every input, the clock pins included. The table gives that slack by interface and grade, from the final timing of runs R20 and R25 (``build/reports/final_port_hold_MODE_FF.rpt`` and ``build/950/reports/final_port_hold_MODE_FF.rpt`` list every port). It is the same in both modes, and at SS every input has at least 15.9 ps at 850 MHz and 33.1 ps at 950 MHz. The parent's least input delay is the larger of the two grades' where it must take either. ``scan_en`` and ``scan_mode`` are constant in each mode and are not timed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 44
+   :widths: 22 22 22 34
 
    * - Inputs
-     - Least hold slack at FF
-     - Least input delay the parent must keep
+     - Least hold slack at FF, 850 MHz
+     - Least hold slack at FF, 950 MHz
+     - Least input delay the parent must keep, 850 / 950 MHz
    * - ``scan_in[21:1]``
      - +8.8 ps (``scan_in[12]``)
-     - -8.8 ps; the scan inputs are the tightest, with 8.8 to 39.7 ps
+     - +12.7 ps (``scan_in[8]``)
+     - -8.8 / -12.7 ps
    * - ``bs_in_*``
      - +8.9 ps (``bs_in_data[58]``)
-     - -8.9 ps
+     - +12.0 ps (``bs_in_data[47]``)
+     - -8.9 / -12.0 ps
    * - ``syn_out_ready``
      - +9.7 ps
-     - -9.7 ps
+     - +25.7 ps
+     - -9.7 / -25.7 ps
    * - ``coef_out_ready``
      - +10.9 ps
-     - -10.9 ps
+     - +27.6 ps
+     - -10.9 / -27.6 ps
    * - ``ring_in_*``
      - +11.8 ps (``ring_in_addr[5]``)
-     - -11.8 ps
+     - +10.3 ps (``ring_in_node[5]``)
+     - -11.8 / -10.3 ps
    * - ``ring_node_id``
      - +18.9 ps
-     - -18.9 ps
+     - +20.2 ps
+     - -18.9 / -20.2 ps
    * - ``scan_in[0]``
      - +23.8 ps
-     - -23.8 ps
+     - +24.3 ps
+     - -23.8 / -24.3 ps
 
 Since these margins are a few picoseconds, the parent should time the boundary paths flat once its own tree is built. The crossings between the two clocks are inside the block and carry their own bounds. None of them reaches a port.
 

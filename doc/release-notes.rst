@@ -1,10 +1,77 @@
-Sagaing-CABAC release 1.0
-=========================
+Sagaing-CABAC release notes
+===========================
 
-Release 1.0 is the first hand-off of ``sagaing_cabac``, the HEVC CABAC syntax decoder of one decode pipe, to chip integration. It is commit e51fcf3 (tag v1.0), signed off by run R20: ``make signoff RELEASE=1`` from a clean checkout of that commit, which rebuilt the design to GDS, ended with ``SIGNOFF PASS sagaing_cabac: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, and passed every check of the project's own. Commits after it add run records, documents, a corrected comment in the flow and a script that tabulates drc windows for the record, and none of them changes the build.
+Release 1.1
+-----------
+
+Release 1.1 holds two speed grades of ``sagaing_cabac`` from the same frozen RTL (commit eb2f5ea), the same bench and the same outline, pins, reserved M7 tracks, supply feed and modes, so that chip integration can put either into the same place:
+
+- 850 MHz: release 1.0 unchanged. ``make signoff`` builds it, as before, and from commit e510763 on its final DEF and GDS are equal byte for byte to those of the release commit e51fcf3, with the same setup and hold per mode and corner, hold at each input, cells, drop and skew (run R24). Release 1.0 is now rebuilt by the default build of later commits: a clean checkout of e51fcf3 itself fails sign-off's lock check, because the lock now also holds the grade's limits file, which that commit lacks.
+- 950 MHz: new. ``make signoff GRADE=950`` builds it in build/950/ and signs it off with the grade's limits (Sagaing-CABAC block specification, section Speed grade 950 MHz). Run R25, ``make signoff GRADE=950 RELEASE=1`` from a clean checkout of commit 91ba7fe, ended with ``SIGNOFF PASS sagaing_cabac_950: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, and every check of the project's own and the views check passed.
+
+``make views GRADE=950`` builds the grade's views in build/950/views/, the same set as the release's, and its check compares the grade's abstract with the release's pin by pin (name, direction, layer, rectangle) and track by track, and fails on any difference. The integration notes give each grade's insertion delays, hold at the inputs, port budgets and drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - 850 MHz (runs R20, R24)
+     - 950 MHz (run R25)
+   * - core clock period
+     - 1,176.47 ps
+     - 1,052.63 ps
+   * - worst setup, func at SS / FF
+     - +36.9 / +198.2 ps
+     - +15.1 / +164.6 ps
+   * - worst hold at SS / FF, both modes
+     - +15.9 / +8.8 ps
+     - +33.1 / +9.0 ps
+   * - least hold at an input at FF
+     - +8.8 ps (``scan_in[12]``)
+     - +10.3 ps (``ring_in_node[5]``)
+   * - port budgets: bitstream, syntax, coefficient
+     - 530, 590, 765 ps
+     - 475, 528, 685 ps
+   * - ``core_clk`` mean insertion delay, SS / TT / FF
+     - 193.0 / 144.6 / 117.4 ps
+     - 192.2 / 144.2 / 117.2 ps
+   * - throughput on the workload
+     - 1.338 bins a cycle
+     - 1.338 bins a cycle
+   * - cells after synthesis / placed and routed
+     - 50,743 / 57,559
+     - 50,718 / 57,694
+   * - SLVT share
+     - 4.2%
+     - 8.3%
+   * - clock skew over every ``core_clk`` sink
+     - 55.9 ps
+     - 50.3 ps
+   * - static IR drop at SS, VDD / VSS (limit)
+     - 1.32% / 1.23% (3%, of which the block keeps 1.5%)
+     - 1.12% / 1.14% (1.5%)
+   * - power at SS on the workload
+     - 36.6 mW
+     - 41.0 mW
+   * - ECO hold buffers
+     - 446
+     - 159
+
+What limits the 950 MHz grade's clock is the same as at 850 MHz: ``coef_out_ready`` into the output stage's clock gate (+15.1 ps), then the residual decoder's parse paths (+22.2 ps) and the bin engine's offset (+29.6 ps). The grade's known weaknesses are those of release 1.0 below, with these added:
+
+- Its worst setup slack is 15.1 ps, under half of the 850 MHz grade's, and it is the same path, into the output stage's clock gate, whose clock arrives early.
+- The grid over the snapshot banks differs from the release's below M9, and its stacks were checked by sign-off's drc only in the windows that the samples of runs R22 and R25 drew.
+- Its pins are copied from the release's floorplan, so its own pin order was never chosen for its netlist.
+- The drop at tap pitches other than 20 um was not run for the grade.
+
+Release 1.0
+-----------
+
+Release 1.0 is the first hand-off of ``sagaing_cabac``, the HEVC CABAC syntax decoder of one decode pipe, to chip integration, at 850 MHz. It is commit e51fcf3, signed off by run R20: ``make signoff RELEASE=1`` from a clean checkout of that commit, which rebuilt the design to GDS, ended with ``SIGNOFF PASS sagaing_cabac: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, and passed every check of the project's own. The commits after it up to 7074030 add run records, documents, a corrected comment in the flow and a script that tabulates drc windows for the record, and none of them changes the build. Later commits add the 950 MHz grade of release 1.1 and leave the default build's layout as it was (run R23).
 
 Contents
---------
+~~~~~~~~
 
 ``make views`` builds the hand-off views under build/views/ (Sagaing-CABAC block specification, section Hand-off views, lists them):
 
@@ -18,7 +85,7 @@ Contents
 The integration notes (Sagaing-CABAC integration notes) give the pin edges, the supply feed that the parent must give, the reserved tracks, the clock insertion delays, the hold at the inputs, and the reset and test sequences.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -54,12 +121,12 @@ Figures
      - no marker in 124 of 204 windows over five samples
 
 Checks
-------
+~~~~~~
 
 Sign-off ran every check of its block configuration under its release bars. The project's own checks ran in the same run: the scan shift simulation through all 22 chains, the four-state reset simulation of the RTL and the synthesized netlist, utilization, SLVT share, clock skew over every ``core_clk`` sink, the manufacturability audit, the supply taps against the layout, and the check of the hand-off views. CI (``make test``) ran the model tests, the bench with coverage and mutants, the claim checkers and proofs, both equivalence proofs, the flow through global placement with the floorplan check, and the early sign-off. Sign-off's drc reads 41 of the die's 204 windows in a run; further samples on the same GDS covered every macro and every pin edge (run R20).
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 - P and B pictures alone decode at 1.206 and 1.170 bins a cycle, under the 1.25 that the whole workload reaches because its I picture carries 47% of the bits. Each type still covers 800 Mbit/s at its own bins per bit, by 9% and 8%, and the slowest single B picture by 1%.
 - The worst setup path is ``coef_out_ready`` to the output stage's clock gate (+36.9 ps at SS), and the worst hold is at the scan inputs (+8.8 ps at FF), so the parent has little room on either (integration notes, Timing at the boundary).
@@ -71,7 +138,7 @@ Known weaknesses
 - The README lists the other known weaknesses.
 
 Not run
--------
+~~~~~~~
 
 - Sign-off's drc checks a sample of windows, and five samples covered 124 of the 204 windows of the die, not all of them.
 - The IR drop at tap pitches other than 20 um was not run again on the release layout (run R16's figures stand).

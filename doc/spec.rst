@@ -385,7 +385,7 @@ The top-level testbench in tb/ is written from this specification. It checks bot
 Hand-off views
 --------------
 
-``make views`` writes the views that chip integration takes, under build/views/, from the final database of the ECO stage. None of them is committed.
+``make views`` writes the views that chip integration takes, under build/views/, from the final database of the ECO stage. ``make views GRADE=950`` writes the 950 MHz grade's under build/950/views/. None of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -414,4 +414,4 @@ Hand-off views
 
 Each timing model is written in a session that loads only its own corner, because a model written with several corners loaded can take the slow corner's clock-to-output delays at the fast corner, which hides hold misses in the parent. The models are timed from the constraints less the ``set_driving_cell`` line, so that the parent's own drivers are not counted twice. The model writer leaves out exceptions with ``-to`` or ``-through``. Ours are the clock-domain crossing bounds, which lie inside the block, so no arc at a port depends on them.
 
-The reserved M7 tracks are kept open in the abstract for the video partition's feedthroughs. The M7 blockage is written as strips between them, each clear of the reserved track's wire by the layer's spacing. ``make views`` ends with a check that every file is there, that each output's clock-to-output delay and each clock's mean insertion delay fall from SS to TT to FF in both modes, that the abstract has a pin for each port of the netlist and both supplies, that no reserved M7 track lies under a blockage, that the audit report holds a passing audit and that the register map is not empty. Before the register map is written, its generator compares it with the interface's register table (address, name, access and reset value) and with the bench's copy in tests/cases, and stops on any difference.
+The reserved M7 tracks are kept open in the abstract for the video partition's feedthroughs. The M7 blockage is written as strips between them, each clear of the reserved track's wire by the layer's spacing. ``make views`` ends with a check that every file is there, that each output's clock-to-output delay and each clock's mean insertion delay fall from SS to TT to FF in both modes, that the abstract has a pin for each port of the netlist and both supplies, that no reserved M7 track lies under a blockage, that the audit report holds a passing audit and that the register map is not empty. For the 950 MHz grade it also compares the abstract with the release's, built in the same checkout, and fails on any difference in size, in a pin's name, direction, use, layer or rectangle, or in the reserved tracks. Before the register map is written, its generator compares it with the interface's register table (address, name, access and reset value) and with the bench's copy in tests/cases, and stops on any difference.

@@ -1,14 +1,23 @@
 # Sagaing-CABAC
 
-Sagaing-CABAC is the HEVC CABAC slice-data syntax decoder of one decode pipe of an 8K TV SoC. It takes slice segment data and in-band slice parameter words on a 64-bit stream, removes emulation prevention bytes, decodes one context-coded bin or up to four bypass bins a cycle, and parses the coding-tree, prediction, transform-tree, SAO and residual syntax of the Main and Main 10 profiles. Syntax leaves as 64-bit records and coefficients as 4x4 sub-blocks, eight 16-bit coefficients a beat. Picture size, error status and counters sit in a register ring node on its own 100 MHz clock. The block is flat, about 50,000 cells and nine fakeram7 SRAM macros, on ASAP7 at 850 MHz.
+Sagaing-CABAC is the HEVC CABAC slice-data syntax decoder of one decode pipe of an 8K TV SoC. It takes slice segment data and in-band slice parameter words on a 64-bit stream, removes emulation prevention bytes, decodes one context-coded bin or up to four bypass bins a cycle, and parses the coding-tree, prediction, transform-tree, SAO and residual syntax of the Main and Main 10 profiles. Syntax leaves as 64-bit records and coefficients as 4x4 sub-blocks, eight 16-bit coefficients a beat. Picture size, error status and counters sit in a register ring node on its own 100 MHz clock. The block is flat, about 50,000 cells and nine fakeram7 SRAM macros, on ASAP7. It comes in two speed grades from the same RTL, outline and pins: 850 MHz, the first release, and 950 MHz.
 
 ![Routed layout](doc/layout.png)
 
 The routed design of run R20 (signal layers M1 to M7, the M8/M9 supply grid hidden): the input FIFO macro in the south-west, the column of four context snapshot banks on the south edge, the two above-row history macros in the north-east and the two coefficient FIFO macros in the south-east.
 
-**Status: release 1.0, signed off.** The release commit is e51fcf3, with the annotated tag v1.0. `make signoff RELEASE=1` from a clean checkout of it (run R20) rebuilt the design to GDS, ran sign-off under its release bars to SIGNOFF PASS (29 passed, none open), and every check of the project's own passed, the hand-off views' check included. The release notes (doc/release-notes.rst) list what the release holds. Commits after e51fcf3 add the run records, documents, a corrected comment in the flow and the script that tabulates drc windows for the record, and none of them changes the build. The RTL is frozen (commit eb2f5ea). Every figure below comes from run R20 unless another run is named. Run records are in [runs/](runs/runs.rst).
+**Status: release 1.1, both grades signed off.** Release 1.1 holds the 850 MHz release unchanged and adds the 950 MHz grade. Both build from one checkout: `make signoff` builds the 850 MHz grade in build/, `make signoff GRADE=950` the 950 MHz grade in build/950/. The commits named below are commits of this repository; no release tag is in it.
+
+- 850 MHz: release 1.0 was signed off at commit e51fcf3 by run R20 (`make signoff RELEASE=1` from a clean checkout, SIGNOFF PASS, 29 passed, none open). The default build of later commits rebuilds it: at commit e510763 its final DEF and GDS were equal byte for byte to those rebuilt at e51fcf3, and `make signoff RELEASE=1` there gave SIGNOFF PASS with R20's figures; at b49291d the layout was again the same (run R24). A clean checkout of e51fcf3 itself now fails sign-off's lock check, which asks for the grade's limits file that the commit lacks.
+- 950 MHz: `make signoff GRADE=950 RELEASE=1` from a clean checkout of commit 91ba7fe gave SIGNOFF PASS (29 passed, none open) with every own check and the views check passing (run R25).
+
+The release notes (doc/release-notes.rst) list what each release holds. The RTL is frozen (commit eb2f5ea) and neither grade changes it. Figures below come from the runs named in each row. Run records are in [runs/](runs/runs.rst).
 
 ## Targets and results
+
+### 850 MHz
+
+Release 1.0's figures, from run R20 unless another run is named. Run R24 rebuilt the same layout at commit e510763 and read the same setup and hold per mode and corner, the same hold at each input at FF, cells, drop and skew.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -27,9 +36,31 @@ The routed design of run R20 (signal layers M1 to M7, the M8/M9 supply grid hidd
 | Reserved-track violations | zero | 0 of 113,720 M7 shapes on a reserved track or within the M7 spacing of one | R20 audit |
 | Bypass lanes | 4 planned, 2 to 4 accepted | 4; three also clear 1.25 (1.290) but come no nearer the planned size | R02 |
 
+### 950 MHz
+
+The grade's targets are the specification's with the clock and what follows from it scaled (Sagaing-CABAC block specification, section Speed grade 950 MHz). Figures from run R25, the grade's sign-off from a clean checkout, unless another run is named; its layout is run R23's, byte for byte.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Core clock | 950 MHz (1,052.63 ps), SS 0.63 V 100 C with 5% OCV | worst setup +15.1 ps (func, SS; `coef_out_ready` to the output stage's clock gate), +164.6 ps at FF; register to register +22.2 ps; sign-off's setup items all pass | R25 final timing and sign-off |
+| Hold | met at SS and FF | worst hold +33.1 ps at SS and +9.0 ps at FF in both modes; at the inputs at FF at least +10.3 ps (`ring_in_node[5]`) | R25 |
+| Port budgets | bitstream 475 ps, syntax 528 ps, coefficient 685 ps, ring 4 ns, scan 3 ns (shift); crossings and resets bounded to 1,052.63 ps | met: sign-off's slack, sdc and constrained items all pass | R25 |
+| Throughput on the workload | at least 1.25 bins a cycle | 1.338 bins a cycle, the same cycles as at 850 MHz; at 950 MHz the workload covers 800 Mbit/s by 1.40, P pictures by 1.22 and B pictures by 1.20 | R25 bench |
+| Die area, pins | at most 19,047 um2; the release's outline, pins and reserved tracks | 163.296 x 116.640 um = 19,046.9 um2; the abstract equals the release's pin for pin (469 pins) with the same 851 reserved M7 tracks | R25 goals and views check |
+| Cells | about 50,000 (ceiling 100,000) | 50,718 after synthesis (50,709 as sign-off counts them), 57,694 placed and routed | R25 |
+| Utilization, outline | 52%, 1.4:1 | 52.30% with the placed cells (7,804.1 um2), aspect 1.400 | R25, own check |
+| SLVT share | at most 35% of cells | 8.3% (4,795 of 57,694 cells) | R25, own check |
+| Clock skew | at most 80 ps over every core_clk sink | 50.3 ps (own check, macros included, extracted parasitics) | R25 |
+| Static IR drop | at most 1.5% a rail at SS (the block's share), the release's taps | 1.12% (VDD, 7.04 mV) and 1.14% (VSS, 7.19 mV), on 41.0 mW | R25 |
+| Clock trunk wire on M6/M7 | 100%, pin-access stubs aside | 100%: 224 trunk nets, 6,673 um on M6/M7, 0 faults | R25 audit |
+| Padding and reserved-track violations | zero | 0 (13,237 padded cells), 0 of 123,045 M7 shapes | R25 audit |
+
 ## Closed and open
 
 Closed:
+- The 950 MHz grade (release 1.1): the same RTL and bench with the grade's constraints (period, port budgets and one-period bounds chosen by grade in the one set of constraints), synthesized at its clock, laid out in build/950/ and signed off (runs R21 to R23 and R25). Two layout settings differ from the release's. The snapshot banks' stripes take via stacks along their whole length, which took the grade's drop from 1.47% to 1.12% of its 1.5% (run R22). The pins are placed from a table of the release's floorplan, because the pin placer had put 434 of them elsewhere on the grade's netlist (run R23). `make views GRADE=950` builds its views and compares its abstract with the release's pin for pin; the comparison found those 434 pins, and was also seen to fail on a single pin moved by one track (run R23).
+- The 850 MHz build did not move: the default build rebuilt at commits e510763 and b49291d gave a final DEF and GDS equal byte for byte to those rebuilt at the release commit e51fcf3 (`make compare-layouts`, seen to fail on two differing builds), and its sign-off at e510763 gave R20's figures (run R24).
+- The grade's review (doc/design_review.rst, SG-01 to SG-05): each finding has its run or check.
 - The whole block at full size: RTL of every unit with the nine macros, the reference model (checked on x265 streams), the bench (twelve runs, all passing on the RTL; line coverage 99.6%, branch coverage 98.9%; mutants 27 of 30 and 19 of 20), constraints for `func` and `shift`, and the flow from synthesis through placement, clock trees, routing, the ECO stage, extraction, GDS and the manufacturability audit.
 - RTL freeze, declared in the specification (RTL freeze): the outline is fixed at 163.296 x 116.640 um from the measured cell area, and the specification's limits hold it as a goal on die area.
 - Hold correlation (run R18): the flow's hold at FF had read 4.6 ps above sign-off's, because the router's extraction gave 11% more capacitance than sign-off's extractor and the constraints were read before the parasitics. The ECO stage and the final extraction now use OpenROAD's extractor and read the constraints after it, the timing of record runs each mode and corner on sign-off's timer, and the ECO pads to its 8 ps margin plus a 1 ps allowance. Flow and sign-off now agree to 0.1 ps in both modes at SS and FF.
@@ -40,12 +71,15 @@ Closed:
 - The second review's four cases (doc/design_review.rst, DR-14 to DR-17), the error-path faults found by a search of OVERRUN and EARLY_PARAM cuts, the final 0x03 after two zero bytes, and `coef_out_ready` reaching the coefficient FIFO's walk: fixed or shown handled, with cases in tests/cases.
 - Power grid and supply feed: wide M9 straps, M8 straps over the macros and via stacks from the macros' M4 stripes (runs R15 and R16); sign-off feeds the supplies at rows of taps every 20 um, the feed that the integration notes ask of the parent.
 - Equivalence: `make equiv-rtl` proves the synthesized netlist equal to the RTL and `make equiv-layout` the placed netlist equal to the synthesized one, both in CI.
-- Hand-off (release 1.0): `make views` builds the GDS, the LEF abstract with the reserved M7 tracks open, timing models for both modes at SS, TT and FF with each clock's insertion delay, per-mode SDC, netlists, SPEF, the audit report and the ring register map, and checks them. The audit's method is in doc/audit.rst, and the integration notes give the hold that each input needs from the parent, the supply feed and the block's share of the drop, the reserved tracks, the insertion delays and the reset and test sequences.
-- CI (model tests, bench with coverage and mutants, both equivalence proofs, the claim checkers and proofs, flow through global placement with the floorplan check, early sign-off) passed from clean clones of the release commit e51fcf3 (13 minutes) and of the tree of ac12988, which adds the run records (18 minutes beside other runs).
+- Hand-off (releases 1.0 and 1.1): `make views` builds the GDS, the LEF abstract with the reserved M7 tracks open, timing models for both modes at SS, TT and FF with each clock's insertion delay, per-mode SDC, netlists, SPEF, the audit report and the ring register map, and checks them. The audit's method is in doc/audit.rst, and the integration notes give the hold that each input needs from the parent, the supply feed and the block's share of the drop, the reserved tracks, the insertion delays and the reset and test sequences.
+- CI (model tests, bench with coverage and mutants, both equivalence proofs, the claim checkers and proofs, flow through global placement with the floorplan check, early sign-off, then the 950 MHz grade's synthesis, placement with the floorplan check and early sign-off) passed from clean clones at 91ba7fe (28 minutes, with the grade's steps one after another) and at b49291d (23 minutes, with them side by side), both beside sign-off runs; the grade's part takes about 7 minutes of it. CI leaves out the grade's equivalence proofs, its bench on netlists and everything after placement, which the grade's full sign-off covers.
 
 Open:
-- Nothing of the specification's targets. signoff/pending is empty.
+- Nothing of the specification's targets in either grade. signoff/pending is empty.
 - Known weaknesses:
+  - The 950 MHz grade's worst setup path is again `coef_out_ready` into the output stage's clock gate, at +15.1 ps, under half the 850 MHz grade's margin. The gate's clock arrives early against the mean arrival that the budget counts from. It was left as it is, since a later gate clock would also move the output registers' hold at the coefficient pins.
+  - The 950 MHz grade's pins are copied from the release's floorplan, so their order was chosen for the release's netlist, not the grade's.
+  - The 950 MHz grade's grid over the snapshot banks differs from the release's below M9. Sign-off's drc sampled windows over it in runs R22 and R25, not all of it, and the drop at tap pitches other than 20 um was not run for the grade.
   - P and B pictures alone decode at 1.206 and 1.170 bins a cycle, under the 1.25 that the whole workload reaches (1.338) because its I picture carries 47% of the bits at 1.579. At their own bins per bit an 800 Mbit/s stream needs 1.107 bins a cycle of P pictures and 1.086 of B pictures at 850 MHz, so each type still covers it, by 9% and 8%, and the slowest single B picture by 1% (Sagaing-CABAC block specification, section Throughput).
   - One surviving mutant, the reset term of a clock gate over unreset record data, is judged equivalent by reading only. The drain claim is reached by the bench in only 26 cycles of the errors runs, so it rests on its proof.
   - The ECO stage repairs hold with the router's timer, which read up to 0.45 ps more hold at FF than sign-off on the same parasitics. Its 1 ps allowance is a measured figure, not a bound, and the final timing on sign-off's timer is what checks the margin.
@@ -61,19 +95,20 @@ Open:
 
 ## Use
 
-The project needs the installed sign-off command `signoff` (the project's sign-off) and the synthesis, layout, simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), with the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Everything is built under `build/`, which is never committed.
+The project needs the installed sign-off command `signoff` (the project's sign-off) and the synthesis, layout, simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), with the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Everything is built under `build/`, which is never committed. Every target takes `GRADE=950` to work on the 950 MHz grade in build/950/ with its sign-off configuration (signoff/sagaing_cabac_950.toml); without it a target works on the 850 MHz release.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI run: model tests, synthesis, the bench with coverage and mutants through sign-off beside the proof of the synthesized netlist against the RTL, the claim checkers and proofs, the flow through global placement with the floorplan check, the proof of the placed netlist against the synthesized one, and the early sign-off on the placed DEF |
+| `make test` | the CI run: model tests, synthesis, the bench with coverage and mutants through sign-off beside the proof of the synthesized netlist against the RTL, the claim checkers and proofs, the flow through global placement with the floorplan check, the proof of the placed netlist against the synthesized one, and the early sign-off on the placed DEF, then the 950 MHz grade's synthesis, placement with the floorplan check and early sign-off in build/950/ |
 | `make equiv-layout`, `make equiv-rtl` | equivalence of the placed netlist to the synthesized one, and of the synthesized netlist to the RTL (both in CI); `make equiv` runs both |
-| `make signoff` | a clean rebuild to GDS with the ECO stage, the whole sign-off run, the project's own checks and the hand-off views; `make signoff RELEASE=1` runs sign-off under its release bars, where only SIGNOFF PASS passes |
+| `make signoff` | a clean rebuild to GDS with the ECO stage, the whole sign-off run, the project's own checks and the hand-off views; `make signoff RELEASE=1` runs sign-off under its release bars, where only SIGNOFF PASS passes; `make signoff GRADE=950 RELEASE=1` does the same for the 950 MHz grade |
 | `make place picture` | synthesis, floorplan, power grid, scan, placement and a picture |
 | `make route eco route-timing audit gds` | clock trees, routing, the ECO stage, extraction, the timing of record (each mode at SS and FF, with the worst paths in build/reports/final_paths.rst and the hold at each input), the manufacturability audit, the GDS |
 | `make scan-sim reset-sim own-checks` | the project's own checks |
 | `make claims` | the claim checkers over every bench run, and the proofs of the same claims (in CI) |
 | `make ir-taps` | the power and IR checks alone with the supplies fed at rows of taps every 10, 20 and 40 um (`TAP_PITCHES`), on the routed layout |
-| `make views` | the hand-off views of release 1.0 in build/views/ (GDS, LEF abstract, timing models for both modes at SS, TT and FF with the clocks' insertion delays, SDC, netlists, SPEF, the audit report and the ring register map) and their check; the specification's Hand-off views section describes them |
+| `make views` | the hand-off views of the grade in build/views/ or build/950/views/ (GDS, LEF abstract, timing models for both modes at SS, TT and FF with the clocks' insertion delays, SDC, netlists, SPEF, the audit report and the ring register map) and their check; the specification's Hand-off views section describes them; with `GRADE=950` the check also compares the grade's abstract with the release's pin for pin, building the release's first where it is missing |
+| `make compare-layouts OTHER=DIR` | compares the final DEF and GDS with those of another build folder byte for byte, the GDS's dates aside |
 | `python3 model/gen_cases.py` | regenerates the bench cases in tests/cases/ |
 | `python3 model/workload.py`, `python3 model/x265_check.py` | regenerate the workload and check the model on x265 streams (need Debian's x265) |
 
@@ -81,12 +116,12 @@ The design is flat, so flat timing across a hierarchy is not needed.
 
 ## Documents
 
-- [doc/spec.rst](doc/spec.rst): the block specification, with the floorplan, clocking, throughput budget and derived budgets
+- [doc/spec.rst](doc/spec.rst): the block specification, with the floorplan, clocking, throughput budget, derived budgets and the 950 MHz grade
 - [doc/interface.rst](doc/interface.rst): ports, parameter words, records, coefficient beats, ring registers, resets
 - [doc/microarchitecture.rst](doc/microarchitecture.rst): units, the core loop and unit ports
 - [doc/integration.rst](doc/integration.rst): what chip integration needs to place, feed, clock, time and test the block
-- [doc/audit.rst](doc/audit.rst): how the manufacturability audit is done, with the release run's counts
-- [doc/release-notes.rst](doc/release-notes.rst): release 1.0, its contents, figures, weaknesses and the checks not run
-- [doc/design_review.rst](doc/design_review.rst): the plan review table
+- [doc/audit.rst](doc/audit.rst): how the manufacturability audit is done, with both grades' counts
+- [doc/release-notes.rst](doc/release-notes.rst): releases 1.1 and 1.0, their contents, figures, weaknesses and the checks not run
+- [doc/design_review.rst](doc/design_review.rst): the review tables of the plan and of the 950 MHz grade
 - [tests/cases/README.rst](tests/cases/README.rst): the bench cases and the workload
 - [runs/runs.rst](runs/runs.rst): the table of runs, with a record of each
