@@ -40,6 +40,12 @@ With a copy of the release's abstract in which ``coef_out_ready`` was moved nort
    abstract differs from /var/cache/sagaing/viewtest/release_moved_pin.lef in 1 places
    VIEWS FAIL
 
+With the line of ``coef_out_ready`` taken out of a copy of the table, the grade's floorplan stopped:
+
+::
+
+   Error: floorplan.tcl, 239 port coef_out_ready has no pin in /var/cache/sagaing/pintest/pins_missing.txt
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
