@@ -72,7 +72,7 @@ Closed:
 - Power grid and supply feed: wide M9 straps, M8 straps over the macros and via stacks from the macros' M4 stripes (runs R15 and R16); sign-off feeds the supplies at rows of taps every 20 um, the feed that the integration notes ask of the parent.
 - Equivalence: `make equiv-rtl` proves the synthesized netlist equal to the RTL and `make equiv-layout` the placed netlist equal to the synthesized one, both in CI.
 - Hand-off (releases 1.0 and 1.1): `make views` builds the GDS, the LEF abstract with the reserved M7 tracks open, timing models for both modes at SS, TT and FF with each clock's insertion delay, per-mode SDC, netlists, SPEF, the audit report and the ring register map, and checks them. The audit's method is in doc/audit.rst, and the integration notes give the hold that each input needs from the parent, the supply feed and the block's share of the drop, the reserved tracks, the insertion delays and the reset and test sequences.
-- CI (model tests, bench with coverage and mutants, both equivalence proofs, the claim checkers and proofs, flow through global placement with the floorplan check, early sign-off, then the 950 MHz grade's synthesis, placement with the floorplan check and early sign-off) passed from clean clones at 91ba7fe (28 minutes, with the grade's steps one after another) and at b49291d (23 minutes, with them side by side), both beside sign-off runs; the grade's part takes about 7 minutes of it. CI leaves out the grade's equivalence proofs, its bench on netlists and everything after placement, which the grade's full sign-off covers.
+- CI (model tests, bench with coverage and mutants, both equivalence proofs, the claim checkers and proofs, flow through global placement with the floorplan check, early sign-off, then the 950 MHz grade's synthesis, placement with the floorplan check and early sign-off) passed from clean clones at 91ba7fe (28 minutes, with the grade's steps one after another, beside a sign-off run), at b49291d (23 minutes, with them side by side, beside a sign-off run) and at 8978f1a (20 minutes on an otherwise idle machine). CI leaves out the grade's equivalence proofs, its bench on netlists and everything after placement, which the grade's full sign-off covers.
 
 Open:
 - Nothing of the specification's targets in either grade. signoff/pending is empty.
