@@ -1,0 +1,91 @@
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 1.5
+
+[timing]
+max_delay_ns = 1.05263
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.05263
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.port]]
+name = "bs_in_*"
+modes = ["func"]
+input_ns = [0.0, 0.475]
+output_ns = [0.0, 0.475]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "syn_out_*"
+modes = ["func"]
+input_ns = [0.0, 0.528]
+output_ns = [0.0, 0.528]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "coef_out_*"
+modes = ["func"]
+input_ns = [0.0, 0.685]
+output_ns = [0.0, 0.685]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+corner = "SS"
+macro_mw.fakeram7_128x64 = 1.68
+macro_mw.fakeram7_64x28 = 0.67
+
+[[goal]]
+figure = "bench_bins_per_cycle"
+min = 1.25
+
+[[goal]]
+figure = "die_area_um2"
+max = 19047.0
