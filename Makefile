@@ -91,12 +91,15 @@ $(BUILD_DIR)/route.def: $(BUILD_DIR)/route.odb
 $(BUILD_DIR)/eco.def: $(BUILD_DIR)/eco.odb
 	touch -c $@
 
-# The final layout is the ECO's. Timing, the audit, the GDS and sign-off read it.
+# The final layout is the ECO's. Timing, the audit, the GDS and sign-off read it. A layout that an
+# ECO script writes (ECO_LAYOUT) has its final database already.
+ifndef ECO_LAYOUT
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco.odb
 	cp $< $@
 
 $(BUILD_DIR)/final.def: $(BUILD_DIR)/eco.def
 	cp $< $@
+endif
 
 # Extraction, then skew and the router's view of timing at both corners.
 $(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.odb flow/route_timing.tcl flow/extract.tcl flow/clock.tcl flow/reports.tcl \
@@ -155,17 +158,28 @@ VIEW_COMPARE := --compare $(RELEASE_BUILD_DIR)/views/$(DESIGN).lef $(RELEASE_BUI
 VIEW_RELEASE := release-abstract
 endif
 
+# A spare layout also hands off the map of its spare cells, which the views check compares with its
+# final DEF.
+ifeq ($(ECO_LAYOUT),spares)
+SPARE_MAP := $(VIEW_DIR)/$(DESIGN)_spares.csv
+VIEW_SPARES := --spares $(SPARE_MAP)
+
+$(SPARE_MAP): $(BUILD_DIR)/final.def scripts/spare_map.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/spare_map.py $< $@
+endif
+
 .PHONY: release-abstract
 release-abstract:
 	$(MAKE) --no-print-directory GRADE=850 BUILD_DIR=$(RELEASE_BUILD_DIR) $(RELEASE_BUILD_DIR)/views/$(DESIGN).lef \
 		$(RELEASE_BUILD_DIR)/final.def
 
 views: register-map $(TIMING_VIEWS) $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(BUILD_DIR)/$(DESIGN).gds $(AUDIT_REPORT) \
-		scripts/check_views.py $(VIEW_RELEASE)
+		scripts/check_views.py $(VIEW_RELEASE) $(SPARE_MAP)
 	cp $(BUILD_DIR)/final.spef $(VIEW_DIR)/$(DESIGN).spef
 	cp $(BUILD_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).gds
 	cp $(AUDIT_REPORT) $(VIEW_DIR)/$(DESIGN)_audit.rpt
-	$(PYTHON) scripts/check_views.py $(VIEW_DIR) $(DESIGN) --def $(BUILD_DIR)/final.def --ports $(VIEW_DIR)/$(DESIGN).v $(VIEW_COMPARE)
+	$(PYTHON) scripts/check_views.py $(VIEW_DIR) $(DESIGN) --def $(BUILD_DIR)/final.def --ports $(VIEW_DIR)/$(DESIGN).v $(VIEW_COMPARE) $(VIEW_SPARES)
 
 # Clock trunk layers, padding and reserved M7 tracks on the final database. The report goes into
 # the hand-off views.
@@ -242,6 +256,56 @@ clean-flow:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(BUILD_DIR)/*.v $(BUILD_DIR)/equiv $(BUILD_DIR)/*.png \
 		$(BUILD_DIR)/*.spef $(BUILD_DIR)/*.gds $(BUILD_DIR)/reports $(LOG_DIR)
 
+# SPARE CELLS
+# The spare ECO starts from the grade's final layout and writes a layout of its own in SPARE_DIR,
+# which then goes through extraction, the timing of record, the audit and the GDS as the release
+# does. A round that leaves a spare pin unreachable or a routing violation takes out the spares
+# at fault and starts again.
+SPARE_DIR := $(BUILD_DIR)/spares
+SPARE_ROUNDS := 12
+# Tie nets stay below the trunks and the reserved M7 tracks.
+SPARE_LAYERS := M2-M5
+SPARE_SCRIPTS := eco/spares/place.tcl eco/spares/settings.tcl eco/spares/left_out.py eco/route_nets.tcl \
+	eco/splice_routes.py eco/finish.tcl $(FLOW_SETTINGS)
+
+.PHONY: spares spare-check
+spares: $(SPARE_DIR)/final.odb
+	$(MAKE) --no-print-directory BUILD_DIR=$(SPARE_DIR) ECO_LAYOUT=spares gds route-timing
+
+$(SPARE_DIR)/final.odb $(SPARE_DIR)/final.def &: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(SPARE_SCRIPTS)
+	mkdir -p $(SPARE_DIR)/logs $(SPARE_DIR)/reports
+	rm -f $(SPARE_DIR)/spares_left_out.txt
+	touch $(SPARE_DIR)/spares_left_out.txt
+	clean=; for round in $$(seq $(SPARE_ROUNDS)); do \
+		BUILD_DIR=$(SPARE_DIR) RELEASE_DIR=$(BUILD_DIR) $(PNR_RUN) eco/spares/place.tcl > $(SPARE_DIR)/logs/spares_place_$$round.log 2>&1 \
+			|| { tail -20 $(SPARE_DIR)/logs/spares_place_$$round.log; exit 1; }; \
+		grep '^Spares:' $(SPARE_DIR)/logs/spares_place_$$round.log; \
+		rm -f $(SPARE_DIR)/spares_scratch.def; \
+		BUILD_DIR=$(SPARE_DIR) ROUTE_INPUT=$(SPARE_DIR)/spares_placed.odb ROUTE_OUTPUT=$(SPARE_DIR)/spares_scratch.def \
+			ROUTE_NETS=$(SPARE_DIR)/spares_tie_nets.txt ROUTE_LAYERS=$(SPARE_LAYERS) \
+			ROUTE_DRC=$(SPARE_DIR)/reports/spares_route_drc.rpt \
+			$(PNR_RUN) eco/route_nets.tcl > $(SPARE_DIR)/logs/spares_route_$$round.log 2>&1; \
+		if grep -q 'No access point for spare_' $(SPARE_DIR)/logs/spares_route_$$round.log; then \
+			grep -o 'No access point for spare_[^/]*' $(SPARE_DIR)/logs/spares_route_$$round.log | awk '{print $$5}' \
+				| sort -u | tee -a $(SPARE_DIR)/spares_left_out.txt; \
+			continue; \
+		fi; \
+		test -s $(SPARE_DIR)/spares_scratch.def || { tail -20 $(SPARE_DIR)/logs/spares_route_$$round.log; exit 1; }; \
+		grep -q 'violation type' $(SPARE_DIR)/reports/spares_route_drc.rpt || { clean=1; break; }; \
+		$(PYTHON) eco/spares/left_out.py $(SPARE_DIR)/spares_placed.def $(SPARE_DIR)/reports/spares_route_drc.rpt \
+			| tee -a $(SPARE_DIR)/spares_left_out.txt || exit 1; \
+	done; \
+	test -n "$$clean" || { echo "spares: pins out of reach or violations left after $(SPARE_ROUNDS) rounds"; exit 1; }
+	$(PYTHON) eco/splice_routes.py $(SPARE_DIR)/spares_placed.def $(SPARE_DIR)/spares_scratch.def \
+		$(SPARE_DIR)/spares_tie_nets.txt $(SPARE_DIR)/final.def
+	BUILD_DIR=$(SPARE_DIR) $(PNR_RUN) eco/finish.tcl > $(SPARE_DIR)/logs/finish.log 2>&1 \
+		|| { tail -20 $(SPARE_DIR)/logs/finish.log; exit 1; }
+
+# The ECO's own targets: the spare count by kind, the distance from each placed cell to its nearest
+# cluster, the utilization with spares, and the nets that differ from the release's.
+spare-check: $(SPARE_DIR)/final.def scripts/check_spares.py
+	$(PYTHON) scripts/check_spares.py $(BUILD_DIR)/final.def $(SPARE_DIR)/final.def --lef-dir $(PLATFORM_DIR)/lef
+
 # OWN CHECKS
 # Scan shift through every chain, the four-state reset check, and the targets that sign-off
 # does not measure.
@@ -265,7 +329,7 @@ $(CELL_MODELS): scripts/liberty_models.tcl $(FLOW_SETTINGS)
 	mkdir -p $(@D)
 	CELL_MODELS=$@ $(MODEL_RUN) scripts/liberty_models.tcl
 
-$(BUILD_DIR)/place.v $(BUILD_DIR)/cts.v $(BUILD_DIR)/route.v: $(BUILD_DIR)/%.v: $(BUILD_DIR)/%.odb scripts/write_stage_netlist.tcl | $(LOG_DIR)
+$(BUILD_DIR)/place.v $(BUILD_DIR)/cts.v $(BUILD_DIR)/route.v $(BUILD_DIR)/final.v: $(BUILD_DIR)/%.v: $(BUILD_DIR)/%.odb scripts/write_stage_netlist.tcl | $(LOG_DIR)
 	NETLIST_STAGE=$* $(PNR_RUN) scripts/write_stage_netlist.tcl > $(LOG_DIR)/write_$*_netlist.log 2>&1 \
 		|| { tail -20 $(LOG_DIR)/write_$*_netlist.log; exit 1; }
 
@@ -277,11 +341,13 @@ $(SCAN_SIM_DIR)/obj/Vtb_scan_shift: $(BUILD_DIR)/$(SCAN_STAGE).v $(CELL_MODELS) 
 		$(SCAN_SIM_BUILD) -GCHAINS=$$((chains + 1)) tb/tb_scan_shift.sv $(NETLIST_MODELS) $(CELL_MODELS) $< \
 		> $(LOG_DIR)/scan_sim_build.log 2>&1 || { tail -30 $(LOG_DIR)/scan_sim_build.log; exit 1; }
 
-# Lengths are compared with the stitcher's report in the log of global placement.
+# Lengths are compared with the stitcher's report in the log of global placement, which an ECO's
+# layout takes from the release's build.
+STITCH_LOG ?= $(LOG_DIR)/global_place.log
 scan-sim: $(SCAN_SIM_DIR)/obj/Vtb_scan_shift scripts/scan_shift_check.py
 	rm -f $(SCAN_SIM_DIR)/trace.txt
 	$< $(SCAN_SIM_ARGS) +trace=$(SCAN_SIM_DIR)/trace.txt > $(LOG_DIR)/scan_sim.log 2>&1 || { tail -20 $(LOG_DIR)/scan_sim.log; exit 1; }
-	$(PYTHON) scripts/scan_shift_check.py $(SCAN_SIM_DIR)/trace.txt $(LOG_DIR)/global_place.log
+	$(PYTHON) scripts/scan_shift_check.py $(SCAN_SIM_DIR)/trace.txt $(STITCH_LOG)
 
 # The RTL, then the synthesized netlist, each from X.
 reset-sim: $(BUILD_DIR)/synth/$(DESIGN).v $(CELL_MODELS) tb/tb_reset_xcheck.sv | $(LOG_DIR)
@@ -295,7 +361,10 @@ reset-sim: $(BUILD_DIR)/synth/$(DESIGN).v $(CELL_MODELS) tb/tb_reset_xcheck.sv |
 		|| { tail -20 $(LOG_DIR)/reset_sim_netlist.log; exit 1; }
 
 # Each check prints its figures, one line each, ending in PASS or FAIL.
-utilization: $(BUILD_DIR)/place.def | $(LOG_DIR)
+# The starting utilization is the placement's, which an ECO's layout takes from the release's build.
+PLACE_DEF ?= $(BUILD_DIR)/place.def
+
+utilization: $(PLACE_DEF) | $(LOG_DIR)
 	@LAYOUT_DEF=$< $(CHECK_RUN) scripts/check_utilization.tcl > $(LOG_DIR)/utilization.log 2>&1; \
 		status=$$?; grep -E '^(Utilization|Aspect ratio):' $(LOG_DIR)/utilization.log \
 		|| echo "Utilization: no figure, see $(LOG_DIR)/utilization.log FAIL"; exit $$status
@@ -381,20 +450,36 @@ compare-layouts: $(BUILD_DIR)/final.def $(BUILD_DIR)/$(DESIGN).gds scripts/compa
 	$(PYTHON) scripts/compare_layouts.py $(BUILD_DIR) $(OTHER)
 
 # SIGN-OFF
-# The layout is built anew to GDS, the ECO included. Sign-off, every own check and the hand-off
-# views then follow, and any failure fails the target. SIGNOFF OPEN, with every miss on the pending
-# list, exits 0. RELEASE=1 runs sign-off with its release bars, under which only SIGNOFF PASS passes.
+# The layout is built anew to GDS, the ECO included, and the spare ECO is applied to it. Sign-off,
+# every own check and the hand-off views then judge the spare layout, with the spare configuration
+# of the grade. SPARES=0 judges the release's layout alone, with the grade's own configuration.
+# SIGNOFF OPEN, with every miss on the pending list, exits 0. RELEASE=1 runs sign-off with its
+# release bars, under which only SIGNOFF PASS passes.
 RELEASE ?=
+SPARES ?= 1
 SIGNOFF_VERDICTS := $(if $(RELEASE),PASS,(PASS|OPEN))
+ifeq ($(SPARES),1)
+SIGNOFF_RUN_CONFIG := $(basename $(SIGNOFF_CONFIG))_spares.toml
+SIGNOFF_MAKE := $(MAKE) --no-print-directory BUILD_DIR=$(SPARE_DIR) ECO_LAYOUT=spares PLACE_DEF=$(BUILD_DIR)/place.def \
+	STITCH_LOG=$(LOG_DIR)/global_place.log SCAN_STAGE=final
+SIGNOFF_DIR := $(SPARE_DIR)
+else
+SIGNOFF_RUN_CONFIG := $(SIGNOFF_CONFIG)
+SIGNOFF_MAKE := $(MAKE) --no-print-directory
+SIGNOFF_DIR := $(BUILD_DIR)
+endif
 
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) -j 4 gds route-timing
+	$(if $(filter 1,$(SPARES)),$(MAKE) spares)
 	@status=0; \
-		$(SIGNOFF) run $(SIGNOFF_CONFIG) $(if $(RELEASE),--release) --out $(BUILD_DIR)/signoff/full -j 4 \
-		> $(LOG_DIR)/signoff.log 2>&1 || status=1; tail -n 40 $(LOG_DIR)/signoff.log; \
-		tail -n 1 $(LOG_DIR)/signoff.log | grep -Eq '^SIGNOFF $(SIGNOFF_VERDICTS) ' || status=1; \
-		for check in supply-taps scan-sim reset-sim own-checks audit views; do \
-			$(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \
+		$(SIGNOFF) run $(SIGNOFF_RUN_CONFIG) $(if $(RELEASE),--release) --out $(SIGNOFF_DIR)/signoff/full -j 4 \
+		> $(SIGNOFF_DIR)/logs/signoff.log 2>&1 || status=1; tail -n 40 $(SIGNOFF_DIR)/logs/signoff.log; \
+		tail -n 1 $(SIGNOFF_DIR)/logs/signoff.log | grep -Eq '^SIGNOFF $(SIGNOFF_VERDICTS) ' || status=1; \
+		$(MAKE) --no-print-directory reset-sim || { echo "reset-sim FAILED"; status=1; }; \
+		for check in supply-taps scan-sim own-checks audit views; do \
+			$(SIGNOFF_MAKE) $$check || { echo "$$check FAILED"; status=1; }; \
 		done; \
+		$(if $(filter 1,$(SPARES)),$(MAKE) --no-print-directory spare-check || { echo "spare-check FAILED"; status=1; };) \
 		exit $$status
