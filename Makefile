@@ -306,6 +306,38 @@ $(SPARE_DIR)/final.odb $(SPARE_DIR)/final.def &: $(BUILD_DIR)/final.odb $(BUILD_
 spare-check: $(SPARE_DIR)/final.def scripts/check_spares.py
 	$(PYTHON) scripts/check_spares.py $(BUILD_DIR)/final.def $(SPARE_DIR)/final.def --lef-dir $(PLATFORM_DIR)/lef
 
+# METAL-ONLY ECO
+# make metal-eco ECO=NAME applies eco/NAME to the grade's spare layout in a folder of its own: the
+# RTL patch to a copy, which is synthesized again for the proofs, and the netlist change to the
+# spare database, with only the changed nets routed again, on M2 to M6.
+ECO ?=
+METAL_DIR = $(BUILD_DIR)/metal/$(ECO)
+METAL_LAYERS := M2-M6
+
+.PHONY: metal-eco
+metal-eco: $(SPARE_DIR)/final.odb eco/metal_eco.tcl eco/eco_design.py eco/route_nets.tcl eco/splice_routes.py eco/finish.tcl
+	@test -n "$(ECO)" -a -f eco/$(ECO)/rtl.patch -a -f eco/$(ECO)/netlist.txt \
+		|| { echo "metal-eco: ECO must name a folder of eco/ with rtl.patch and netlist.txt"; exit 1; }
+	rm -rf $(METAL_DIR)
+	mkdir -p $(METAL_DIR)/source $(METAL_DIR)/logs $(METAL_DIR)/reports
+	cp -r rtl $(METAL_DIR)/source/
+	patch -p1 -d $(METAL_DIR)/source < eco/$(ECO)/rtl.patch
+	$(PYTHON) eco/eco_design.py design.json $(METAL_DIR)/source $(METAL_DIR)/design.json
+	$(MAKE) --no-print-directory BUILD_DIR=$(METAL_DIR) RTL_FILES="$(addprefix $(METAL_DIR)/source/,$(RTL_FILES))" synth
+	BUILD_DIR=$(METAL_DIR) ECO_START=$(SPARE_DIR)/final.odb ECO_CHANGE=eco/$(ECO)/netlist.txt \
+		$(PNR_RUN) eco/metal_eco.tcl > $(METAL_DIR)/logs/metal_eco.log 2>&1 || { tail -20 $(METAL_DIR)/logs/metal_eco.log; exit 1; }
+	grep '^Metal ECO:' $(METAL_DIR)/logs/metal_eco.log
+	BUILD_DIR=$(METAL_DIR) ROUTE_INPUT=$(METAL_DIR)/eco_placed.odb ROUTE_OUTPUT=$(METAL_DIR)/eco_scratch.def \
+		ROUTE_NETS=$(METAL_DIR)/eco_nets.txt ROUTE_LAYERS=$(METAL_LAYERS) ROUTE_DRC=$(METAL_DIR)/reports/eco_route_drc.rpt \
+		$(PNR_RUN) eco/route_nets.tcl > $(METAL_DIR)/logs/eco_route.log 2>&1 || { tail -20 $(METAL_DIR)/logs/eco_route.log; exit 1; }
+	! grep -q 'violation type' $(METAL_DIR)/reports/eco_route_drc.rpt \
+		|| { echo "metal-eco: routing violations left, see $(METAL_DIR)/reports/eco_route_drc.rpt"; exit 1; }
+	$(PYTHON) eco/splice_routes.py $(METAL_DIR)/eco_placed.def $(METAL_DIR)/eco_scratch.def $(METAL_DIR)/eco_nets.txt \
+		$(METAL_DIR)/final.def
+	BUILD_DIR=$(METAL_DIR) $(PNR_RUN) eco/finish.tcl > $(METAL_DIR)/logs/finish.log 2>&1 \
+		|| { tail -20 $(METAL_DIR)/logs/finish.log; exit 1; }
+	$(MAKE) --no-print-directory BUILD_DIR=$(METAL_DIR) ECO_LAYOUT=metal gds route-timing audit
+
 # OWN CHECKS
 # Scan shift through every chain, the four-state reset check, and the targets that sign-off
 # does not measure.

@@ -1,7 +1,8 @@
 """Which windows of the die each drc sample checked, and whether every macro, every macro's pin
 edge and every die edge with pins lay in one of them. Writes reStructuredText for a run record.
 
-Usage: drc_windows.py FINAL.DEF LEF_DIR NAME=SIGNOFF_OUT/drc [NAME=... ...]
+Usage: drc_windows.py FINAL.DEF LEF_DIR [--nets=FILE] NAME=SIGNOFF_OUT/drc [NAME=... ...]
+With --nets, every window that a wire of a listed net crosses must also have been checked.
 Needs the klayout Python module."""
 import glob
 import os
@@ -84,10 +85,40 @@ def layout_objects(def_path, lef_dir):
     return die, macros, pins, edges
 
 
+def net_windows(def_path, names, width, height):
+    """Windows that the routed wires of the named nets cross, from each path's points."""
+    text = open(def_path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    nets = text[text.index("\nNETS"):text.index("END NETS")]
+    found = {}
+    for statement in nets.split(";"):
+        words = statement.split()
+        if len(words) < 2 or words[1] not in names:
+            continue
+        windows = set()
+        for path in re.split(r"\+ ROUTED|\bNEW\b", statement)[1:]:
+            x = y = None
+            points = []
+            for px, py in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", path.split("RECT")[0]):
+                x = int(px) if px != "*" else x
+                y = int(py) if py != "*" else y
+                points.append((x / units, y / units))
+            for (x1, y1), (x2, y2) in zip(points, points[1:] or points):
+                windows |= windows_over((min(x1, x2), min(y1, y2), max(x1, x2) + 1e-3, max(y1, y2) + 1e-3), width, height)
+        found[words[1]] = windows
+    missing = sorted(set(names) - set(found))
+    if missing or not all(found.values()):
+        sys.exit(f"{def_path}: no wiring for {', '.join(missing or [name for name in found if not found[name]])}")
+    return found
+
+
 def main():
     if len(sys.argv) < 4:
         sys.exit(__doc__)
     def_path, lef_dir, *samples = sys.argv[1:]
+    net_file = None
+    if samples and samples[0].startswith("--nets="):
+        net_file = samples.pop(0).split("=", 1)[1]
     die, macros, pins, edges = layout_objects(def_path, lef_dir)
     width, height = die[0] / COLUMNS, die[1] / ROWS
     union = set()
@@ -112,6 +143,13 @@ def main():
         print(f"   * - die edge {edge}, windows with pins\n     - {len(edges[edge] & union)} of {len(edges[edge])}\n     -")
         if not edges[edge] & union:
             missing.append(f"{edge} pin edge")
+    if net_file:
+        names = [line.strip() for line in open(net_file) if line.strip()]
+        wires = net_windows(def_path, names, width, height)
+        for name in sorted(wires):
+            print(f"   * - net ``{name}``\n     - {len(wires[name] & union)} of {len(wires[name])}\n     -")
+            if wires[name] - union:
+                missing.append(f"net {name}")
     print("\n::\n")
     for row in range(ROWS - 1, -1, -1):
         print("   " + " ".join("#" if (c, row) in union else "." for c in range(COLUMNS)))

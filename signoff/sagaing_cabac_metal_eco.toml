@@ -1,0 +1,79 @@
+# A metal-only ECO on the 850 MHz spare layout (make metal-eco ECO=NAME, sign-off with
+# -D eco=NAME). The ECO's RTL, patched and synthesized again in its folder, is the design.
+include = ["signoff/sagaing_cabac_spares.limits.toml", "signoff/sagaing_cabac.taps.toml"]
+design = "build/metal/$eco/design.json"
+
+[vars]
+eco = "revision2"
+
+# FROZEN
+# A metal-only ECO on the spare layout: every cell, fill and base layer stays, with the pins and
+# the outline. The supply grid on M8 and M9 and the reserved M7 tracks are held as well, since the
+# ECO routes its nets on M2 to M6 only.
+[frozen]
+start = "build/spares/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["M7", "V6", "V7", "M8", "V8", "M9"]
+reason = "a metal-only change wires spare cells into the logic and may touch M2 to M6 and their vias alone"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+
+[files]
+synth = "build/metal/$eco/synth/sagaing_cabac.v"
+def = "build/metal/$eco/final.def"
+gds = "build/metal/$eco/sagaing_cabac.gds"
+
+# MODES
+# One SDC serves both modes, and sdc_mode picks the clocks, case analysis and port budgets.
+[[mode]]
+name = "func"
+sdc = ["constraints/sagaing_cabac.sdc"]
+vars = { sdc_mode = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sagaing_cabac.sdc"]
+vars = { sdc_mode = "shift" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flip-flops are swapped for scan flip-flops after the floorplan and the chains are stitched after the first global placement, so the RTL leaves scan_in unread and scan_out tied off"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs: each enters three-stage synchronizers of its own domain (and the ring reset also a status synchronizer of the core half), and a test gate held at 0 by scan_mode keeps the raw reset off the logic"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_reset.stage[2]"]
+modes = ["func"]
+reason = "the ring domain's synchronized reset is seen by the core half of the ring node only through its own synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.cfg_ack", "u_ring.cfg_req", "u_ring.clear_ack", "u_ring.clear_req", "u_ring.core_down", "u_ring.down_seen", "u_ring.error_sticky", "u_ring.snap_ack", "u_ring.snap_req"]
+reason = "request and acknowledge levels of the picture size copy, error clear and counter snapshot handshakes, and the reset status and sticky error levels, each through a two-flop sync_bit in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.snap_held"]
+to = ["u_ring.snap_ring"]
+reason = "counters held in the core half while the snapshot acknowledge is up; the ring half loads them on its synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.cfg_hold"]
+to = ["u_ring.cfg_log2_ctb", "u_ring.cfg_pic_height", "u_ring.cfg_pic_width"]
+reason = "picture size held in the ring half while the copy request is seen; the core half loads its copy on its synchronized acknowledge"
