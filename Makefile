@@ -167,6 +167,13 @@ VIEW_SPARES := --spares $(SPARE_MAP)
 $(SPARE_MAP): $(BUILD_DIR)/final.def scripts/spare_map.py
 	mkdir -p $(@D)
 	$(PYTHON) scripts/spare_map.py $< $@
+
+# The layout with each spare and each cluster marked, for the README.
+.PHONY: spare-picture
+spare-picture: $(BUILD_DIR)/spares.png
+
+$(BUILD_DIR)/spares.png: $(BUILD_DIR)/$(DESIGN).gds $(BUILD_DIR)/final.def eco/spares/picture.py
+	$(LAYOUT_PYTHON) eco/spares/picture.py $(BUILD_DIR)/$(DESIGN).gds $(BUILD_DIR)/final.def $@
 endif
 
 .PHONY: release-abstract
@@ -270,11 +277,11 @@ SPARE_SCRIPTS := eco/spares/place.tcl eco/spares/settings.tcl eco/spares/left_ou
 
 .PHONY: spares spare-check
 spares: $(SPARE_DIR)/final.odb
-	$(MAKE) --no-print-directory BUILD_DIR=$(SPARE_DIR) ECO_LAYOUT=spares gds route-timing
+	$(MAKE) --no-print-directory BUILD_DIR=$(SPARE_DIR) ECO_LAYOUT=spares gds route-timing spare-picture
 
 $(SPARE_DIR)/final.odb $(SPARE_DIR)/final.def &: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(SPARE_SCRIPTS)
 	mkdir -p $(SPARE_DIR)/logs $(SPARE_DIR)/reports
-	rm -f $(SPARE_DIR)/spares_left_out.txt
+	rm -f $(SPARE_DIR)/spares_left_out.txt $(SPARE_DIR)/logs/spares_place_*.log $(SPARE_DIR)/logs/spares_route_*.log
 	touch $(SPARE_DIR)/spares_left_out.txt
 	clean=; for round in $$(seq $(SPARE_ROUNDS)); do \
 		BUILD_DIR=$(SPARE_DIR) RELEASE_DIR=$(BUILD_DIR) $(PNR_RUN) eco/spares/place.tcl > $(SPARE_DIR)/logs/spares_place_$$round.log 2>&1 \
@@ -300,6 +307,17 @@ $(SPARE_DIR)/final.odb $(SPARE_DIR)/final.def &: $(BUILD_DIR)/final.odb $(BUILD_
 		$(SPARE_DIR)/spares_tie_nets.txt $(SPARE_DIR)/final.def
 	BUILD_DIR=$(SPARE_DIR) $(PNR_RUN) eco/finish.tcl > $(SPARE_DIR)/logs/finish.log 2>&1 \
 		|| { tail -20 $(SPARE_DIR)/logs/finish.log; exit 1; }
+
+# Whether the spare layout drops into the release's place: each input's hold at FF, each output's
+# clock-to-output delay, the timing models' input arcs and each clock's insertion delay, within
+# 1 ps of the release's. It is not part of make signoff, because a larger move is a matter for
+# the release notes, not a fault of the layout.
+.PHONY: timing-views port-comparison
+timing-views: $(TIMING_VIEWS)
+
+port-comparison: $(TIMING_VIEWS) $(FINAL_TIMING) scripts/compare_ports.py
+	$(MAKE) --no-print-directory BUILD_DIR=$(SPARE_DIR) ECO_LAYOUT=spares timing-views route-timing
+	$(PYTHON) scripts/compare_ports.py $(BUILD_DIR) $(SPARE_DIR)
 
 # The ECO's own targets: the spare count by kind, the distance from each placed cell to its nearest
 # cluster, the utilization with spares, and the nets that differ from the release's.

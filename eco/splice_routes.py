@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Splices the wiring of routed nets from a scratch DEF into the DEF that they were routed for."""
 import argparse
 import re
 import sys

@@ -9,7 +9,7 @@ BOX = re.compile(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)")
 
 
 def spare_places(path):
-    """Spare name to the centre of its placement origin row, in microns."""
+    """Spare name to its placement origin, in microns."""
     places = {}
     units = 1000
     inside = False
