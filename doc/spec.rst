@@ -375,6 +375,207 @@ Everything else is the same as at 850 MHz: SS 0.63 V 100 C with 5% OCV, hold at 
 
 Bins a cycle do not depend on the clock, so the grade decodes the workload in the same cycles. At 950 MHz it covers an 800 Mbit/s stream by 1.70 on the I picture, 1.22 on P pictures, 1.20 on B pictures and 1.40 on the whole workload, from the bins a cycle and bins a bit of the throughput table above (the slowest single B picture by about 1.13). Power rises with the clock, and with it the drop.
 
+Spare cells and ECOs
+--------------------
+
+A fix found after tape-out should cost new metal masks only. Each grade's release layout therefore
+carries spare cells, added by an ECO script on its final routed database (``make spares``, with
+``GRADE=950`` for the faster grade), and the flow has a scripted metal-only ECO that has been run
+once before it is needed. The spare layout is what both grades sign off and hand over from release
+1.2 on.
+
+Mix
+~~~
+
+A cluster holds one cell of each kind below, all RVT like the logic they would mend. The kinds cover
+the fixes that a block of this kind usually needs: an inversion or a missing buffer, a gate added to a
+condition (NAND2, NOR2, NAND3 with inverters), a select or an enable (AOI21, OAI21, AOI22, OAI22), a
+compare or a parity (XOR2, XNOR2), a constant, and a register. The flip-flop is the core's scan type,
+so that a used one can join a chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 20 36
+
+   * - Kind
+     - Cell
+     - Inputs on
+     - Use
+   * - ``inv1``, ``inv2``
+     - ``INVx1``, ``INVx2``
+     - tie-low
+     - inversion, small repeater
+   * - ``buf2``, ``buf4``
+     - ``BUFx2``, ``BUFx4``
+     - tie-low
+     - repeater, hold delay
+   * - ``nand2``, ``nor2``, ``nand3``
+     - ``NAND2x1``, ``NOR2x1``, ``NAND3x1``
+     - tie-low
+     - added terms of a condition
+   * - ``aoi21``, ``oai21``
+     - ``AOI21x1``, ``OAI21x1``
+     - tie-low
+     - enable or override of a signal
+   * - ``aoi22``, ``oai22``
+     - ``AOI22x1``, ``OAI22x1``
+     - tie-high
+     - two-way select
+   * - ``xor2``, ``xnor2``
+     - ``XOR2x1``, ``XNOR2x1``
+     - tie-high
+     - compare, parity, polarity
+   * - ``dff``
+     - ``SDFHx1``
+     - tie-low (``CLK``, ``D``, ``SE``, ``SI``)
+     - added register or pipeline stage
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1``, ``TIELOx1``
+     - none
+     - the cluster's constants
+
+Every input of a spare is on one of its own cluster's tie nets (``spare_cCC_RR_tie_lo`` from the
+``tielo`` cell, ``spare_cCC_RR_tie_hi`` from the ``tiehi`` cell), and every output is left open, so a
+spare never switches. The flip-flop's clock is tied low as well and it is on no chain, so it draws no
+clock power and the chains keep their length. Spares are named ``spare_cCC_RR_KIND``, where ``CC`` is
+the cluster's column from the west and ``RR`` its row from the south. No kind has six or more signal
+pins or is a clock gate, so spares need no padding of their own, and the gap of a site that every
+spare keeps on each side leaves every padded neighbour its padding.
+
+Count and grid
+~~~~~~~~~~~~~~
+
+We aim at about 2% of the placed cells and a cluster within about 10 um of every placed cell. A
+square grid of pitch p puts every point within p / 2 x 1.41 of a grid point, so 10 um allows a pitch
+near 14 um. At 16 kinds a cluster, a 14 um grid over the core gives 108 clusters, about 2.7%. We take
+the grid of the largest pitch not above 15 um that fits the core, 11 columns by 8 rows of 14.845 x
+14.580 um (88 points, 10.4 um from corner to centre), which gives about 2.2%. The measured distance
+below counts the clusters as they are placed, near macros too.
+
+A cluster's cells go into the free places nearest the grid point, within 7 um (row and column
+distance added). Free places are runs of fillers and decaps less one site at each end. They keep 2 um
+from every macro, 5 um from every macro pin (the hold buffers at the pin edges) and 4 um from every die
+pin. The flip-flop has M2 pins of its own, so it goes only where no released M2 wire crosses the row
+within 40 nm of it. A grid point with no room for both tie cells within reach is dropped. A spare
+whose pins the router can't reach, or whose tie wiring can't be drawn without a violation, is left
+out and its sites stay empty, and the placement runs again (at most 12 rounds).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure (the project's spare check)
+     - 850 MHz (run R27)
+     - 950 MHz (run R28)
+   * - clusters, of 88 grid points
+     - 83
+     - 83
+   * - spares, and their share of the placed cells
+     - 1,278, 2.22% of 57,559
+     - 1,286, 2.23% of 57,694
+   * - largest distance from a placed cell to its nearest cluster's centre
+     - 10.62 um
+     - 10.55 um
+   * - utilization of the die with spares, without (fill, decaps and taps not counted)
+     - 55.27%, 54.47%
+     - 55.33%, 54.52%
+
+A straight line of 10.6 um is at most 15 um of routed wire, about 2.6 fF on M2 to M4. An x1 inverter
+at SS takes about 17 ps longer to drive that than no wire (the Liberty's 6.4 ps/fF), an x2 about
+half of that, and the wire's own RC adds under 1 ps. A fix between two registers of one cycle at
+850 MHz can spend that.
+
+Spare ECO
+~~~~~~~~~
+
+The spare ECO starts from the grade's final database and changes nothing that the release signed
+off. Every released cell keeps its master, place and orientation, and every pin, the outline and the
+clock tree stay as they are. Fillers and decaps under a spare give way, and the gaps are filled again
+with ``SPAREFILL_*`` cells. Only the tie nets are routed, on M2 to M5 so that the trunks and the
+reserved M7 tracks are left alone. The router moves released wires to make way for new ones, even
+nets marked untouchable, so the tie nets are routed in a scratch session in which every other net's
+wiring is held as fixed special wiring. Their wiring is then spliced into the DEF of the placed spares,
+whose every other net is the release's, word for word. The result must show no routing violation and
+no open. Extraction, the timing of record, the audit, the GDS and the views then run as for the
+release.
+
+The ECO's own targets are measured by ``make spare-check`` on the final DEFs of the release and the
+spare layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Target
+     - Bound
+   * - spares among the placed cells
+     - 1.5% to 3%
+   * - every spare input on its cluster's tie net, every output open
+     - no fault
+   * - largest distance from a placed cell to its nearest cluster
+     - 11 um
+   * - utilization added by the spares
+     - at most 3 points
+   * - released cells moved or removed, released nets rerouted or lost
+     - none
+   * - cells added other than spares and fillers, nets added other than tie nets
+     - none
+
+Sign-off judges the spare layout with the configuration of the grade's name with ``_spares``, whose
+``[frozen]`` table starts from the release's final DEF and keeps ports, placement, pins, pin order,
+the outline and the clock tree. The fillers and decaps that give way are its only exception. Every
+target of the grade holds for the spare layout.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+An ECO lives in eco/NAME/ as two files. ``rtl.patch`` is the RTL change, for ``patch -p1`` from the
+repository's root. The frozen RTL is never edited: make applies the patch to a copy. ``netlist.txt``
+is the same change on the spare layout, one statement a line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Statement
+     - Effect
+   * - ``net NAME``
+     - makes a new net
+   * - ``disconnect INSTANCE PIN``
+     - takes the pin off its net, which must exist
+   * - ``connect INSTANCE PIN NET``
+     - puts a free pin on a net. A spare's input is disconnected from its tie net first
+
+Statements apply in order, and only cells that are already placed take part. ``make metal-eco
+ECO=NAME`` (with ``GRADE=950`` for the faster grade) then works in build/metal/NAME/:
+
+1. The patch is applied to a copy of rtl/, and the copy is synthesized again. Its netlist and a copy
+   of the design description that names the copy are what the proofs compare with.
+2. The statements are applied to the spare database. Every net whose pins changed loses its wire.
+3. Those nets are routed again on M2 to M6, with every other net held as above, and spliced in. M7,
+   M8, M9 and every base layer are untouched.
+4. Extraction, the timing of record, the audit and the GDS run on the result.
+
+Sign-off runs with ``signoff/sagaing_cabac_metal_eco.toml`` (``_950_metal_eco`` for the faster grade)
+and ``-D eco=NAME``. Its ``[frozen]`` table starts from the spare layout's DEF and keeps the base
+layers (every cell and fill in its place), the pins, the pin order and the outline. Its ``layers``
+names what the ECO must leave alone: M8, M9 and their vias (V7, V8), and M7 with V6, which the ECO's
+routing keeps off. The checks that judge such an ECO are frozen, structure, equiv, rtl, routing, drc,
+lvs, parasitics, slack, corners and electrical, each run with its own ``--out``, with drc seeds added
+until every window that holds a changed wire has been checked. The skew, scan shift and other own
+checks then run on the ECO's final netlist and DEF. The bench runs on the patched RTL when its
+expected values follow the change.
+
+A used spare flip-flop is wired by metal as follows. Its ``CLK`` leaves the tie net for the nearest
+leaf net of ``core_clk`` (``clknet_leaf_*``), ``SE`` for the ``scan_en`` net at its nearest flip-flop,
+and ``D`` for its function. To join a chain, the net from a flip-flop's output to the next one's
+``SI`` is cut, and the spare goes between them (``SI`` from the first, its ``QN`` to the second's
+``SI``). Chains hold at most 438 of the 500 flip-flops that the specification allows, so every chain
+can take spares. ``SDFHx1`` gives only ``QN``, as every flip-flop of the chains does, so a chain still
+inverts once a flip-flop. The scan shift check compares each chain's length with the stitcher's report
+(``STITCH_LOG``), so an ECO that lengthens a chain gives it a copy of that report with the new length.
+The skew check then shows what the added clock pin costs the leaf's skew.
+
 Verification
 ------------
 
