@@ -33,3 +33,20 @@ sagaing_cabac_950,setup_slack_ns,0.015145
 sagaing_cabac_950,synth_cells,50709
 sagaing_cabac_950,timed_endpoints,39778
 sagaing_cabac_950,wire_length_um,307079
+sagaing_cabac_950_spares,bench_bins_per_cycle,1.3384
+sagaing_cabac_950_spares,bench_cycles,165756
+sagaing_cabac_950_spares,bench_workload_end_ns,196179
+sagaing_cabac_950_spares,bench_workload_start_ns,1249.5
+sagaing_cabac_950_spares,cell_area_um2,8380.79
+sagaing_cabac_950_spares,core_area_um2,19046.8
+sagaing_cabac_950_spares,die_area_um2,19046.8
+sagaing_cabac_950_spares,excepted_endpoints,3710
+sagaing_cabac_950_spares,exceptions,10
+sagaing_cabac_950_spares,hold_slack_ns,0.009041
+sagaing_cabac_950_spares,max_delays_ns,1.05263
+sagaing_cabac_950_spares,period_ns,1.05263
+sagaing_cabac_950_spares,power_mw,41.0159
+sagaing_cabac_950_spares,setup_slack_ns,0.014414
+sagaing_cabac_950_spares,synth_cells,50709
+sagaing_cabac_950_spares,timed_endpoints,39778
+sagaing_cabac_950_spares,wire_length_um,308084
