@@ -50,3 +50,20 @@ sagaing_cabac_950_spares,setup_slack_ns,0.014414
 sagaing_cabac_950_spares,synth_cells,50709
 sagaing_cabac_950_spares,timed_endpoints,39778
 sagaing_cabac_950_spares,wire_length_um,308084
+sagaing_cabac_spares,bench_bins_per_cycle,1.3384
+sagaing_cabac_spares,bench_cycles,165756
+sagaing_cabac_spares,bench_workload_end_ns,196179
+sagaing_cabac_spares,bench_workload_start_ns,1249.5
+sagaing_cabac_spares,cell_area_um2,8370.03
+sagaing_cabac_spares,core_area_um2,19046.8
+sagaing_cabac_spares,die_area_um2,19046.8
+sagaing_cabac_spares,excepted_endpoints,3710
+sagaing_cabac_spares,exceptions,10
+sagaing_cabac_spares,hold_slack_ns,0.008681
+sagaing_cabac_spares,max_delays_ns,1.17647
+sagaing_cabac_spares,period_ns,1.17647
+sagaing_cabac_spares,power_mw,36.6037
+sagaing_cabac_spares,setup_slack_ns,0.032826
+sagaing_cabac_spares,synth_cells,50734
+sagaing_cabac_spares,timed_endpoints,39778
+sagaing_cabac_spares,wire_length_um,309252
