@@ -176,10 +176,14 @@ $(BUILD_DIR)/spares.png: $(BUILD_DIR)/$(DESIGN).gds $(BUILD_DIR)/final.def eco/s
 	$(LAYOUT_PYTHON) eco/spares/picture.py $(BUILD_DIR)/$(DESIGN).gds $(BUILD_DIR)/final.def $@
 endif
 
+# The release's abstract, which the 950 MHz grade's views are compared with. Variables given on
+# make's command line reach every sub-make, so those of a spare layout are set back here, or the
+# release's final database would be taken for an ECO's.
 .PHONY: release-abstract
 release-abstract:
-	$(MAKE) --no-print-directory GRADE=850 BUILD_DIR=$(RELEASE_BUILD_DIR) $(RELEASE_BUILD_DIR)/views/$(DESIGN).lef \
-		$(RELEASE_BUILD_DIR)/final.def
+	$(MAKE) --no-print-directory GRADE=850 BUILD_DIR=$(RELEASE_BUILD_DIR) ECO_LAYOUT= PLACE_DEF=$(RELEASE_BUILD_DIR)/place.def \
+		STITCH_LOG=$(RELEASE_BUILD_DIR)/logs/global_place.log SCAN_STAGE=place \
+		$(RELEASE_BUILD_DIR)/views/$(DESIGN).lef $(RELEASE_BUILD_DIR)/final.def
 
 views: register-map $(TIMING_VIEWS) $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(BUILD_DIR)/$(DESIGN).gds $(AUDIT_REPORT) \
 		scripts/check_views.py $(VIEW_RELEASE) $(SPARE_MAP)
