@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that decided something. runs/signoff.csv holds the main figures as ``signoff run ... --record`` wrote them for R09, with the bench's figures written again at commit 9f2efc1 after the register test added reads, and the 950 MHz grade's rows as written on R23's layout; each whole run's record check holds its own figures to them. From R18 on, slack and hold are the final timing's, on sign-off's timer. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the specification's uncertainty; before the clock tree, clocks are ideal. Area is standard-cell area after scan, without macros.
+One row a run that decided something. runs/signoff.csv holds the main figures as ``signoff run ... --record`` wrote them for R09, with the bench's figures written again at commit 9f2efc1 after the register test added reads, the 950 MHz grade's rows as written on R23's layout, and the spare configurations' rows as written by runs R27 and R28; each whole run's record check holds its own figures to them. From R18 on, slack and hold are the final timing's, on sign-off's timer. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the specification's uncertainty; before the clock tree, clocks are ideal. Area is standard-cell area after scan, without macros.
 
 .. list-table::
    :header-rows: 1
@@ -261,6 +261,76 @@ One row a run that decided something. runs/signoff.csv holds the main figures as
      - 91ba7fe
      - clean make signoff GRADE=950 RELEASE=1, SIGNOFF PASS (29 passed, none open) with every own check and the views check passing, release 1.1's 950 MHz grade
      - +15.1
+     - 0.0
+     - +33.1 SS, +9.0 FF
+     - 0
+     - 0
+     - 50,709
+     - 7,804.1
+   * - R26
+     - 86accb4
+     - bench in four states from X traced to the unreset ``nxn`` of the intra mode pipeline, the simulator's X handling and not a defect
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+   * - R27
+     - 6631eed to 6292eed
+     - spare ECO on the 850 MHz release (1,278 spares, no released net rerouted), port comparison within 1 ps; the first whole sign-off of the spare configuration killed for memory after 21 passing checks, its figures recorded by two partial runs
+     - +32.8
+     - 0.0
+     - +11.7 SS, +8.7 FF
+     - 0
+     - 0
+     - 50,734
+     - 7,575
+   * - R28
+     - ff583dd to 6292eed
+     - spare ECO on the 950 MHz grade (1,286 spares), inputs' hold at FF up to 1.34 ps over release 1.1, first whole sign-off of its spare configuration, recorded
+     - +14.4
+     - 0.0
+     - +33.1 SS, +9.0 FF
+     - 0
+     - 0
+     - 50,709
+     - 7,804.1
+   * - R29
+     - ff583dd
+     - metal-only ECO dry run, revision 2 of the ID register with one spare NAND2 and one tie net; sign-off's ECO checks
+     - +32.8
+     - 0.0
+     - +11.7 SS, +8.7 FF
+     - 0
+     - 0
+     - 50,734
+     - 7,575
+   * - R30
+     - 090e5f0
+     - first try of release 1.2's runs from clean checkouts: 850 MHz passed everything; at 950 MHz SIGNOFF PASS, but the views check failed on make variables passed to the release's build, mended in 8672ab9
+     - +32.8 / +14.4
+     - 0.0
+     - +11.7 SS, +8.7 FF / +33.1 SS, +9.0 FF
+     - 0
+     - 0
+     - 50,734 / 50,709
+     - 7,575 / 7,804.1
+   * - R31
+     - 8672ab9
+     - release 1.2 at 850 MHz: ``make signoff RELEASE=1`` with spares from a clean checkout, SIGNOFF PASS, 30 passed, every own check, views and spare check passing; release layout equal to e51fcf3's; port comparison within 1 ps
+     - +32.8
+     - 0.0
+     - +11.7 SS, +8.7 FF
+     - 0
+     - 0
+     - 50,734
+     - 7,575
+   * - R32
+     - 8672ab9
+     - release 1.2 at 950 MHz: ``make signoff GRADE=950 RELEASE=1`` with spares from a clean checkout, SIGNOFF PASS, 30 passed, every own check, views and spare check passing; release layout equal to 91ba7fe's; inputs' hold slack at FF up to 1.34 ps over 1.1's
+     - +14.4
      - 0.0
      - +33.1 SS, +9.0 FF
      - 0
