@@ -46,6 +46,6 @@ Counts from the release runs, on the routed databases that the hand-off views co
      - 123,045 M7 shapes against 851 reserved tracks
      - 0 and 0
 
-The spare layouts of release 1.2 (runs R30 and R31) give the same counts as the release layouts under them. The spares add no clock net, no cell with six or more signal pins and no wire above M5, and each keeps a free site on each side.
+The spare layouts of release 1.2 (runs R31 and R32) give the same counts as the release layouts under them. The spares add no clock net and no wire above M5, and no spare has six or more signal pins or is a clock gate, so the padding rule asks nothing of them.
 
 Each of the three checks was seen to fail once on a planted fault (a trunk wire moved to M4, a padded cell's neighbour moved against it, and a wire laid on a reserved track), as the run record of run R19 describes.

@@ -173,17 +173,17 @@ The plan for release 1.2 (spare cells in both grades by an ECO on the release da
      - ``make signoff`` must judge the design with its ECOs. A revision change among the signed-off ECOs would fail the locked register case, which reads 0x26500100 at address 0x00 and would get 0x26500200.
      - high
      - ``make signoff`` signs off the spare configuration of the grade. The revision change is a dry run with a target of its own (``make metal-eco ECO=revision2``), outside ``make signoff``, and no ECO target is named ``eco``, which stays the hold stage.
-     - both grades' release runs (R30, R31) and the dry run (R29)
+     - both grades' release runs (R31, R32) and the dry run (R29)
    * - EP-02
      - A configuration whose name has no locked limits may include limits of its own, and the record check has no rows for a new name, so a first sign-off of a new configuration can neither be trusted nor pass.
      - medium
      - Both spare limits files are locked, each spare configuration includes the one of its own name, and the first whole run of each records its figures before the clean-checkout runs.
-     - sign-off's lock and record checks (runs R27, R28, R30, R31)
+     - sign-off's lock and record checks (runs R27, R28, R31, R32)
    * - EP-03
      - Spares routed into a finished layout can rip up released nets, while hold at FF stands at +8.8 ps (850 MHz) and +9.0 ps (950 MHz) over the 8 ps margin, and the integration notes publish each input's hold and the insertion delays. A rerouted net beside an input path can take 1 ps and break a parent built to those notes.
      - high
      - Only tie nets are routed, with every released net held as fixed wiring, and the spare check counts rerouted nets (none allowed). Each input's hold at FF, each output's clock-to-output delay and each clock's insertion delay are compared with release 1.1's (``make port-comparison``), 1 ps at most, or the release notes say that 1.2 is not a drop-in.
-     - the port comparison of each grade (runs R27, R28, R30, R31)
+     - the port comparison of each grade (runs R27, R28, R31, R32)
    * - EP-04
      - The flip-flops that synthesis may use are not scan types, so a spare flip-flop of such a type, once used, would leave a register off the chains without any check failing.
      - medium

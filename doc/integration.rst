@@ -146,44 +146,62 @@ The port budgets are the specification's for each grade, counted from the mean c
      - 3 ns in and out, shift mode only
      -
 
-Minimum input and output delays are 0 ps from the mean arrival, and the block meets hold at FF with them. The parent's least input delay may go below 0 by no more than the least hold slack of that input at FF, with the constraints' BUFx4 driving every input, the clock pins included. The table gives that slack by interface and grade, from the final timing of runs R20 and R25 (``build/reports/final_port_hold_MODE_FF.rpt`` and ``build/950/reports/final_port_hold_MODE_FF.rpt`` list every port). It is the same in both modes, and at SS every input has at least 15.9 ps at 850 MHz and 33.1 ps at 950 MHz. The parent's least input delay is the larger of the two grades' where it must take either. ``scan_en`` and ``scan_mode`` are constant in each mode and are not timed.
+Minimum input and output delays are 0 ps from the mean arrival, and the block meets hold at FF with them. The parent's least input delay may go below 0 by no more than the least hold slack of that input at FF, with the constraints' BUFx4 driving every input, the clock pins included. The table gives that slack by interface and grade for release 1.2 (the spare layouts of the release runs R31 and R32) beside release 1.1 (runs R20 and R25), from the final timing (``build/spares/reports/final_port_hold_MODE_FF.rpt`` and ``build/950/spares/reports/final_port_hold_MODE_FF.rpt`` list every port). It is the same in both modes, and at SS every input has at least 11.7 ps at 850 MHz and 33.1 ps at 950 MHz. The parent's least input delay is the larger of the two grades' where it must take either. ``scan_en`` and ``scan_mode`` are constant in each mode and are not timed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 22 22 34
+   :widths: 16 16 16 16 16 20
 
    * - Inputs
-     - Least hold slack at FF, 850 MHz
-     - Least hold slack at FF, 950 MHz
-     - Least input delay the parent must keep, 850 / 950 MHz
+     - 850 MHz, 1.2
+     - 850 MHz, 1.1
+     - 950 MHz, 1.2
+     - 950 MHz, 1.1
+     - Least input delay the parent must keep in 1.2, 850 / 950 MHz
    * - ``scan_in[21:1]``
-     - +8.8 ps (``scan_in[12]``)
-     - +12.7 ps (``scan_in[8]``)
-     - -8.8 / -12.7 ps
+     - +8.7 ps (``scan_in[12]``)
+     - +8.8 ps
+     - +13.9 ps (``scan_in[8]``)
+     - +12.7 ps
+     - -8.7 / -13.9 ps
    * - ``bs_in_*``
-     - +8.9 ps (``bs_in_data[58]``)
-     - +12.0 ps (``bs_in_data[47]``)
-     - -8.9 / -12.0 ps
+     - +8.8 ps (``bs_in_data[58]``)
+     - +8.9 ps
+     - +13.1 ps (``bs_in_data[47]``)
+     - +12.0 ps
+     - -8.8 / -13.1 ps
    * - ``syn_out_ready``
+     - +9.6 ps
      - +9.7 ps
+     - +26.9 ps
      - +25.7 ps
-     - -9.7 / -25.7 ps
+     - -9.6 / -26.9 ps
    * - ``coef_out_ready``
+     - +10.8 ps
      - +10.9 ps
+     - +29.0 ps
      - +27.6 ps
-     - -10.9 / -27.6 ps
+     - -10.8 / -29.0 ps
    * - ``ring_in_*``
-     - +11.8 ps (``ring_in_addr[5]``)
-     - +10.3 ps (``ring_in_node[5]``)
-     - -11.8 / -10.3 ps
+     - +10.8 ps (``ring_in_addr[5]``)
+     - +11.8 ps
+     - +9.4 ps (``ring_in_node[5]``)
+     - +10.3 ps
+     - -10.8 / -9.4 ps
    * - ``ring_node_id``
+     - +17.9 ps
      - +18.9 ps
+     - +19.2 ps
      - +20.2 ps
-     - -18.9 / -20.2 ps
+     - -17.9 / -19.2 ps
    * - ``scan_in[0]``
+     - +22.8 ps
      - +23.8 ps
+     - +23.4 ps
      - +24.3 ps
-     - -23.8 / -24.3 ps
+     - -22.8 / -23.4 ps
+
+These slacks count from the budgets' reference register, the one whose clock arrival lies nearest the mean at every corner. For ``core_clk`` the spare layouts chose other ones (850 MHz: ``u_frontend/stage1[0]$_DFF_P_/CLK`` in place of ``u_res/u_parse/u_run/g_slot[4].slot_suffix[9]$_DFF_P_/CLK``; 950 MHz: ``u_res/u_parse/s[115]$_SDFF_PP0_/CLK`` in place of ``u_seq/u_intra/left_mode[9][3]$_DFFE_PP_/CLK``), and for ``ring_clk`` the same ones (``u_ring/snap_ring[4]`` and ``u_ring/snap_ring[69]``). The timing models' own hold arcs at the inputs, which count from the clock pins, moved by 0.06 ps at most at 850 MHz and 0.31 ps at 950 MHz. On the 950 MHz grade the ``core_clk`` inputs gained up to 1.34 ps of hold slack, more than the 1 ps that a drop-in allows, so its release 1.2 is not a drop-in for 1.1 by the input hold figures, and a parent takes the values above.
 
 Since these margins are a few picoseconds, the parent should time the boundary paths flat once its own tree is built. The crossings between the two clocks are inside the block and carry their own bounds. None of them reaches a port.
 
@@ -223,3 +241,32 @@ Every flip-flop is a scan flip-flop on one of 22 chains, and no chain mixes cloc
 The chains are stitched by location after placement, so their order changes with every layout. The routed netlist in the hand-off views gives the order to take for test patterns.
 
 A test session sets ``scan_mode`` high first, so that the resets bypass their synchronizers, and then raises ``scan_en`` to shift; capture cycles run with ``scan_en`` low and ``scan_mode`` still high. To leave test, ``scan_en`` and then ``scan_mode`` go low, and both resets are applied as at power-up before any functional traffic, since the shifted state is not a state of the design.
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+From release 1.2 each grade carries spare cells: clusters of 16 RVT cells (inverters and buffers of two drives, NAND2, NOR2, NAND3, AOI21, OAI21, AOI22, OAI22, XOR2, XNOR2, a tie-high and a tie-low cell and a scan flip-flop) on a grid of about 15 um, every input on the cluster's own tie nets and every output open. They switch nothing and draw no clock, and the flip-flops are on no chain. The hand-off views list every spare in ``sagaing_cabac_spares.csv`` (instance, cell, origin, orientation, cluster), which the views check compares with the final DEF. The spares were added by an ECO on the release database that moved no released cell and rerouted no released net, so the abstract, the pins and the reserved tracks are those of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Release 1.2 against 1.1 (runs R31, R32)
+     - 850 MHz
+     - 950 MHz
+   * - spares, clusters
+     - 1,278 in 83 (run R31)
+     - 1,286 in 83 (run R32)
+   * - largest move of an input's hold at FF
+     - -0.98 ps (``ring_in_data[26]``)
+     - +1.34 ps (``coef_out_ready``, and 93 other ``core_clk`` inputs over 1 ps)
+   * - largest move of an output's clock-to-output delay (SS, TT, FF)
+     - +0.79 ps (``syn_out_data[62]``, SS)
+     - +0.61 ps (``coef_out_valid``, SS)
+   * - largest move of a clock's mean or extreme insertion delay
+     - +0.10 ps
+     - +0.04 ps
+
+At 850 MHz every move is within 1 ps, so release 1.2 drops into release 1.1's place. At 950 MHz the clock-to-output delays and insertion delays hold within 1 ps, but the hold slack of the ``core_clk`` inputs at FF grew by up to 1.34 ps, because the register that the port budgets count from changed (section Timing at the boundary). That is more margin, not less, but it is more than 1 ps, so the 950 MHz grade of 1.2 is not a drop-in for 1.1 by that measure, and the table of input hold in that section gives its figures. The per-mode constraints in the views name each layout's own reference register, which the flat timing with the routed netlist follows. Against the mean arrival nothing moved by more than 0.1 ps.
+
+A fix after tape-out is made as a metal-only ECO (Sagaing-CABAC block specification, section Spare cells and ECOs). The change comes as an RTL patch and a list of the spare pins to disconnect and connect. ``make metal-eco ECO=NAME`` applies it to the spare layout, synthesizes the patched RTL again for the proofs, and routes only the changed nets on M2 to M6. Sign-off then proves the changed netlist against the patched RTL, checks that no cell or base layer moved and that M7 to M9 and their vias are unchanged, and runs the routing, drc, lvs and timing checks on the result. A metal-only ECO leaves the abstract, the pins and the supply grid as they are, but the block's timing views, netlist and parasitics change with it, and the parent takes the new ones.

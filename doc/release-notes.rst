@@ -1,6 +1,96 @@
 Sagaing-CABAC release notes
 ===========================
 
+Release 1.2
+-----------
+
+Release 1.2 holds both grades of release 1.1 with spare cells, and the metal-only ECO flow that a fix after tape-out would use:
+
+- Each grade's release layout is rebuilt by the default build as before (its final DEF and GDS equal byte for byte those of clean builds at e51fcf3 and 91ba7fe, runs R27 and R28), and ``make spares`` then adds 83 clusters of 16 spare kinds into the sites of fillers and decaps, ties every spare input to its cluster's tie cells and routes only the tie nets (Sagaing-CABAC block specification, section Spare cells and ECOs). No released cell moves and no released net is rerouted.
+- ``make signoff`` and ``make signoff GRADE=950`` sign off the spare layouts with their spare configurations, whose ``[frozen]`` tables start from the release layouts. Run R31, ``make signoff RELEASE=1`` from a clean checkout of commit 8672ab9, ended with ``SIGNOFF PASS sagaing_cabac_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults``, and run R32, ``make signoff GRADE=950 RELEASE=1`` from a clean checkout of the same commit, with ``SIGNOFF PASS sagaing_cabac_950_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults``. In both every check of the project's own, the views check and the spare check passed, and the release layout under the spares was equal byte for byte to a clean build at the grade's release commit. A first try of both runs at commit 090e5f0 (run R30) passed at 850 MHz, but the 950 MHz grade's views check failed there, because the make file passed the spare layout's variables on to the build of the release's abstract; 8672ab9 mends that and changes nothing else.
+- ``make metal-eco ECO=NAME`` applies an RTL patch and a netlist change of spare pins to the spare layout, routes only the changed nets and proves the result against the patched RTL. Its dry run, revision 2 of the ID register on the 850 MHz grade, passed sign-off's ECO checks (run R29). It is not released: the released layouts read revision 1.
+- The hand-off views of the spare layouts add ``sagaing_cabac_spares.csv``, the map of every spare.
+- Releases 1.0 (commit e51fcf3, run R20) and 1.1 (commit 91ba7fe, run R25) are rebuilt by the default build of this release: ``make gds`` and ``make gds GRADE=950`` give their final DEF and GDS byte for byte (runs R31 and R32 compared them with clean builds at those commits), and ``make signoff SPARES=0``, with or without ``GRADE=950``, signs off a release layout alone with the grade's own configuration, as for release 1.1.
+
+Figures of 1.2 come from the release runs R31 and R32, those of 1.1 from runs R20 (with R24) and R25.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - 850 MHz, 1.2
+     - 850 MHz, 1.1
+     - 950 MHz, 1.2
+     - 950 MHz, 1.1
+   * - sign-off, release run
+     - PASS, 30 checks (R31)
+     - PASS (R20)
+     - PASS, 30 checks (R32)
+     - PASS (R25)
+   * - worst setup, func at SS / FF
+     - +32.8 / +198.1 ps
+     - +36.9 / +198.2 ps
+     - +14.4 / +165.5 ps
+     - +15.1 / +164.6 ps
+   * - worst hold at SS / FF, both modes
+     - +11.7 / +8.7 ps
+     - +15.9 / +8.8 ps
+     - +33.1 / +9.0 ps
+     - +33.1 / +9.0 ps
+   * - least hold at an input at FF
+     - +8.7 ps (``scan_in[12]``)
+     - +8.8 ps
+     - +9.4 ps (``ring_in_node[5]``)
+     - +10.3 ps
+   * - largest move against 1.1: input hold at FF, clock-to-output, insertion
+     - 0.98, 0.79, 0.10 ps
+     - 
+     - 1.34, 0.61, 0.04 ps
+     - 
+   * - spares, clusters, share of the placed cells
+     - 1,278, 83, 2.22%
+     - none
+     - 1,286, 83, 2.23%
+     - none
+   * - largest distance from a placed cell to a cluster
+     - 10.62 um
+     - 
+     - 10.55 um
+     - 
+   * - utilization of the die, final, with spares
+     - 55.27%
+     - 54.47%
+     - 55.33%
+     - 54.52%
+   * - power at SS on the workload, leakage
+     - 36.60 mW, 1.47 mW
+     - 36.60 mW, 1.47 mW
+     - 41.02 mW, 1.64 mW
+     - 41.01 mW, 1.64 mW
+   * - static IR drop at SS, VDD / VSS
+     - 1.32% / 1.23%
+     - 1.32% / 1.23%
+     - 1.12% / 1.14%
+     - 1.12% / 1.14%
+   * - SLVT share, clock skew
+     - 4.1%, 55.9 ps
+     - 4.2%, 55.9 ps
+     - 8.1%, 50.3 ps
+     - 8.3%, 50.3 ps
+   * - frozen: cells added; nets rerouted
+     - 1,278; 166 tie nets
+     - 
+     - 1,286; 166 tie nets
+     - 
+
+The 850 MHz grade of 1.2 drops into 1.1's place: each input's hold at FF, each output's clock-to-output delay and each clock's insertion delay are within 1 ps of 1.1's. The 950 MHz grade of 1.2 is not a drop-in for 1.1 by the inputs' hold at FF: the hold slack of the ``core_clk`` inputs grew, to more margin, by up to 1.34 ps, because the register that the port budgets count from changed. Its clock-to-output and insertion delays are within 1 ps, and the integration notes give the new input hold figures. Release 1.1's weaknesses stand, with these added:
+
+- The budgets' reference register follows arrivals that the spares' tie wires moved by fractions of a picosecond, which moved every input's setup and hold at SS by 4.1 ps at 850 MHz.
+- 13 and 11 clusters have no flip-flop, where released M2 wires crossed their rows, and 14 and 11 spares were left out where the router could not reach their pins.
+- The dry run's bench was not run, since the lock holds it at revision 1.
+- The first whole sign-off run of the 850 MHz spare configuration, which was to record its figures, was killed for memory after 21 passing checks, and two runs of the checks that give the figures recorded them instead (run R27). Run R31's record check passed against those rows.
+
 Release 1.1
 -----------
 

@@ -523,8 +523,10 @@ spare layout.
 
 Sign-off judges the spare layout with the configuration of the grade's name with ``_spares``, whose
 ``[frozen]`` table starts from the release's final DEF and keeps ports, placement, pins, pin order,
-the outline and the clock tree. The fillers and decaps that give way are its only exception. Every
-target of the grade holds for the spare layout.
+the outline and the clock tree. Its only exception is the spare flip-flops, which the check counts as
+added to the clock tree although their clock pins are tied. The check counts no filler or decap, so
+those that give way are counted by the spare check. Every target of the grade holds for the spare
+layout.
 
 Metal-only ECO
 ~~~~~~~~~~~~~~

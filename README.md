@@ -1,21 +1,53 @@
 # Sagaing-CABAC
 
-Sagaing-CABAC is the HEVC CABAC slice-data syntax decoder of one decode pipe of an 8K TV SoC. It takes slice segment data and in-band slice parameter words on a 64-bit stream, removes emulation prevention bytes, decodes one context-coded bin or up to four bypass bins a cycle, and parses the coding-tree, prediction, transform-tree, SAO and residual syntax of the Main and Main 10 profiles. Syntax leaves as 64-bit records and coefficients as 4x4 sub-blocks, eight 16-bit coefficients a beat. Picture size, error status and counters sit in a register ring node on its own 100 MHz clock. The block is flat, about 50,000 cells and nine fakeram7 SRAM macros, on ASAP7. It comes in two speed grades from the same RTL, outline and pins: 850 MHz, the first release, and 950 MHz.
+Sagaing-CABAC is the HEVC CABAC slice-data syntax decoder of one decode pipe of an 8K TV SoC. It takes slice segment data and in-band slice parameter words on a 64-bit stream, removes emulation prevention bytes, decodes one context-coded bin or up to four bypass bins a cycle, and parses the coding-tree, prediction, transform-tree, SAO and residual syntax of the Main and Main 10 profiles. Syntax leaves as 64-bit records and coefficients as 4x4 sub-blocks, eight 16-bit coefficients a beat. Picture size, error status and counters sit in a register ring node on its own 100 MHz clock. The block is flat, about 50,000 cells and nine fakeram7 SRAM macros, on ASAP7. It comes in two speed grades from the same RTL, outline and pins: 850 MHz, the first release, and 950 MHz. From release 1.2 each grade carries spare cells, added by an ECO on its signed-off layout, and a scripted metal-only ECO flow that has been run once.
 
 ![Routed layout](doc/layout.png)
 
 The routed design of run R20 (signal layers M1 to M7, the M8/M9 supply grid hidden): the input FIFO macro in the south-west, the column of four context snapshot banks on the south edge, the two above-row history macros in the north-east and the two coefficient FIFO macros in the south-east.
 
-**Status: release 1.1, both grades signed off.** Release 1.1 holds the 850 MHz release unchanged and adds the 950 MHz grade. Both build from one checkout: `make signoff` builds the 850 MHz grade in build/, `make signoff GRADE=950` the 950 MHz grade in build/950/. The commits named below are commits of this repository; no release tag is in it.
+**Status: release 1.2, both grades signed off with spare cells.** Release 1.2 is each grade's release layout with spare cells added by the spare ECO, which moves no released cell and reroutes no released net, and the metal-only ECO flow with its dry run. `make signoff` builds the 850 MHz release in build/, applies the spare ECO in build/spares/ and signs off the spare layout with signoff/sagaing_cabac_spares.toml; `make signoff GRADE=950` does the same in build/950/ and build/950/spares/. `make signoff SPARES=0` (with or without `GRADE=950`) signs off the release layout alone, as for release 1.1. The commits named below are commits of this repository; no release tag is in it.
 
-- 850 MHz: release 1.0 was signed off at commit e51fcf3 by run R20 (`make signoff RELEASE=1` from a clean checkout, SIGNOFF PASS, 29 passed, none open). The default build of later commits rebuilds it: at commit e510763 its final DEF and GDS were equal byte for byte to those rebuilt at e51fcf3, and `make signoff RELEASE=1` there gave SIGNOFF PASS with R20's figures; at b49291d the layout was again the same (run R24). A clean checkout of e51fcf3 itself now fails sign-off's lock check, which asks for the grade's limits file that the commit lacks.
-- 950 MHz: `make signoff GRADE=950 RELEASE=1` from a clean checkout of commit 91ba7fe gave SIGNOFF PASS (29 passed, none open) with every own check and the views check passing (run R25).
+- Release 1.2: both grades with spare cells, signed off at commit 8672ab9 from clean checkouts by run R31 (850 MHz, `make signoff RELEASE=1`, `SIGNOFF PASS sagaing_cabac_spares: 30 passed`) and run R32 (950 MHz, `make signoff GRADE=950 RELEASE=1`, `SIGNOFF PASS sagaing_cabac_950_spares: 30 passed`), with every own check, the views check and the spare check passing, and the metal-only ECO flow with its dry run (run R29). Each run's release layout under the spares was equal byte for byte to a clean build at e51fcf3 or 91ba7fe (`make compare-layouts`). In a first try at commit 090e5f0 (run R30) the 950 MHz grade's views check failed on a fault in the make file, which 8672ab9 mends; that commit changes nothing else.
+- Release 1.1: the 950 MHz grade was signed off at commit 91ba7fe (run R25, `make signoff GRADE=950 RELEASE=1` from a clean checkout, SIGNOFF PASS), with the 850 MHz release of 1.0 unchanged. Both release layouts are rebuilt by the default build of later commits: at this release's commits their final DEF and GDS were again equal byte for byte to those of clean builds at e51fcf3 and 91ba7fe (runs R27, R28).
+- Release 1.0: the 850 MHz grade, signed off at commit e51fcf3 by run R20 (`make signoff RELEASE=1` from a clean checkout, SIGNOFF PASS). A clean checkout of e51fcf3 itself now fails sign-off's lock check, which asks for limits files that the commit lacks; later commits rebuild its layout (runs R24, R27).
 
-The release notes (doc/release-notes.rst) list what each release holds. The RTL is frozen (commit eb2f5ea) and neither grade changes it. Figures below come from the runs named in each row. Run records are in [runs/](runs/runs.rst).
+The release notes (doc/release-notes.rst) list what each release holds. The RTL is frozen (commit eb2f5ea) and no release changes it. Figures below come from the runs named in each row. Run records are in [runs/](runs/runs.rst).
+
+Spare clusters of release 1.2 (each spare red, each cluster framed; drawn by `eco/spares/picture.py` from the GDS and DEF of runs R31 and R32):
+
+| 850 MHz | 950 MHz |
+|---|---|
+| ![Spare clusters, 850 MHz](doc/spares_850.png) | ![Spare clusters, 950 MHz](doc/spares_950.png) |
 
 ## Targets and results
 
-### 850 MHz
+### Release 1.2, both grades with spare cells
+
+Each figure of release 1.2 comes from the grade's release run (R31 at 850 MHz, R32 at 950 MHz) unless another run is named, beside release 1.1's (R20, R25). Every target of both grades holds for the spare layouts. The rows that spares can't move (throughput, die, outline, pins, bypass lanes) are in the tables of each grade below, which give release 1.1's figures.
+
+| Figure | Specification | 850 MHz, 1.2 | 850 MHz, 1.1 | 950 MHz, 1.2 | 950 MHz, 1.1 |
+|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS, every own check and the views check passing | PASS, 30 checks (R31) | PASS (R20) | PASS, 30 checks (R32) | PASS (R25) |
+| Worst setup, func SS / FF | met, with 5% OCV and the specification's uncertainty | +32.8 / +198.1 ps | +36.9 / +198.2 ps | +14.4 / +165.5 ps | +15.1 / +164.6 ps |
+| Worst hold at SS / FF, both modes | met | +11.7 / +8.7 ps | +15.9 / +8.8 ps | +33.1 / +9.0 ps | +33.1 / +9.0 ps |
+| Worst setup path at SS | | `coef_out_ready` into the output stage's clock gate | the same | the same | the same |
+| Least input hold at FF (integration notes) | | +8.7 ps (`scan_in[12]`) | +8.8 ps | +9.4 ps (`ring_in_node[5]`) | +10.3 ps |
+| Drop-in against 1.1 (input hold at FF, clock-to-output, insertion, within 1 ps) | | met, largest move 0.98 ps | | not met: the `core_clk` inputs' hold slack at FF grew (more margin) by up to 1.34 ps; the rest within 0.61 ps | |
+| Cells after synthesis (sign-off's count), placed and routed | about 50,000 | 50,734; 57,559 and 1,278 spares | 50,734; 57,559 | 50,709; 57,694 and 1,286 spares | 50,709; 57,694 |
+| Utilization at placement, and of the final die with spares | 52% at placement | 52.23%, 55.27% | 52.23% | 52.30%, 55.33% | 52.30% |
+| SLVT share | at most 35% | 4.1% (2,402 of 58,837 cells) | 4.2% | 8.1% (4,795 of 58,980 cells) | 8.3% |
+| Clock skew, every core_clk sink | at most 80 ps | 55.9 ps | 55.9 ps | 50.3 ps | 50.3 ps |
+| Power at SS on the workload, leakage | | 36.60 mW, 1.47 mW | 36.60 mW, 1.47 mW | 41.02 mW, 1.64 mW | 41.0 mW, 1.6 mW |
+| Static IR drop at SS, VDD / VSS | 3%, of which the block keeps 1.5% | 1.32% / 1.23% | 1.32% / 1.23% | 1.12% / 1.14% | 1.12% / 1.14% |
+| Audit: trunk, padding, reserved-track faults | 0, 0, 0 | 0, 0, 0 (228 trunk nets, 13,209 padded cells, 113,720 M7 shapes) | the same | 0, 0, 0 (224 trunk nets, 13,237 padded cells, 123,045 M7 shapes) | 0, 0, 0 |
+| Frozen: cells added, removed, resized, moved; nets rerouted | only spares added | 1,278, 0, 0, 0; 166 tie nets | | 1,286, 0, 0, 0; 166 tie nets | |
+| Spares: count, share, clusters | about 2% | 1,278, 2.22%, 83 | none | 1,286, 2.23%, 83 | none |
+| Largest distance from a placed cell to a cluster | about 10 um | 10.62 um | | 10.55 um | |
+
+The ECO's own targets are in the specification (Sagaing-CABAC block specification, section Spare cells and ECOs) and are measured by `make spare-check`.
+
+### 850 MHz, release 1.1
 
 Release 1.0's figures, from run R20 unless another run is named. Run R24 rebuilt the same layout at commit e510763 and read the same setup and hold per mode and corner, the same hold at each input at FF, cells, drop and skew.
 
@@ -36,7 +68,7 @@ Release 1.0's figures, from run R20 unless another run is named. Run R24 rebuilt
 | Reserved-track violations | zero | 0 of 113,720 M7 shapes on a reserved track or within the M7 spacing of one | R20 audit |
 | Bypass lanes | 4 planned, 2 to 4 accepted | 4; three also clear 1.25 (1.290) but come no nearer the planned size | R02 |
 
-### 950 MHz
+### 950 MHz, release 1.1
 
 The grade's targets are the specification's with the clock and what follows from it scaled (Sagaing-CABAC block specification, section Speed grade 950 MHz). Figures from run R25, the grade's sign-off from a clean checkout, unless another run is named; its layout is run R23's, byte for byte.
 
@@ -58,6 +90,11 @@ The grade's targets are the specification's with the clock and what follows from
 ## Closed and open
 
 Closed:
+- Spare cells (release 1.2): `make spares` adds 83 clusters of 16 RVT kinds (inverters and buffers of two drives, NAND2, NOR2, NAND3, AOI21, OAI21, AOI22, OAI22, XOR2, XNOR2, tie cells and an `SDFHx1` scan flip-flop) on a 15 um grid to the final layout of either grade, into the sites of fillers and decaps, with every input on the cluster's tie nets and every output open. Only the tie nets are routed, on M2 to M5, in a scratch session that holds every other net as fixed wiring, and their wiring is spliced into the DEF. 1,278 spares at 850 MHz and 1,286 at 950 MHz (2.2% of the placed cells), every placed cell within 10.62 um of a cluster, no released cell moved and no released net rerouted (runs R27, R28, and the release runs R31, R32). Each grade's spare configuration holds a `[frozen]` table against the release's final DEF. `make spare-check` measures the ECO's targets, and the views add the spare map, which the views check compares with the final DEF (seen to fail on a spare moved by one site and on a missing row).
+- Drop-in: `make port-comparison` compares each input's hold at FF, each output's clock-to-output delay, the timing models' input arcs and each clock's insertion delay with the release's (seen to fail on the other grade's views). At 850 MHz every move is within 1 ps. At 950 MHz the inputs' hold slack at FF grew, to more margin, by up to 1.34 ps, so the release notes say that its 1.2 is not a drop-in for 1.1 by that measure, and the integration notes give the new figures (runs R27, R28).
+- The metal-only ECO flow (`make metal-eco ECO=NAME`, either grade) and its dry run, revision 2 of the ID register on the 850 MHz grade with one spare NAND2 and one spare tie-high net (run R29): sign-off's frozen, structure, equiv, rtl, routing, lvs, parasitics, slack, corners, electrical and drc checks all passed, with drc seeds added until every window under a changed wire had been checked. The change touched 5 nets on M2 to M5 and their vias, no cell and nothing on M6 to M9, and proved equal to the patched RTL synthesized again. It is not released.
+- The four-state bench failures (run R26): both cases, and all twelve runs, fail from X because of one unreset register, `nxn` of the intra mode pipeline, whose two values both give `busy` = 0 after reset. Four-state rules make `issued < (nxn ? 4 : 1)` unknown, and the unknown enable is then held by an `if` while a clock gate passes it. That is X pessimism and optimism of the simulation, shown on a module of 70 lines, not a defect: with `nxn` given either value all twelve runs pass, and in silicon it powers up 0 or 1.
+- The plan review of release 1.2 (doc/design_review.rst, EP-01 to EP-05): each finding has its run or check.
 - The 950 MHz grade (release 1.1): the same RTL and bench with the grade's constraints (period, port budgets and one-period bounds chosen by grade in the one set of constraints), synthesized at its clock, laid out in build/950/ and signed off (runs R21 to R23 and R25). Two layout settings differ from the release's. The snapshot banks' stripes take via stacks along their whole length, which took the grade's drop from 1.47% to 1.12% of its 1.5% (run R22). The pins are placed from a table of the release's floorplan, because the pin placer had put 434 of them elsewhere on the grade's netlist (run R23). `make views GRADE=950` builds its views and compares its abstract with the release's pin for pin; the comparison found those 434 pins, and was also seen to fail on a single pin moved by one track (run R23).
 - The 850 MHz build did not move: the default build rebuilt at commits e510763 and b49291d gave a final DEF and GDS equal byte for byte to those rebuilt at the release commit e51fcf3 (`make compare-layouts`, seen to fail on two differing builds), and its sign-off at e510763 gave R20's figures (run R24).
 - The grade's review (doc/design_review.rst, SG-01 to SG-05): each finding has its run or check.
@@ -71,8 +108,8 @@ Closed:
 - The second review's four cases (doc/design_review.rst, DR-14 to DR-17), the error-path faults found by a search of OVERRUN and EARLY_PARAM cuts, the final 0x03 after two zero bytes, and `coef_out_ready` reaching the coefficient FIFO's walk: fixed or shown handled, with cases in tests/cases.
 - Power grid and supply feed: wide M9 straps, M8 straps over the macros and via stacks from the macros' M4 stripes (runs R15 and R16); sign-off feeds the supplies at rows of taps every 20 um, the feed that the integration notes ask of the parent.
 - Equivalence: `make equiv-rtl` proves the synthesized netlist equal to the RTL and `make equiv-layout` the placed netlist equal to the synthesized one, both in CI.
-- Hand-off (releases 1.0 and 1.1): `make views` builds the GDS, the LEF abstract with the reserved M7 tracks open, timing models for both modes at SS, TT and FF with each clock's insertion delay, per-mode SDC, netlists, SPEF, the audit report and the ring register map, and checks them. The audit's method is in doc/audit.rst, and the integration notes give the hold that each input needs from the parent, the supply feed and the block's share of the drop, the reserved tracks, the insertion delays and the reset and test sequences.
-- CI (model tests, bench with coverage and mutants, both equivalence proofs, the claim checkers and proofs, flow through global placement with the floorplan check, early sign-off, then the 950 MHz grade's synthesis, placement with the floorplan check and early sign-off) passed from clean clones at 91ba7fe (28 minutes, with the grade's steps one after another, beside a sign-off run), at b49291d (23 minutes, with them side by side, beside a sign-off run) and at 8978f1a (20 minutes on an otherwise idle machine). CI leaves out the grade's equivalence proofs, its bench on netlists and everything after placement, which the grade's full sign-off covers.
+- Hand-off (releases 1.0 to 1.2): `make views` builds the GDS, the LEF abstract with the reserved M7 tracks open, timing models for both modes at SS, TT and FF with each clock's insertion delay, per-mode SDC, netlists, SPEF, the audit report and the ring register map, and checks them. The audit's method is in doc/audit.rst, and the integration notes give the hold that each input needs from the parent, the supply feed and the block's share of the drop, the reserved tracks, the insertion delays and the reset and test sequences. The spare layouts' views add the spare map, and the integration notes give release 1.2's input hold beside 1.1's and how a metal-only ECO is made and signed off.
+- CI (model tests, bench with coverage and mutants, both equivalence proofs, the claim checkers and proofs, flow through global placement with the floorplan check, early sign-off, then the 950 MHz grade's synthesis, placement with the floorplan check and early sign-off) is unchanged in release 1.2. It passed on commit 8672ab9 in 21 minutes (`.ci/run` in a clean clone with an empty HOME). It leaves out the spare ECO, the metal-only ECO and their sign-off, which the release runs (R31, R32) and the dry run (R29) cover, as well as the grade's equivalence proofs, its bench on netlists and everything after placement.
 
 Open:
 - Nothing of the specification's targets in either grade. signoff/pending is empty.
@@ -85,7 +122,13 @@ Open:
   - The ECO stage repairs hold with the router's timer, which read up to 0.45 ps more hold at FF than sign-off on the same parasitics. Its 1 ps allowance is a measured figure, not a bound, and the final timing on sign-off's timer is what checks the margin.
   - The timing of record reads the kit's clock gate Liberty from a copy without the conditional fall arc, as sign-off does. Against the kit's file as it is, OpenROAD's timer reads hold at FF 31 ps lower.
   - Until run R18 the own skew check read a SPEF whose names OpenROAD could not find, so its skew figures before run R18 rested on pin loads alone.
-  - Under the team's simulator in four states from X (tools/README.rst), the bench fails at least two of its cases (the others were not run that way) where Verilator, which sign-off runs, passes them from random and all-ones starts: `last_suffix` gives bits 10:8 of `coef_out_info` (x of the block, 5:3) as 0 from beat 8 on, and `short` fails an assertion of `rtl/bs_window.sv`. With registers started at 0 both pass. We take this for the simulator's X handling and have not traced it.
+  - Under the team's simulator in four states from X (tools/README.rst), all twelve bench runs fail, while Verilator, which sign-off runs, passes them from random and all-ones starts. The cause is the unreset `nxn` of the intra mode pipeline (run R26), which is not a defect, but the bench can't run in four states from X until that register has a reset or `busy` is written so that it does not read `nxn` after reset. The RTL is frozen, so neither was done, and no metal-only ECO is needed.
+  - Release 1.2 at 950 MHz is not a drop-in for 1.1 by the inputs' hold at FF, whose slack grew, to more margin, by up to 1.34 ps. The port budgets count from the register nearest the mean clock arrival, and fractions of a picosecond of coupling from the tie wires changed that choice in both grades. At 850 MHz the same change moved every input's setup and hold at SS by 4.1 ps (within 1 ps at FF). The timing models, which count from the clock pins, moved by 0.31 ps at most. Why the new reference costs both setup and hold at SS was not traced.
+  - Sign-off's frozen check counts no filler or decap, and a name in `except` that matches no change fails it, so the spare configurations name only the spare flip-flops, which the check counts as added to the clock tree. The fillers and decaps that give way are counted by `make spare-check` (1,316 and 1,274).
+  - Where released M2 wires cross a cluster's rows, its flip-flop had no room (13 of 83 clusters at 850 MHz, 11 at 950 MHz), and spares whose pins the router could not reach were left out (14 and 11). Five of the 88 grid points lie over macros and have no cluster.
+  - The spare ECO routes tie nets on M2 to M5 and the metal-only ECO its nets on M2 to M6, so that M7's reserved tracks and the trunks stay as they are. A metal fix that needs a long wire across the die would have to route on M7 between the reserved tracks, which the flow does not do.
+  - The first whole sign-off run of the 850 MHz spare configuration was killed for memory after 21 passing checks, so its figures were recorded by two runs of the checks that give them (run R27); run R31's record check passed against those rows.
+  - The dry run's bench was not run: the lock holds the bench at revision 1, and its register case would fail on the patched RTL. Sign-off's equiv and rtl checks prove the changed netlist against the patched RTL instead.
   - Where OVERRUN or EARLY_PARAM strikes inside a bypass run, the block can end the segment up to three bins away from the model, which checks bin by bin.
   - The standard's constraints that the interface's Parameter checks list as not checked are outside the contract, and neither the block nor the bench tries them.
   - After a failure of the parameter words the block puts an earlier CTU address into the ERROR record, where the interface leaves the field undefined.
@@ -101,13 +144,15 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 |---|---|
 | `make test` | the CI run: model tests, synthesis, the bench with coverage and mutants through sign-off beside the proof of the synthesized netlist against the RTL, the claim checkers and proofs, the flow through global placement with the floorplan check, the proof of the placed netlist against the synthesized one, and the early sign-off on the placed DEF, then the 950 MHz grade's synthesis, placement with the floorplan check and early sign-off in build/950/ |
 | `make equiv-layout`, `make equiv-rtl` | equivalence of the placed netlist to the synthesized one, and of the synthesized netlist to the RTL (both in CI); `make equiv` runs both |
-| `make signoff` | a clean rebuild to GDS with the ECO stage, the whole sign-off run, the project's own checks and the hand-off views; `make signoff RELEASE=1` runs sign-off under its release bars, where only SIGNOFF PASS passes; `make signoff GRADE=950 RELEASE=1` does the same for the 950 MHz grade |
+| `make signoff` | a clean rebuild to GDS with the ECO stage, the spare ECO, the whole sign-off run of the spare layout, the project's own checks on it, the hand-off views and the spare check; `make signoff RELEASE=1` runs sign-off under its release bars, where only SIGNOFF PASS passes; `make signoff GRADE=950 RELEASE=1` does the same for the 950 MHz grade; `SPARES=0` signs off the release layout alone |
 | `make place picture` | synthesis, floorplan, power grid, scan, placement and a picture |
 | `make route eco route-timing audit gds` | clock trees, routing, the ECO stage, extraction, the timing of record (each mode at SS and FF, with the worst paths in build/reports/final_paths.rst and the hold at each input), the manufacturability audit, the GDS |
 | `make scan-sim reset-sim own-checks` | the project's own checks |
 | `make claims` | the claim checkers over every bench run, and the proofs of the same claims (in CI) |
 | `make ir-taps` | the power and IR checks alone with the supplies fed at rows of taps every 10, 20 and 40 um (`TAP_PITCHES`), on the routed layout |
 | `make views` | the hand-off views of the grade in build/views/ or build/950/views/ (GDS, LEF abstract, timing models for both modes at SS, TT and FF with the clocks' insertion delays, SDC, netlists, SPEF, the audit report and the ring register map) and their check; the specification's Hand-off views section describes them; with `GRADE=950` the check also compares the grade's abstract with the release's pin for pin, building the release's first where it is missing |
+| `make spares`, `make spare-check`, `make port-comparison` | the spare ECO on the grade's final layout in build/spares/ (or build/950/spares/) with its extraction, timing of record, GDS and picture; the ECO's own targets; each port's timing against the release's |
+| `make metal-eco ECO=NAME` | a metal-only ECO from eco/NAME/ on the grade's spare layout, in build/metal/NAME/; sign-off with `signoff run signoff/sagaing_cabac_metal_eco.toml -D eco=NAME --only ...` (the specification's Spare cells and ECOs section lists the checks) |
 | `make compare-layouts OTHER=DIR` | compares the final DEF and GDS with those of another build folder byte for byte, the GDS's dates aside |
 | `python3 model/gen_cases.py` | regenerates the bench cases in tests/cases/ |
 | `python3 model/workload.py`, `python3 model/x265_check.py` | regenerate the workload and check the model on x265 streams (need Debian's x265) |
@@ -116,12 +161,12 @@ The design is flat, so flat timing across a hierarchy is not needed.
 
 ## Documents
 
-- [doc/spec.rst](doc/spec.rst): the block specification, with the floorplan, clocking, throughput budget, derived budgets and the 950 MHz grade
+- [doc/spec.rst](doc/spec.rst): the block specification, with the floorplan, clocking, throughput budget, derived budgets, the 950 MHz grade, and the spare cells and ECOs
 - [doc/interface.rst](doc/interface.rst): ports, parameter words, records, coefficient beats, ring registers, resets
 - [doc/microarchitecture.rst](doc/microarchitecture.rst): units, the core loop and unit ports
 - [doc/integration.rst](doc/integration.rst): what chip integration needs to place, feed, clock, time and test the block
 - [doc/audit.rst](doc/audit.rst): how the manufacturability audit is done, with both grades' counts
-- [doc/release-notes.rst](doc/release-notes.rst): releases 1.1 and 1.0, their contents, figures, weaknesses and the checks not run
-- [doc/design_review.rst](doc/design_review.rst): the review tables of the plan and of the 950 MHz grade
+- [doc/release-notes.rst](doc/release-notes.rst): releases 1.2, 1.1 and 1.0, their contents, figures, weaknesses and the checks not run
+- [doc/design_review.rst](doc/design_review.rst): the review tables of the plan, of the 950 MHz grade and of the spare cells and ECOs
 - [tests/cases/README.rst](tests/cases/README.rst): the bench cases and the workload
 - [runs/runs.rst](runs/runs.rst): the table of runs, with a record of each
