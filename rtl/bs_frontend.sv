@@ -17,6 +17,7 @@ module bs_frontend
   output logic        param_valid,
   input  logic        param_ready,
   output logic [63:0] param_data,
+  output logic        data_start,        // the segment's first data word went to the window
 
   output logic [31:0] win_bits,
   output logic        win_valid,
@@ -294,6 +295,14 @@ module bs_frontend
       state <= ST_PARAM;
     else if (state == ST_PARAM && merge)
       state <= ST_SEGMENT;
+  end
+
+  // No parameter word is offered after this, so the intake must be complete.
+  always_ff @(posedge clk) begin
+    if (reset)
+      data_start <= 1'b0;
+    else
+      data_start <= state == ST_PARAM && merge;
   end
 
   // A parameter word at the head while the window still waits for its last

@@ -447,10 +447,13 @@ module ring_node
       snap_ack <= snap_req_core && (snap_ack || snap_take);
   end
 
+  // The held copy has no reset and its gate stays shut in reset: the ring
+  // half can still load it while its synchronized acknowledge falls, so it
+  // must keep the capture that the acknowledge announced.
   clock_gate u_snap_held_gate (
     .clk         (core_clk),
     .enable      (snap_take),
-    .reset       (core_reset),
+    .reset       (1'b0),
     .test_enable (test_enable),
     .gated_clk   (snap_held_clk)
   );

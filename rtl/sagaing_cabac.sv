@@ -58,6 +58,7 @@ module sagaing_cabac
   logic        param_valid;
   logic        param_ready;
   logic [63:0] param_data;
+  logic        data_start;
   logic [31:0] win_bits;
   logic        win_valid;
   logic [2:0]  win_phase;
@@ -168,6 +169,7 @@ module sagaing_cabac
     .param_valid  (param_valid),
     .param_ready  (param_ready),
     .param_data   (param_data),
+    .data_start   (data_start),
     .win_bits     (win_bits),
     .win_valid    (win_valid),
     .win_phase    (win_phase),
@@ -241,6 +243,7 @@ module sagaing_cabac
     .param_valid         (param_valid),
     .param_data          (param_data),
     .param_ready         (param_ready),
+    .data_start          (data_start),
     .early_param         (early_param),
     .overrun             (overrun),
     .seg_drop            (seg_drop),

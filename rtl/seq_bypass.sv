@@ -37,7 +37,7 @@ module seq_bypass #(
   output logic [16:0] mvd_abs0,
   output logic [16:0] mvd_abs1,
   output logic [1:0]  mvd_sign,
-  output logic [1:0]  mvd_range,          // a component lies outside -2^15 to 2^15 - 1
+  output logic        mvd_range,          // the component whose sign was decoded lies outside -2^15 to 2^15 - 1
   output logic [6:0]  qpd_value,          // CuQpDeltaVal
   output logic        qpd_range           // CuQpDeltaVal outside its range
 );
@@ -553,10 +553,26 @@ module seq_bypass #(
     mvd_sign <= sign;
   end
 
-  // Range of each component, one cycle after its bins, from registers only
+  // Range of a component, flagged with its sign bin so that the sequencer
+  // stops before the next operation. Both outcomes come from registers and
+  // the sign bin picks one. A component without a suffix is 1 and in range.
+  logic [16:0] mvd_magnitude;
+  logic        mvd_big_now;
+  logic        mvd_over_positive;
+  logic        mvd_over_negative;
+
+  assign mvd_magnitude = fresh ? 17'd1 : component[0] ? mvd_abs1 : mvd_abs0;
+  assign mvd_big_now = !fresh && (component[0] ? mvd_big[1] : mvd_big[0]);
+  assign mvd_over_positive = mvd_big_now || mvd_magnitude > 17'd32767;
+  assign mvd_over_negative = mvd_big_now || mvd_magnitude > 17'd32768;
+
   always_ff @(posedge clk) begin
-    mvd_range[0] <= mvd_big[0] || mvd_abs0 > (mvd_sign[0] ? 17'd32768 : 17'd32767);
-    mvd_range[1] <= mvd_big[1] || mvd_abs1 > (mvd_sign[1] ? 17'd32768 : 17'd32767);
+    if (reset) begin
+      mvd_range <= 1'b0;
+    end else begin
+      mvd_range <= step && kind == K_MVD && field == F_SIGN
+                && (lane_bins[0] ? mvd_over_negative : mvd_over_positive);
+    end
   end
 
 endmodule

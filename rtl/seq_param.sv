@@ -11,6 +11,7 @@ module seq_param
   input  logic        param_valid,
   input  logic [63:0] param_data,
   output logic        param_ready,
+  input  logic        data_start,        // a data word came, so no parameter word follows
   output logic        complete,
   output logic        error,
   output logic        skipped,
@@ -182,6 +183,10 @@ module seq_param
       complete <= 1'b0;
       error <= 1'b0;
       skipped <= 1'b0;
+      if (enable && data_start && expect_kind != EXPECT_SLICE) begin
+        expect_kind <= EXPECT_SLICE;
+        error <= 1'b1;
+      end
       if (take) begin
         case (expect_kind)
           EXPECT_SLICE: begin

@@ -12,6 +12,7 @@ module syntax_seq
   input  logic        param_valid,
   input  logic [63:0] param_data,
   output logic        param_ready,
+  input  logic        data_start,
   input  logic        early_param,
   input  logic        overrun,
   output logic        seg_drop,
@@ -329,6 +330,7 @@ module syntax_seq
     .param_valid         (param_valid),
     .param_data          (param_data),
     .param_ready         (param_ready),
+    .data_start          (data_start),
     .complete            (param_complete),
     .error               (param_error),
     .skipped             (param_skipped),
@@ -573,7 +575,7 @@ module syntax_seq
   logic [16:0] mvd_abs0;
   logic [16:0] mvd_abs1;
   logic [1:0]  mvd_sign;
-  logic [1:0]  mvd_out;
+  logic        mvd_out;
   logic [6:0]  qpd_value;
   logic        qpd_out;
   logic [6:0]  qp_limit;
@@ -1070,6 +1072,7 @@ module syntax_seq
   // TRANSFORM TREE OF THE CODING UNIT
   logic [4:0] tt_present;    // split_transform_flag is coded at each depth
   logic [4:0] tt_inferred;   // and inferred to 1
+  logic [2:0] tt_floor;      // first depth below 0 whose split is not inferred
 
   always_comb begin
     logic       intra_split;
@@ -1085,16 +1088,28 @@ module syntax_seq
                    && !(intra_split && d == 0) && ctrl.nlog2 > 3'(d);
       tt_inferred[d] = size > log2_max_tb || (d == 0 && (intra_split || inter_split));
     end
+    tt_floor = 3'd4;
+    for (int d = 4; d >= 1; d--) begin
+      if (!tt_inferred[d]) begin
+        tt_floor = 3'(d);
+      end
+    end
   end
 
   // The transform tree starts at least two steps after the step that decides
   // the partitioning, so the steps and the candidates take registered copies.
   logic [4:0] tt_split_coded;
   logic [4:0] tt_split_inferred;
+  logic [2:0] floor_depth;
+  logic       floor_coded;
+  logic [7:0] floor_ctx;
 
   always_ff @(posedge clk) begin
     tt_split_coded <= tt_present;
     tt_split_inferred <= tt_inferred;
+    floor_depth <= tt_floor;
+    floor_coded <= tt_present[tt_floor];
+    floor_ctx <= tt_present[tt_floor] ? 8'(CTX_SPLIT_TRANSFORM) + 8'd5 - 8'(log2_max_tb) : 8'(CTX_CBF_LUMA);
   end
 
   // CHROMA FLAGS OF THE CURRENT TU
@@ -1334,6 +1349,21 @@ module syntax_seq
       s.c.st = S_CBF_CB;
     end else if (chroma_size && cr_above) begin
       s.c.st = S_CBF_CR;
+    end else if (s.c.tsplit) begin
+      // A node below depth 0 without chroma flags whose split is inferred
+      // codes nothing, and neither do its first descendants down to the
+      // largest transform size, so the step goes straight to that node.
+      for (int d = 1; d <= 4; d++) begin
+        if ((depth_sel & 5'((5'd1 << d) - 5'd1)) != 5'd0) begin
+          s.c.cb[d] = 1'b0;
+          s.c.cr[d] = 1'b0;
+          s.c.tpath[2 * d - 1 -: 2] = 2'd0;
+        end
+      end
+      s.c.tsplit = 1'b0;
+      s.c.tdepth = floor_depth;
+      s.c.tlog2 = log2_max_tb;
+      s.c.st = floor_coded ? S_SPLIT_TF : S_CBF_LUMA;
     end else begin
       s.c.st = S_CBF_LUMA;
     end
@@ -2123,12 +2153,14 @@ module syntax_seq
   // Child node of the transform tree and the leaf of the current node, after
   // the chroma flags of this depth; cb_now and cr_now are those flags.
   logic       child_split;     // split_transform_flag is coded in the child node
+  logic       child_inferred;  // or inferred to 1
   logic [7:0] ctx_child_split;
   logic [7:0] ctx_child_chroma;
   logic [7:0] ctx_chroma_here;   // chroma flag of the current node
 
   always_comb begin
     child_split = 1'b0;
+    child_inferred = 1'b0;
     ctx_child_chroma = '0;
     ctx_chroma_here = '0;
     ctx_child_split = '0;
@@ -2136,6 +2168,7 @@ module syntax_seq
       ctx_chroma_here = ctx_chroma_here | ({8{tdepth_hot[d]}} & 8'(CTX_CBF_CHROMA + d));
       if (d < 4) begin
         child_split = child_split || (tdepth_hot[d] && tt_split_coded[d + 1]);
+        child_inferred = child_inferred || (tdepth_hot[d] && tt_split_inferred[d + 1]);
         ctx_child_chroma = ctx_child_chroma | ({8{tdepth_hot[d]}} & 8'(CTX_CBF_CHROMA + d + 1));
       end
     end
@@ -2150,6 +2183,9 @@ module syntax_seq
     end
     if (!tsize_hot[2] && !tsize_hot[3] && (cb_now || cr_now)) begin
       return ctx_child_chroma;
+    end
+    if (child_inferred) begin
+      return floor_ctx;
     end
     return 8'(CTX_CBF_LUMA);
   endfunction
@@ -2179,6 +2215,8 @@ module syntax_seq
         succ_ctx = succ_split_ctx[e];
       end else if (node_large[e] && (ctrl.cb[e - 1] || ctrl.cr[e - 1])) begin
         succ_ctx = 8'(CTX_CBF_CHROMA) + 8'(e);
+      end else if (tt_split_inferred[e]) begin
+        succ_ctx = floor_ctx;
       end else begin
         succ_ctx = 8'(CTX_CBF_LUMA);
       end
@@ -2737,7 +2775,6 @@ module syntax_seq
   logic        bin_q;
   logic        rbin_q;
   logic [9:0]  raw_q;
-  logic [2:0]  merge_idx_value;
   logic [1:0][3:0] ref_value;
   logic [1:0]  mvp_value;
   logic [1:0][1:0][15:0] mvd_value;
@@ -2758,18 +2795,17 @@ module syntax_seq
   logic [1:0][3:0] ref_now;
   logic [1:0]  mvp_now;
   logic [1:0][1:0][15:0] mvd_now;
-  logic        mvd_range;
 
   always_comb begin
     logic [16:0] magnitude;
     logic [16:0] acc;
     magnitude = '0;
     acc = '0;
-    merge_idx_now = merge_idx_value;
+    // merge_idx is decoded in the step that ends its PU, and is 0 where it is not coded
+    merge_idx_now = 3'd0;
     ref_now = ref_value;
     mvp_now = mvp_value;
     mvd_now = mvd_value;
-    mvd_range = 1'b0;
     if (events.merge_bin) begin
       merge_idx_now = {2'd0, bin_q};
     end
@@ -2793,9 +2829,6 @@ module syntax_seq
         end else begin
           magnitude = acc;
         end
-        if (events.g1[k] && mvd_out[k]) begin
-          mvd_range = 1'b1;
-        end
         mvd_now[events.list][k] = events.g0[k] && mvd_sign[k] ? 16'(17'd0 - magnitude) : magnitude[15:0];
       end
     end
@@ -2803,11 +2836,9 @@ module syntax_seq
 
   always_ff @(posedge clk) begin
     if (events.pu_begin) begin
-      merge_idx_value <= 3'd0;
       ref_value <= '0;
       mvp_value <= 2'd0;
     end else begin
-      merge_idx_value <= merge_idx_now;
       ref_value <= ref_now;
       mvp_value <= mvp_now;
     end
@@ -2856,7 +2887,7 @@ module syntax_seq
     end
   end
 
-  assign range_error = mvd_range || qp_range;
+  assign range_error = mvd_out || qp_range;
 
   // INTRA MODE UPDATES
   assign intra_cu_start = events.cu_header && ctrl.intra && !ctrl.pcm;
