@@ -843,15 +843,78 @@ module sagaing_cabac_tb;
     return segment_picture[s];
   endfunction
 
-  task automatic core_reset_in_traffic(input int at_percent, input bit stall_outputs);
+  // SNAPSHOT ACROSS A CORE RESET
+  // A SNAPSHOT write is followed by a core reset that meets the snapshot's crossing. The counters must then
+  // hold the snapshot before the write, or a whole snapshot that the core took before its reset.
+  localparam string SNAPSHOT_RACE_CASE = "resolution";  // decodes through both core resets
+  localparam int    RACE_DELAYS = 9;
+  localparam string COUNTER_NAMES [0:COUNTERS-1] = '{"BIN_COUNT", "BUSY_COUNT", "BUBBLE_COUNT", "SEGMENT_COUNT", "CTU_COUNT"};
+
+  function automatic int first_counted_record();
+    return (core_resets > 0) ? segment_syntax[restart_segment] : 0;
+  endfunction
+
+  // The reset input falls 1 to 9 core cycles after the write's answer reaches the testbench. Wherever the two
+  // clocks stand, the core has then taken the snapshot and the ring half has not loaded it yet.
+  function automatic int race_delay(input int reset_index);
+    return (7 * seed + 5 * reset_index) % RACE_DELAYS;
+  endfunction
+
+  task automatic check_snapshot_across_reset(input logic [31:0] previous [0:COUNTERS-1], input int ended, input int ctus,
+                                             input longint lead);
+    logic [31:0] latest [0:COUNTERS-1];
+    string values;
+    bit kept;
+    bit fallen;
+    u_ring.poll(REG_STATUS, 32'(1 << STATUS_SNAPSHOT), 0, 20, "the snapshot to be dropped or taken in the core reset");
+    for (int i = 0; i < COUNTERS; i++)
+      u_ring.read(REG_BIN_COUNT + 8'(i), latest[i]);
+    kept = 1;
+    fallen = 0;
+    values = "";
+    for (int i = 0; i < COUNTERS; i++) begin
+      kept &= latest[i] == previous[i];
+      fallen |= latest[i] < previous[i];
+      values = {values, (i > 0) ? ", " : "", $sformatf("%s %0d (previous %0d)", COUNTER_NAMES[i], latest[i], previous[i])};
+    end
+    $display("counters after a SNAPSHOT write answered %0d core cycles before the core reset: %s", lead, values);
+    if (kept)
+      return;
+    if (fallen)
+      fail($sformatf("a SNAPSHOT write answered %0d core cycles before a core reset left counters below the previous snapshot: %s",
+                     lead, values));
+    else if (latest[3] < 32'(ended) || latest[4] < 32'(ctus))
+      fail($sformatf("a SNAPSHOT write answered %0d core cycles before a core reset gives SEGMENT_COUNT %0d and CTU_COUNT %0d, below the %0d segments and %0d CTUs out at the write",
+                     lead, latest[3], latest[4], ended, ctus));
+    else if (latest[2] > latest[1] || latest[0] < latest[1] - latest[2] || latest[0] > 4 * (latest[1] - latest[2]))
+      fail($sformatf("a SNAPSHOT write answered %0d core cycles before a core reset gives counters from more than one capture: %s",
+                     lead, values));
+  endtask
+
+  task automatic core_reset_in_traffic(input int at_percent, input bit stall_outputs, input bit snapshot_race);
     int d;
     int c;
     int p;
     int x;
     int detour_end;
     longint asserted_cycle;
+    logic [31:0] previous [0:COUNTERS-1];
+    int ended;
+    int ctus;
+    longint answered_cycle;
     while (syntax_matched < records * at_percent / 100)
       @(posedge core_clk);
+
+    // First snapshot while the stream decodes
+    if (snapshot_race) begin
+      u_ring.acquire();
+      take_snapshot();
+      u_ring.release_ring();
+      previous = '{count_bins, count_busy, count_bubbles, count_segments, count_ctus};
+      if (count_bins == 0 || count_busy == 0 || count_ctus == 0)
+        fail($sformatf("BIN_COUNT %0d, BUSY_COUNT %0d or CTU_COUNT %0d reads 0 before the core reset, so a snapshot lost in it is not seen",
+                       count_bins, count_busy, count_ctus));
+    end
 
     // Where a later picture has a size of its own, the reset comes after its ring write and before the
     // current picture's outputs are all out.
@@ -867,6 +930,16 @@ module sagaing_cabac_tb;
       hold_outputs = 1;
       repeat (1500) @(posedge core_clk);
     end
+
+    // A second snapshot asked for just before the reset, so that the reset meets its crossing
+    if (snapshot_race) begin
+      u_ring.acquire();
+      ended = count_records(first_counted_record(), syntax_matched, 1);
+      ctus = count_records(first_counted_record(), syntax_matched, 0);
+      u_ring.write(REG_SNAPSHOT, 32'h1);
+      answered_cycle = core_cycle;
+      repeat (race_delay(core_resets)) @(posedge core_clk);
+    end
     @(posedge core_clk);
     #(core_period * 0.1 * (1 + (seed + at_percent) % 8));
     core_rst_n = 0;
@@ -874,9 +947,12 @@ module sagaing_cabac_tb;
     $display("core reset at record %0d, beat %0d, stimulus line %0d, in picture %0d with the size of picture %0d written",
              syntax_matched, coef_matched, source_line, c, picture_allowed);
 
-    u_ring.acquire();
+    if (!snapshot_race)
+      u_ring.acquire();
     u_ring.poll(REG_STATUS, 32'(1 << STATUS_CORE_RESET), 32'(1 << STATUS_CORE_RESET), 40, "STATUS to show the core in reset");
     u_ring.write(REG_SNAPSHOT, 32'h1);
+    if (snapshot_race)
+      check_snapshot_across_reset(previous, ended, ctus, asserted_cycle - answered_cycle);
     while (core_cycle - asserted_cycle < 200)
       @(posedge core_clk);
 
@@ -1191,8 +1267,8 @@ module sagaing_cabac_tb;
       picture_writer();
       error_gates();
       if (reset_kind == "core") begin
-        core_reset_in_traffic(reset_percent, 1);
-        core_reset_in_traffic(60, 0);
+        core_reset_in_traffic(reset_percent, 1, case_name == SNAPSHOT_RACE_CASE);
+        core_reset_in_traffic(60, 0, case_name == SNAPSHOT_RACE_CASE);
       end
       if (reset_kind == "ring")
         ring_reset_in_traffic(40);

@@ -41,6 +41,7 @@ package tb_pkg;
   localparam logic [7:0] REG_BUBBLE_COUNT  = 8'h0A;
   localparam logic [7:0] REG_SEGMENT_COUNT = 8'h0B;
   localparam logic [7:0] REG_CTU_COUNT     = 8'h0C;
+  localparam int COUNTERS = 5;  // BIN_COUNT to CTU_COUNT
 
   localparam logic [31:0] NODE_INFO_BASE = 32'h26500100;
   localparam logic [31:0] RESET_PIC_WIDTH  = 32'd7680;
