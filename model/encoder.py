@@ -117,20 +117,24 @@ class Generator:
     against the other. knobs override DEFAULT_KNOBS; last_targets forces last
     positions (log2 size, chroma, x, y) and range_error_block plants a level
     beyond 16 bits in the given block, in its sub-block of scan index
-    range_error_sub_block where that is given.
+    range_error_sub_block where that is given. mvd_range_error, given as
+    (inter_pred_idc, list, component, value, partIdx), plants an MVD component
+    outside 16 bits in the first prediction unit of that partIdx that can
+    take the prediction direction.
     """
 
     def __init__(self, seed, knobs=None):
         self.rng = random.Random(seed)
         self.knobs = dict(DEFAULT_KNOBS)
         if knobs:
-            extra = {"last_targets", "range_error_block", "range_error_sub_block", "pcm_sizes"}
+            extra = {"last_targets", "range_error_block", "range_error_sub_block", "pcm_sizes", "mvd_range_error"}
             unknown = set(knobs) - set(DEFAULT_KNOBS) - extra
             if unknown:
                 raise ValueError(f"unknown knobs {sorted(unknown)}")
             self.knobs.update(knobs)
         self.last_targets = list(self.knobs.get("last_targets", []))
         self.block_count = 0
+        self.mvd_error = self.knobs.get("mvd_range_error")
 
     def chance(self, name):
         return self.rng.random() < self.knobs[name]
@@ -506,12 +510,28 @@ class Generator:
         self.records.append(params.rec_intra(prev, mpm_idx, rem, chroma_syntax))
 
     # PREDICTION UNIT
+    def planted_mvd(self, part_idx, width, height, skip):
+        """The planted MVD error, when this prediction unit takes it."""
+        if self.mvd_error is None or skip:
+            return None
+        direction, list_idx, _, _, target_part = self.mvd_error
+        if part_idx != target_part:
+            return None
+        if direction != PRED_L0 and self.slice.slice_type != SLICE_B:
+            return None
+        if direction == PRED_BI and (width + height == 12 or (list_idx == 1 and self.slice.mvd_l1_zero_flag)):
+            return None
+        planted = self.mvd_error
+        self.mvd_error = None
+        return planted
+
     def prediction_unit(self, part_idx, width, height, skip):
         coder = self.coder
         slice_params = self.slice
+        planted = self.planted_mvd(part_idx, width, height, skip)
         merge_flag = 1
         if not skip:
-            merge_flag = int(self.chance("merge"))
+            merge_flag = 0 if planted else int(self.chance("merge"))
             coder.decision(CTX_MERGE_FLAG, merge_flag)
         merge_idx = 0
         direction = PRED_L0
@@ -530,10 +550,10 @@ class Generator:
         else:
             if slice_params.slice_type == SLICE_B:
                 if width + height == 12:
-                    direction = self.rng.choice((PRED_L0, PRED_L1))
+                    direction = planted[0] if planted else self.rng.choice((PRED_L0, PRED_L1))
                     coder.decision(CTX_INTER_PRED + 4, direction)
                 else:
-                    direction = self.rng.choice((PRED_L0, PRED_L1, PRED_BI))
+                    direction = planted[0] if planted else self.rng.choice((PRED_L0, PRED_L1, PRED_BI))
                     coder.decision(CTX_INTER_PRED + self.cu_depth, int(direction == PRED_BI))
                     if direction != PRED_BI:
                         coder.decision(CTX_INTER_PRED + 4, direction)
@@ -547,6 +567,8 @@ class Generator:
                     self.encode_ref_idx(ref_idx[list_idx], largest)
                 if not (list_idx == 1 and slice_params.mvd_l1_zero_flag and direction == PRED_BI):
                     mvd = [self.mvd_component(), self.mvd_component()]
+                    if planted and planted[1] == list_idx:
+                        mvd[planted[2]] = planted[3]
                     self.encode_mvd(mvd)
                     mvds.append((list_idx, mvd))
                 mvp[list_idx] = self.rng.randrange(2)

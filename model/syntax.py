@@ -466,6 +466,8 @@ class SegmentDecoder:
                     merge_idx = 1
                     while merge_idx < slice_params.max_num_merge_cand - 1 and engine.bypass():
                         merge_idx += 1
+            else:
+                self.coverage["merge_single_skip" if skip else "merge_single"] += 1
             self.coverage[f"merge_idx{merge_idx}"] += 1
         else:
             if slice_params.slice_type == SLICE_B:
@@ -520,6 +522,7 @@ class SegmentDecoder:
                 if engine.bypass():
                     value = -value
             if not -(1 << 15) <= value < (1 << 15):
+                self.coverage[f"mvd_range{component}"] += 1
                 raise DecodeError(ERR_RANGE, f"MVD {value} outside 16 bits")
             if abs(value) >= 1 << 14:
                 self.coverage["mvd_large"] += 1
@@ -548,6 +551,9 @@ class SegmentDecoder:
             split = int(log2_size > sequence.log2_max_tb or (self.intra_split and depth == 0) or inter_split)
             if inter_split:
                 self.coverage["inter_split"] += 1
+            if log2_size > sequence.log2_max_tb and depth > 0:
+                self.coverage[f"max_tb_split_{'intra' if cu['intra'] else 'inter'}{depth}"] += 1
+                self.coverage[f"max_tb_split_parent_chroma{int(bool(parent_cb or parent_cr))}"] += 1
         cbf_cb = cbf_cr = 0
         if log2_size > 2:
             if depth == 0 or parent_cb:

@@ -430,6 +430,60 @@ def test_corrupted_level_range():
     assert result.beats != segment.beats
 
 
+def inter_picture(planted):
+    sequence = params.SequenceParams(log2_min_cb=3, log2_min_tb=2, log2_max_tb=4, max_depth_inter=1)
+    slice_params = params.SliceParams(slice_type=params.SLICE_B, slice_qp=30, num_ref_idx_l0_active_minus1=1,
+                                      num_ref_idx_l1_active_minus1=1)
+    spec = encoder.PictureSpec(64, 64, 4, sequence, [encoder.SegmentSpec(0, 16, 0, slice_params)])
+    return encoder.Generator(15, dict(mvd_range_error=planted, skip=0.1, intra=0.05)).picture(spec)[0]
+
+
+# The limits 32767 and -32768 decode, one step beyond them is RANGE, and the unit's PU and MVD records are not sent
+@pytest.mark.parametrize("planted, cause", [
+    ((encoder.PRED_L0, 0, 0, 32767, 0), 0),
+    ((encoder.PRED_L1, 1, 1, -32768, 1), 0),
+    ((encoder.PRED_L0, 0, 0, 32768, 0), cabac.ERR_RANGE),
+    ((encoder.PRED_BI, 0, 1, -32769, 0), cabac.ERR_RANGE),
+    ((encoder.PRED_BI, 1, 0, 40000, 1), cabac.ERR_RANGE),
+    ((encoder.PRED_L1, 1, 1, -40000, 1), cabac.ERR_RANGE),
+])
+def test_mvd_range(planted, cause):
+    segment = inter_picture(planted)
+    result = decode(segment)
+    assert result.error == cause
+    if cause == 0:
+        assert result.records == segment.records and result.beats == segment.beats
+        return
+    records = [record for record, _ in result.records[:-1]]
+    assert records == [record for record, _ in segment.records[:len(records)]]
+    assert result.records[-1] == (params.rec_error(cabac.ERR_RANGE, result.records[-1][0] >> 36 & 0x3FFFF), True)
+    last_cu = max(k for k, record in enumerate(records) if record >> 58 == params.REC_CU)
+    units = [record >> 56 & 3 for record in records[last_cu:] if record >> 58 == params.REC_PU]
+    assert units == list(range(planted[4]))
+
+
+# Segments that lack a word give only their ERROR record, with no address, and the next picture decodes
+@pytest.mark.parametrize("kinds, tiles", [
+    ({params.PARAM_SEQUENCE}, False),
+    ({params.PARAM_ADDRESS}, False),
+    ({params.PARAM_TILE_COLUMNS, params.PARAM_TILE_ROWS}, True),
+    ({params.PARAM_TILE_ROWS}, True),
+    ({params.PARAM_TILE_COLUMNS}, True),
+])
+def test_missing_parameter_words(kinds, tiles):
+    sequence = params.SequenceParams(log2_min_cb=3, log2_min_tb=2, log2_max_tb=4, tiles_enabled_flag=int(tiles),
+                                     column_starts=[0, 2] if tiles else [0])
+    spec = encoder.PictureSpec(64, 64, 4, sequence,
+                               [encoder.SegmentSpec(0, 16, 0, params.SliceParams(slice_type=params.SLICE_P))])
+    segment = encoder.Generator(16).picture(spec)[0]
+    decoder = syntax.Decoder(64, 64, 4)
+    result = decoder.decode_segment([word for word in segment.words if word >> 60 not in kinds], segment.data)
+    assert result.error == cabac.ERR_PARAMETER and result.address_undefined
+    assert result.records == [(params.rec_error(cabac.ERR_PARAMETER, 0), True)] and not result.beats
+    result = decoder.decode_segment(segment.words, segment.data)
+    assert result.error == 0 and result.records == segment.records and result.beats == segment.beats
+
+
 def test_final_emulation_byte_removed():
     segment = short_picture()
     head = segment.data[:len(segment.data) // 2].rstrip(b"\x00")
