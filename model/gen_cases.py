@@ -55,7 +55,26 @@ def case_intra():
     second = picture(generator, 128, 72, 4, sequence_b, [
         (0, 40, 0, slice_params(SLICE_I, 37, slice_sao_chroma_flag=1)),
     ])
-    return first + second
+
+    # Largest transforms below the CU size, so that splits are inferred below depth 0
+    chain_knobs = dict(split_cu=0.3, split_tu=0.5, cbf_luma=0.35, cbf_chroma=0.5, dc_only=0.4)
+    sequence_c = SequenceParams(log2_min_cb=3, log2_min_tb=2, log2_max_tb=3, max_depth_inter=1, max_depth_intra=3)
+    third = picture(Generator(1102, chain_knobs), 64, 64, 5, sequence_c, [
+        (0, 4, 0, slice_params(SLICE_I, 32)),
+    ])
+    sequence_d = replace(sequence_c, log2_max_tb=4, max_depth_intra=1, sign_data_hiding_enabled_flag=1)
+    fourth = picture(Generator(1103, chain_knobs), 128, 64, 6, sequence_d, [
+        (0, 2, 0, slice_params(SLICE_I, 34, slice_sao_luma_flag=1)),
+    ])
+    sequence_e = replace(sequence_c, log2_min_cb=4, log2_max_tb=2, max_depth_intra=0)
+    fifth = picture(Generator(1106, dict(chain_knobs, split_cu=0.4, cbf_luma=0.2)), 128, 64, 6, sequence_e, [
+        (0, 2, 0, slice_params(SLICE_I, 36)),
+    ])
+    sequence_f = replace(sequence_c, log2_max_tb=2, max_depth_intra=1, transform_skip_enabled_flag=1)
+    sixth = picture(Generator(1107, dict(chain_knobs, cbf_luma=0.25)), 64, 32, 5, sequence_f, [
+        (0, 2, 0, slice_params(SLICE_I, 29)),
+    ])
+    return first + second + third + fourth + fifth + sixth
 
 
 def case_inter():
@@ -488,8 +507,9 @@ REQUIRED_COVERAGE = [
     "qp_delta", "qp_delta_extreme", "sao_merge", "sao_type1", "sao_type2", "sao_offset_max7", "sao_offset_max31",
     "mpm", "rem", "mvd_large", "mvd_l1_zero", "inter_split", "chroma_4x4_parent", "level_large", "remaining_long",
     "wpp_sync", "wpp_init", "dependent_restore", "pcm_depth10_10", "pcm_depth8_5", "pcm_depth8_8", "pcm_size3",
-    "pcm_size4", "pcm_size5",
-] + [f"intra_part{mode}" for mode in (0, 3)] + [f"inter_part{mode}" for mode in range(8)] + \
+    "pcm_size4", "pcm_size5", "max_tb_split_parent_chroma0", "max_tb_split_parent_chroma1",
+] + [f"max_tb_split_intra{depth}" for depth in (1, 2, 3)] + \
+    [f"intra_part{mode}" for mode in (0, 3)] + [f"inter_part{mode}" for mode in range(8)] + \
     [f"chroma_syntax{k}" for k in range(5)] + [f"merge_idx{k}" for k in range(5)] + \
     [f"inter_pred_idc{k}" for k in range(3)] + \
     [f"scan{scan}_c{c}_s{size}" for scan in range(3) for c, size in ((0, 2), (0, 3), (1, 2))] + \
