@@ -7,7 +7,8 @@ from dataclasses import replace
 import cabac
 import vectors
 from encoder import Generator, PictureSpec, SegmentSpec
-from params import SLICE_B, SLICE_I, SLICE_P, AddressParams, SequenceParams, SliceParams, segment_words
+from params import (REC_CU, REC_PU, SLICE_B, SLICE_I, SLICE_P, AddressParams, SequenceParams, SliceParams,
+                    segment_words)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_FOLDER = os.path.join(ROOT, "tests", "cases")
@@ -99,7 +100,63 @@ def case_inter():
         (0, 48, 0, slice_params(SLICE_B, 40, cabac_init_flag=1, mvd_l1_zero_flag=1, max_num_merge_cand=3,
                                 num_ref_idx_l0_active_minus1=1, num_ref_idx_l1_active_minus1=4)),
     ])
-    return first + second + third
+
+    # Slices with MaxNumMergeCand 1 after slices whose merged PUs have a merge_idx above 0
+    sequence_merge = SequenceParams(log2_min_cb=3, log2_min_tb=2, log2_max_tb=4, max_depth_inter=1, max_depth_intra=1)
+
+    def merge_picture(seed):
+        return picture(Generator(seed, dict(skip=0.5, merge=0.6)), 64, 32, 4, sequence_merge, [
+            (0, 3, 0, slice_params(SLICE_P, 30, cabac_init_flag=1, max_num_merge_cand=5)),
+            (3, 2, 0, slice_params(SLICE_P, 24, cabac_init_flag=1, slice_sao_luma_flag=1, max_num_merge_cand=1)),
+            (5, 1, 0, slice_params(SLICE_B, 31, max_num_merge_cand=4, num_ref_idx_l1_active_minus1=1)),
+            (6, 2, 0, slice_params(SLICE_B, 33, max_num_merge_cand=1, num_ref_idx_l0_active_minus1=2)),
+        ])
+
+    merge_first = merge_picture(1214)
+    merge_last = merge_picture(1213)
+
+    # Largest transforms below the CU size, so that splits are inferred below depth 0 in inter and intra CUs
+    chain_knobs = dict(split_cu=0.35, split_tu=0.5, cbf_luma=0.3, cbf_chroma=0.5, dc_only=0.4, skip=0.15, merge=0.3,
+                       intra=0.15)
+    sequence_d = SequenceParams(log2_min_cb=3, log2_min_tb=2, log2_max_tb=3, max_depth_inter=1, max_depth_intra=1,
+                                amp_enabled_flag=1)
+    fourth = picture(Generator(1211, chain_knobs), 128, 64, 6, sequence_d, [
+        (0, 2, 0, slice_params(SLICE_P, 30, max_num_merge_cand=3, num_ref_idx_l0_active_minus1=2)),
+    ])
+    sequence_e = replace(sequence_d, log2_max_tb=2, max_depth_inter=0, amp_enabled_flag=0)
+    fifth = picture(Generator(1212, chain_knobs), 128, 64, 6, sequence_e, [
+        (0, 2, 0, slice_params(SLICE_B, 32, max_num_merge_cand=2, num_ref_idx_l0_active_minus1=1,
+                               num_ref_idx_l1_active_minus1=1)),
+    ])
+    sequence_f = replace(sequence_d, log2_min_cb=4, max_depth_inter=2)
+    sixth = picture(Generator(1205, chain_knobs), 64, 64, 5, sequence_f, [
+        (0, 4, 0, slice_params(SLICE_B, 35, cabac_init_flag=1, max_num_merge_cand=5)),
+    ])
+
+    for merged in (merge_first, merge_last):
+        if merge_after_nonzero(merged) != [1, 0]:
+            raise RuntimeError("inter case: the slices with MaxNumMergeCand 1 do not start as the case needs")
+    return merge_first + first + second + third + fourth + fifth + sixth + merge_last
+
+
+def merge_after_nonzero(segments):
+    """cu_skip_flag of the first merged PU of each slice with MaxNumMergeCand 1 that follows, in stream order,
+    a merged PU whose merge_idx is above 0."""
+    skips = []
+    last_index = 0
+    for segment in segments:
+        waiting = SliceParams.from_word(segment.words[0]).max_num_merge_cand == 1
+        skip = 0
+        for record, _ in segment.records:
+            kind = record >> 58
+            if kind == REC_CU:
+                skip = record >> 27 & 1
+            elif kind == REC_PU and record >> 55 & 1:
+                if waiting and last_index:
+                    skips.append(skip)
+                waiting = False
+                last_index = record >> 52 & 7
+    return skips
 
 
 def case_wpp_dependent():
@@ -507,8 +564,9 @@ REQUIRED_COVERAGE = [
     "qp_delta", "qp_delta_extreme", "sao_merge", "sao_type1", "sao_type2", "sao_offset_max7", "sao_offset_max31",
     "mpm", "rem", "mvd_large", "mvd_l1_zero", "inter_split", "chroma_4x4_parent", "level_large", "remaining_long",
     "wpp_sync", "wpp_init", "dependent_restore", "pcm_depth10_10", "pcm_depth8_5", "pcm_depth8_8", "pcm_size3",
-    "pcm_size4", "pcm_size5", "max_tb_split_parent_chroma0", "max_tb_split_parent_chroma1",
-] + [f"max_tb_split_intra{depth}" for depth in (1, 2, 3)] + \
+    "pcm_size4", "pcm_size5", "max_tb_split_parent_chroma0", "max_tb_split_parent_chroma1", "merge_single",
+    "merge_single_skip",
+] + [f"max_tb_split_{kind}{depth}" for kind in ("intra", "inter") for depth in (1, 2, 3)] + \
     [f"intra_part{mode}" for mode in (0, 3)] + [f"inter_part{mode}" for mode in range(8)] + \
     [f"chroma_syntax{k}" for k in range(5)] + [f"merge_idx{k}" for k in range(5)] + \
     [f"inter_pred_idc{k}" for k in range(3)] + \
