@@ -6,7 +6,7 @@ from dataclasses import replace
 
 import cabac
 import vectors
-from encoder import Generator, PictureSpec, SegmentSpec
+from encoder import PRED_BI, PRED_L0, PRED_L1, Generator, PictureSpec, SegmentSpec
 from params import (REC_CU, REC_PU, SLICE_B, SLICE_I, SLICE_P, AddressParams, SequenceParams, SliceParams,
                     segment_words)
 
@@ -469,6 +469,23 @@ def case_errors():
     ])
     segments += [replace(segment, height=32) for segment in rows] + rows
 
+    # MVD components just and far outside 16 bits, in either list, in the first or the second prediction unit
+    # of a CU. The slice after each must decode.
+    for seed, slice_type, planted in (
+            (2022, SLICE_P, (PRED_L0, 0, 0, 32768, 0)),
+            (2023, SLICE_P, (PRED_L0, 0, 1, -32769, 0)),
+            (2024, SLICE_B, (PRED_L1, 1, 0, 40000, 0)),
+            (2025, SLICE_B, (PRED_BI, 1, 1, -40000, 0)),
+            (2026, SLICE_P, (PRED_L0, 0, 1, 40000, 1)),
+            (2027, SLICE_B, (PRED_BI, 0, 0, -40000, 1)),
+            (2028, SLICE_B, (PRED_L1, 1, 0, -32769, 1)),
+            (2029, SLICE_B, (PRED_BI, 1, 1, 32768, 1))):
+        knobs = dict(mvd_range_error=planted, skip=0.1, intra=0.05)
+        segments += picture(Generator(seed, knobs), 32, 32, 4, small, [
+            (0, 3, 0, slice_params(slice_type, 30, num_ref_idx_l0_active_minus1=1, num_ref_idx_l1_active_minus1=1)),
+            (3, 1, 0, slice_params(SLICE_I, 31)),
+        ])
+
     if not robust(segments):
         raise RuntimeError("error case outputs depend on the bypass check grouping")
     return segments
@@ -503,7 +520,8 @@ EXPECTED_ERRORS = {"errors": [1, 0, 4, 0, 2, 0, 0, 0,
                               1, 0,
                               1, 0, 1, 0, 2, 0, 1, 0, 1, 0,
                               8, 0, 8, 0, 8, 0, 8, 0, 8, 0, 8, 0, 8, 0, 8, 0, 8, 0,
-                              0, 8, 0, 0]}
+                              0, 8, 0, 0,
+                              4, 0, 4, 0, 4, 0, 4, 0, 4, 0, 4, 0, 4, 0, 4, 0]}
 
 
 def outcome(result):
@@ -565,7 +583,7 @@ REQUIRED_COVERAGE = [
     "mpm", "rem", "mvd_large", "mvd_l1_zero", "inter_split", "chroma_4x4_parent", "level_large", "remaining_long",
     "wpp_sync", "wpp_init", "dependent_restore", "pcm_depth10_10", "pcm_depth8_5", "pcm_depth8_8", "pcm_size3",
     "pcm_size4", "pcm_size5", "max_tb_split_parent_chroma0", "max_tb_split_parent_chroma1", "merge_single",
-    "merge_single_skip",
+    "merge_single_skip", "mvd_range0", "mvd_range1",
 ] + [f"max_tb_split_{kind}{depth}" for kind in ("intra", "inter") for depth in (1, 2, 3)] + \
     [f"intra_part{mode}" for mode in (0, 3)] + [f"inter_part{mode}" for mode in range(8)] + \
     [f"chroma_syntax{k}" for k in range(5)] + [f"merge_idx{k}" for k in range(5)] + \
