@@ -7,8 +7,8 @@ from dataclasses import replace
 import cabac
 import vectors
 from encoder import PRED_BI, PRED_L0, PRED_L1, Generator, PictureSpec, SegmentSpec
-from params import (REC_CU, REC_PU, SLICE_B, SLICE_I, SLICE_P, AddressParams, SequenceParams, SliceParams,
-                    segment_words)
+from params import (PARAM_ADDRESS, PARAM_SEQUENCE, PARAM_TILE_COLUMNS, PARAM_TILE_ROWS, REC_CU, REC_PU, SLICE_B,
+                    SLICE_I, SLICE_P, AddressParams, SequenceParams, SliceParams, segment_words)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_FOLDER = os.path.join(ROOT, "tests", "cases")
@@ -486,6 +486,22 @@ def case_errors():
             (3, 1, 0, slice_params(SLICE_I, 31)),
         ])
 
+    # Segments that lack parameter words, each followed by the same picture intact and by another picture
+    for seed, layout, slice_fields, kinds in (
+            (2030, (32, 32, 4, small), slice_params(SLICE_I, 30), {PARAM_SEQUENCE}),
+            (2031, (32, 32, 4, small), slice_params(SLICE_P, 30), {PARAM_ADDRESS}),
+            (2032, (64, 16, 4, tiles), slice_params(SLICE_P, 30), {PARAM_TILE_COLUMNS, PARAM_TILE_ROWS}),
+            (2033, (64, 16, 4, tiles), slice_params(SLICE_I, 30), {PARAM_TILE_ROWS})):
+        width, height, ctb_log2, picture_sequence = layout
+        count = (width >> ctb_log2) * (height >> ctb_log2)
+        intact = picture(Generator(seed), width, height, ctb_log2, picture_sequence, [(0, count, 0, slice_fields)])
+        following = picture(Generator(seed + 100), 32, 16, 4, small, [
+            (0, 1, 0, slice_params(SLICE_P, 29)),
+            (1, 1, 0, slice_params(SLICE_B, 31)),
+        ])
+        broken = replace(intact[0], words=[word for word in intact[0].words if word >> 60 not in kinds])
+        segments += [broken] + intact + following
+
     if not robust(segments):
         raise RuntimeError("error case outputs depend on the bypass check grouping")
     return segments
@@ -521,7 +537,8 @@ EXPECTED_ERRORS = {"errors": [1, 0, 4, 0, 2, 0, 0, 0,
                               1, 0, 1, 0, 2, 0, 1, 0, 1, 0,
                               8, 0, 8, 0, 8, 0, 8, 0, 8, 0, 8, 0, 8, 0, 8, 0, 8, 0,
                               0, 8, 0, 0,
-                              4, 0, 4, 0, 4, 0, 4, 0, 4, 0, 4, 0, 4, 0, 4, 0]}
+                              4, 0, 4, 0, 4, 0, 4, 0, 4, 0, 4, 0, 4, 0, 4, 0,
+                              8, 0, 0, 0, 8, 0, 0, 0, 8, 0, 0, 0, 8, 0, 0, 0]}
 
 
 def outcome(result):

@@ -605,10 +605,10 @@ def test_error_case_outcomes():
             assert not result.records and not result.beats
             continue
         assert result.records[-1][1] and sum(last for _, last in result.records) == 1
-    # Six segments fail a SLICE, SEQUENCE or tile word check, four a picture size check
+    # Ten segments fail their parameter words (six a value check, four a missing word), four a picture size check
     lines = vectors.read_hex(os.path.join(CASES, "errors", "syntax.hex"), vectors.SYNTAX_DIGITS)
     marked = [line for line in lines if line & vectors.SYNTAX_ADDRESS_UNDEFINED]
-    assert len(marked) == 6
+    assert len(marked) == 10
     for line in marked:
         assert line >> 58 & 0x3F == params.REC_ERROR and line >> 54 & 15 == cabac.ERR_PARAMETER
         assert line >> 64 & 1 and not line >> 36 & 0x3FFFF
