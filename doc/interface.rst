@@ -425,7 +425,7 @@ Resets
    * - Reset
      - Effect
    * - core alone
-     - clears the front end, the decoder, both FIFOs and the core counters. ``bs_in_ready``, ``syn_out_valid`` and ``coef_out_valid`` are registered from the second synchronizer stage, so they are low at every edge at which the logic is in reset. A segment in progress is lost. After reset the core drops every word, with no record and no beat, up to the SLICE word of a segment with first_slice_segment_in_pic_flag set, and takes its copy of the picture size with that segment's parameter words. If those words fail their checks, no copy is taken and the core waits for the next picture start. A copy taken at the reset itself could already hold the next picture's size, since the ring may have been written for it. The ring node keeps its registers, shows STATUS bit 2 high, and answers every access; a pending snapshot or error clear is dropped.
+     - clears the front end, the decoder, both FIFOs and the core counters. ``bs_in_ready``, ``syn_out_valid`` and ``coef_out_valid`` are registered from the second synchronizer stage, so they are low at every edge at which the logic is in reset. A segment in progress is lost. After reset the core drops every word, with no record and no beat, up to the SLICE word of a segment with first_slice_segment_in_pic_flag set, and takes its copy of the picture size with that segment's parameter words. If those words fail their checks, no copy is taken and the core waits for the next picture start. A copy taken at the reset itself could already hold the next picture's size, since the ring may have been written for it. The ring node keeps its registers, shows STATUS bit 2 high, and answers every access. A pending error clear is dropped. A pending snapshot is dropped too, unless the core took it before its reset, in which case the counters read that snapshot whole.
    * - ring alone
      - clears the ring registers to their reset values and the ring half of every crossing. The forward path has no reset and passes every packet unchanged, answering none, for the whole reset. The core keeps decoding with its copy of the picture size; a copy request that was pending is dropped and made again after the ring leaves reset
    * - both

@@ -226,7 +226,7 @@ Clocks, resets and modes
 
 - The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz with ``scan_en`` and ``scan_mode`` at 1.
 - Each domain has its own reset input, asynchronous at the port and synchronized by a three-stage ``reset_sync``. Flip-flops reset synchronously, since ASAP7's scan flip-flop has no reset pin. The second stage closes the domain's ports (every ready low, valids low, ring packets not taken) one cycle before the third resets the logic, and the ports open again one cycle after the logic leaves reset. The clock must run during reset for at least 8 edges.
-- ``clock_gate`` wraps the kit's ICG with its test enable on ``scan_en``. It opens on its enable or on the domain's reset, so every register behind a gate sees the synchronous reset. Gates sit on register groups of 16 flip-flops or more; smaller groups hold their value through a multiplexer.
+- ``clock_gate`` wraps the kit's ICG with its test enable on ``scan_en``. It opens on its enable or on the domain's reset, so every register behind a gate sees the synchronous reset. The one exception is the ring node's held counter snapshot, which has no reset and whose gate stays shut in core reset, because the ring half may still load it then. Gates sit on register groups of 16 flip-flops or more; smaller groups hold their value through a multiplexer.
 - A reset of one domain alone clears that domain and its half of each crossing. The other side sees the reset through a synchronized status bit, drops its pending request and starts again. During a ring reset the node's forward path, which has no reset, passes every packet unchanged and answers none.
 - Picture width, height and CTB size live only in the ring registers. The core takes one atomic copy over a request and acknowledge handshake with held data when it takes the parameter words of a segment that starts a picture, and keeps it until the next picture. After its own reset the core drops input up to such a segment, so it never decodes the rest of a picture with a copy that the ring may already have changed for the next one. Counter snapshots cross from core to ring the same way, and the error causes cross as synchronized levels.
 - Full scan, with no chain over 500 flip-flops and no chain that mixes clocks, so no lockup latch is needed.

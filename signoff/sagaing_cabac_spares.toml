@@ -67,7 +67,7 @@ reason = "request and acknowledge levels of the picture size copy, error clear a
 scheme = "qualified"
 from = ["u_ring.snap_held"]
 to = ["u_ring.snap_ring"]
-reason = "counters held in the core half while the snapshot acknowledge is up; the ring half loads them on its synchronized acknowledge"
+reason = "counters captured in the core half when it takes the snapshot request and held until the next capture, through a core reset too, because their clock gate does not open on reset; the ring half loads them on its synchronized acknowledge, which the core raises after the capture"
 
 [[crossing]]
 scheme = "qualified"
