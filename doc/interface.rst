@@ -175,7 +175,7 @@ Emulation prevention removal drops every 0x03 byte that follows two zero bytes, 
 Bitstream errors
 ~~~~~~~~~~~~~~~~
 
-An error sets its sticky bit in ERROR_STATUS, sends an ERROR record (with ``syn_out_last``), ends the segment and drops input up to the SLICE word of the next independent segment. Dependent segments that follow the failed one are dropped whole, with no record and no beat, because the context snapshot and the neighbour history that they need were never written. They are not counted in SEGMENT_COUNT. The next independent segment then decodes normally. Errors are checked before each operation of the arithmetic decoder, and everything completed before the failing operation is sent. Records therefore can stop part way through a CU. A bypass operation decodes up to four bins, so where OVERRUN or EARLY_PARAM strikes inside a bypass run the segment can end up to three bins away from where a decoder that checks bin by bin (the reference model does) ends it, and the last element sent can differ. A coefficient block becomes visible once its coded sub-block flags are all known, that is when its sub-block 0 starts. An error before that point drops the block. An error after it ends the block with sub-block 0 sent as zeros, so every block that leaves is whole.
+An error sets its sticky bit in ERROR_STATUS, sends an ERROR record (with ``syn_out_last``), ends the segment and drops input up to the SLICE word of the next independent segment. Dependent segments that follow the failed one are dropped whole, with no record and no beat, because the context snapshot and the neighbour history that they need were never written. They are not counted in SEGMENT_COUNT. The next independent segment then decodes normally. Errors are checked before each operation of the arithmetic decoder, and everything completed before the failing operation is sent. Causes found at the same operation are all set. Records therefore can stop part way through a CU. A record that would carry a value out of range is not sent. A bypass operation decodes up to four bins, so where OVERRUN or EARLY_PARAM strikes inside a bypass run the segment can end up to three bins away from where a decoder that checks bin by bin (the reference model does) ends it, and the last element sent can differ. A coefficient block becomes visible once its coded sub-block flags are all known, that is when its sub-block 0 starts. An error before that point drops the block. An error after it ends the block with sub-block 0 sent as zeros, so every block that leaves is whole. An error at the operation that starts sub-block 0 may do either.
 
 .. list-table:: Error causes
    :header-rows: 1
@@ -189,7 +189,7 @@ An error sets its sticky bit in ERROR_STATUS, sends an ERROR record (with ``syn_
      - the arithmetic decoder reads more than 32 bits past the last byte of the segment
    * - 1
      - EARLY_PARAM
-     - the decoder needs more data, fewer than 32 bits of the segment remain ahead, no ``last`` word has come, and the next input word is a parameter word
+     - the decoder needs more data, fewer than 32 bits of the segment remain ahead, no ``last`` word has come, and the next input word is a parameter word. The first operation that starts with fewer than 32 bits of the segment ahead fails
    * - 2
      - RANGE
      - a decoded value lies outside its range in Main and Main 10 (a TransCoeffLevel outside -32768 to 32767, a CuQpDeltaVal outside -(26 + QpBdOffsetY / 2) to 25 + QpBdOffsetY / 2, an MVD outside -2^15 to 2^15 - 1, a coeff_abs_level_remaining prefix longer than 32), or end_of_slice_segment_flag is 0 after the last CTU of the picture, or end_of_subset_one_bit is 0
@@ -242,13 +242,13 @@ Bits 63:58 of a record give its type. Unused bits are zero. Positions are in lum
      - 57:45 x0, 44:32 y0, 31:29 log2CbSize, 28 cu_transquant_bypass_flag, 27 cu_skip_flag, 26 CuPredMode is MODE_INTRA, 25:23 PartMode (0 PART_2Nx2N, 1 2NxN, 2 Nx2N, 3 NxN, 4 2NxnU, 5 2NxnD, 6 nLx2N, 7 nRx2N), 22 pcm_flag. Sent after part_mode and pcm_flag, ahead of the CU's other records
    * - 0x05
      - PU
-     - 57:56 partIdx, 55 merge_flag, 54:52 merge_idx, 51:50 inter_pred_idc (0 PRED_L0, 1 PRED_L1, 2 PRED_BI), 49:46 ref_idx_l0, 45:42 ref_idx_l1, 41 mvp_l0_flag, 40 mvp_l1_flag. One for each prediction unit of an inter or skipped CU, after the unit's last element; a skipped CU's record has merge_flag 1. Its MVD records follow it
+     - 57:56 partIdx, 55 merge_flag, 54:52 merge_idx, 51:50 inter_pred_idc (0 PRED_L0, 1 PRED_L1, 2 PRED_BI), 49:46 ref_idx_l0, 45:42 ref_idx_l1, 41 mvp_l0_flag, 40 mvp_l1_flag. One for each prediction unit of an inter or skipped CU, after the unit's last element; a skipped CU's record has merge_flag 1. Fields that the stream does not code for the unit are zero. Its MVD records follow it
    * - 0x06
      - MVD
      - 57 list (0 L0, 1 L1), 56:41 MvdLX[0], 40:25 MvdLX[1], both 16-bit two's complement. Sent for each mvd_coding() of the preceding PU; an MVD of list 1 with mvd_l1_zero_flag set and inter_pred_idc PRED_BI is not sent
    * - 0x07
      - INTRA
-     - 57:54 prev_intra_luma_pred_flag of partIdx 0 to 3, 53:46 mpm_idx of partIdx 0 to 3 (2 bits each, partIdx 0 highest), 45:26 rem_intra_luma_pred_mode of partIdx 0 to 3 (5 bits each), 25:23 intra_chroma_pred_mode. One for each intra CU without PCM. Entries of absent partitions are zero
+     - 57:54 prev_intra_luma_pred_flag of partIdx 0 to 3, 53:46 mpm_idx of partIdx 0 to 3 (2 bits each), 45:26 rem_intra_luma_pred_mode of partIdx 0 to 3 (5 bits each), partIdx 0 highest in each field, 25:23 intra_chroma_pred_mode. One for each intra CU without PCM. Entries of absent partitions are zero
    * - 0x08
      - PCM
      - 57:55 number of samples n (1 to 5), 49:0 up to five samples, 10 bits each, the first in 49:40, right aligned in its field. Samples follow pcm_sample() order (luma, then Cb, then Cr), packed five a record straight across the component boundaries
@@ -263,7 +263,7 @@ Bits 63:58 of a record give its type. Unused bits are zero. Positions are in lum
      - 57:40 CtbAddrInTs of the last CTU. Sent after end_of_slice_segment_flag equal to 1, with ``syn_out_last``
    * - 0x3F
      - ERROR
-     - 57:54 error causes of this segment (bits as in ERROR_STATUS), 53:36 CtbAddrInTs where it was found: the CTU being decoded, or the segment's first CTU where the segment failed the picture-size checks. Where the parameter words themselves failed (the SLICE, SEQUENCE and tile word checks, or words missing or out of order), no CTU address belongs to the segment and bits 53:36 are not defined. Sent with ``syn_out_last``
+     - 57:54 error causes of this segment (bits as in ERROR_STATUS), 53:36 CtbAddrInTs where it was found: the CTU being decoded (for end_of_slice_segment_flag or end_of_subset_one_bit equal to 0, the CTU that the flag follows), or the segment's first CTU where the segment failed the picture-size checks. Where the parameter words themselves failed (the SLICE, SEQUENCE and tile word checks, or words missing or out of order), no CTU address belongs to the segment and bits 53:36 are not defined. Sent with ``syn_out_last``
 
 Coefficient output
 ------------------
@@ -304,7 +304,7 @@ Each coded transform block leaves as its coded 4x4 sub-blocks, in decoding order
 Register ring
 -------------
 
-Ring packets move one a ``ring_clk`` cycle. The node registers the packet it passes on, so a packet takes one cycle through it. A request (cmd 1 write, cmd 2 read) whose ``node`` equals ``ring_node_id`` is executed and replaced in its slot by the response: cmd 3 for a write, with the written data, or cmd 0 for a read, with the read data. A response keeps the address and carries this node's number. Every other packet passes unchanged, responses and requests for other nodes alike. Accesses to unused addresses read zero and ignore writes, and are answered.
+Ring packets move one a ``ring_clk`` cycle. The node registers the packet it passes on, so a packet takes one cycle through it. A request (cmd 1 write, cmd 2 read) whose ``node`` equals ``ring_node_id`` is executed and replaced in its slot by the response: cmd 3 for a write, with the written data, or cmd 0 for a read, with the read data. A response keeps the address and carries this node's number. Every other packet passes unchanged, responses and requests for other nodes alike. Accesses to unused addresses read zero and ignore writes, and are answered. Write-only registers read zero. Bits above a field read zero and ignore writes.
 
 .. list-table:: Ring registers (32 bits, word addresses)
    :header-rows: 1
@@ -354,7 +354,7 @@ Ring packets move one a ``ring_clk`` cycle. The node registers the packet it pas
      - STATUS
      - RO
      - 0
-     - 0 snapshot pending, 1 picture size copy pending, 2 core domain in reset, 3 error clear pending
+     - 0 snapshot pending, 1 picture size copy pending, 2 core domain in reset, 3 error clear pending. Bit 2 follows ``core_rst_n`` within four ``ring_clk`` cycles
    * - 0x08
      - BIN_COUNT
      - RO
@@ -403,11 +403,11 @@ Requests on one resource
    * - context store: write-back and read of the same context in one cycle
      - the store returns the old value and the engine forwards the updated state, so the next bin uses the value written in that cycle
    * - ring write of PIC_WIDTH, PIC_HEIGHT or CTB_SIZE during a picture
-     - the ring value changes at once, the core keeps its copy, and the new value is used from the next segment with first_slice_segment_in_pic_flag set. A write that meets a copy request already taken is not in that copy
+     - the ring value changes at once, the core keeps its copy, and the new value is used from the next segment with first_slice_segment_in_pic_flag set. A write that meets a copy request already taken is not in that copy. The copy is complete once the SLICE or ERROR record of the picture's first segment has left, so the next picture's size may be written from then on
    * - ring ERROR_CLEAR and a core error in the same core cycle
      - the error stays set (set wins)
    * - ring read of ERROR_STATUS while the core sets a bit
-     - the read returns the old or the new value; the new one is seen within three ``ring_clk`` cycles of the core's edge
+     - the read returns the old or the new value; the new one is seen within three ``ring_clk`` cycles of the core's edge. Bits that change in the same core cycle can appear up to one ``ring_clk`` cycle apart; the ERROR record carries every cause
    * - ring SNAPSHOT while a snapshot is pending
      - the write is answered and has no further effect
    * - counter reads during a snapshot

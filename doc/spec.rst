@@ -59,44 +59,84 @@ The core loop closes in one cycle. The context state of the bin in flight is a r
 
 The read ports are assigned by role, port 0 to the bin-0 candidate and port 1 to the bin-1 candidate, so each reaches all 154 contexts. Each port is a set of 7-bit sub-multiplexers inside the context groups followed by a group select from registered state.
 
-Bypass bins are decoded up to ``BYPASS_LANES`` a cycle. The engine gives the offset after each lane, the consumer answers with the number of lanes it used, and a unary prefix can end inside a group. The bins of one sub-block's signs and remainders form one bypass run across coefficient boundaries, as do the intra mode bins of all PUs of a CU and the bypass bins of both MVD components.
+Bypass bins are decoded up to ``BYPASS_LANES`` a cycle. The engine gives the offset after each lane, the consumer answers with the number of lanes it used, and a unary prefix can end inside a group. A cycle takes bypass bins of one syntax field only. The signs and remainders of one sub-block form one field across coefficient boundaries, and the two suffixes of a last position form another. Each PU's mpm_idx or rem_intra_luma_pred_mode is a field of its own, and so are the prefix, the suffix and the sign of each MVD component.
 
 Throughput
 ~~~~~~~~~~
 
-The sustained target is 1.25 bins a cycle on the workload, which covers an 800 Mbit/s stream. A bypass run of k bins takes ceil(k / B) cycles with B lanes, so the ideal cycle count of a stream is the number of regular and terminate bins plus the sum of ceil(k / B) over its bypass runs. Bubbles come on top of that. They are allowed only at these events:
+The sustained target is 1.25 bins a cycle on the workload, which covers an 800 Mbit/s stream. A bypass run is a maximal sequence of bypass bins between two other engine operations. The engine decodes a run field by field, up to B bins of one field a cycle with B lanes, so a field of k bins takes ceil(k / B) cycles. The fields are these:
 
-.. list-table:: Bubble budget by kind
+.. list-table:: Bypass fields
    :header-rows: 1
-   :widths: 34 18 48
+   :widths: 44 56
+
+   * - Syntax elements
+     - One field
+   * - coeff_sign_flag, coeff_abs_level_remaining
+     - all of one sub-block, across coefficient boundaries
+   * - last_sig_coeff_x_suffix, last_sig_coeff_y_suffix
+     - both of one block
+   * - mpm_idx, rem_intra_luma_pred_mode
+     - the element of one PU
+   * - abs_mvd_minus2, mvd_sign_flag
+     - the Exp-Golomb prefix, the suffix, or the sign of one component
+   * - cu_qp_delta_abs, cu_qp_delta_sign_flag
+     - the Exp-Golomb prefix, the suffix, or the sign
+   * - sao_type_idx, sao_offset_abs
+     - the bypass bin of the type, or one offset
+   * - sao_offset_sign, sao_band_position, sao_eo_class
+     - the signs and band position, or the class, of one component
+   * - intra_chroma_pred_mode, part_mode, merge_idx, ref_idx_l0, ref_idx_l1
+     - the element's bypass bins
+
+The ideal cycle count of a stream is its regular and terminate bins plus the cycles of its bypass fields. Bubbles, the cycles of a segment in progress without a bin (BUBBLE_COUNT), come on top of that, at these events only:
+
+.. list-table:: Bubbles by event
+   :header-rows: 1
+   :widths: 30 14 56
 
    * - Event
      - Cycles each
      - Cause
    * - slice segment start
-     - 16
-     - parameter words, context initialization (10 cycles of 16 contexts), INIT, first context load
-   * - context restore (WPP row start, dependent segment)
-     - 16
-     - snapshot read of 10 words and load
-   * - end of a substream (tile or WPP row)
-     - 3
-     - alignment, INIT, context load
+     - 9
+     - CTU walk set-up and the SLICE record, followed by a CTU start, a context initialization or restore and a node load
+   * - first segment of a picture
+     - about 24 more
+     - picture size copy from the ring node, a handshake through synchronizers on the 100 MHz ``ring_clk``
+   * - context initialization or restore
+     - 15
+     - 10 cycles of 16 contexts, or the snapshot read, with the start, INIT and the first context load
+   * - context save (WPP after the second CTU of a row, end of a segment before a dependent one)
+     - 13
+     - 10 words to each snapshot bank, with the start and the wait
    * - CTU start
+     - 1 or 2
+     - address update, and the history read where it is not yet ready
+   * - coding quadtree node after a CU
+     - 1
+     - load of the node's first context, skipped where the residual decoder still works on the CU before it
+   * - end of a substream (tile or WPP row)
+     - 1
+     - alignment, followed by a CTU start and a context initialization or restore
+   * - end of a segment
      - 2
-     - address update and history read
-   * - CU start
-     - 1
-     - neighbour context selection for split and skip flags
-   * - last-position suffix of a block
-     - 1
-     - the suffix value selects the first significance and greater-1 contexts
+     - END_SEGMENT record and the return to idle
+   * - last position with a suffix
+     - 1 a block
+     - the suffix selects the first significance or greater-1 context, which is loaded in a cycle of its own
    * - PCM CU
-     - 2 plus the samples
+     - 2 plus one a sample
      - alignment, raw reads, INIT
+   * - 4x4 or 8x8 intra TU
+     - until ready
+     - its scan order waits for the intra mode derivation at the hand-over to the residual decoder
+   * - FIFO space
+     - as needed
+     - a block starts only when the coefficient FIFO has room for every sub-block up to its last one, and an element with records only when the syntax FIFO has room for them. Without back-pressure, a block with many coded sub-blocks waits for the blocks ahead of it to leave, about one cycle a coded sub-block for a 32x32 block with all 64 coded
    * - output back-pressure
      - as imposed
-     - not present in the workload run
+     - the FIFOs fill and the waits above follow. Not present in the workload run
 
 The workload is a stream at the 800 Mbit/s operating point, 0.40 bits a luma sample for 8K at 60 frames a second, coded by an independent encoder (x265) from pictures that the project generates: eight pictures of 320x192 in the order I P B B B P B B, with WPP. model/workload.py made it and prints its figures (tests/cases/workload/report.txt):
 
@@ -116,14 +156,17 @@ The workload is a stream at the 800 Mbit/s operating point, 0.40 bits a luma sam
    * - bypass runs
      - 7,814
      - mean length 10.9
-   * - ideal cycles at 2, 3, 4 lanes
+   * - cycles with one bypass run in ceil(k / B) cycles, at 2, 3, 4 lanes
      - 181,429 / 168,015 / 161,470
      - 1.223 / 1.320 / 1.374 bins a cycle
+   * - ideal cycles at 4 lanes, by field
+     - 162,815
+     - 1.363 bins a cycle
    * - cycles allowed at 1.25 bins a cycle
      - 177,484
-     - 16,014 cycles of bubbles at 4 lanes
+     - 14,669 cycles of bubbles at 4 lanes
 
-Two lanes cannot reach 1.25 even without bubbles. At four lanes the bubble events of the workload (8 segment starts, 16 restores, 16 substream ends, 120 CTUs and 2,154 CUs, plus the last-position suffixes) cost about 3,000 cycles at the rates of the table above before the suffix bubbles, well inside the 16,014 allowed. The I picture still carries 47% of the bits, more than in a long broadcast group of pictures, so the workload's bypass share is above a long-run average and its figure is somewhat optimistic. ``BYPASS_LANES`` stays at 4 unless a lower count comes nearer the planned size and still clears 1.25 bins a cycle on the workload.
+The model's report counts whole runs. The count by field comes from the same decode with a field boundary at each row of the field table, and it equals the cycles with a bin that the bench's workload run measures (BUSY_COUNT 165,693 less BUBBLE_COUNT 2,878). Splitting the runs into fields costs 1,345 cycles. Two lanes cannot reach 1.25 even without bubbles. At four lanes the workload's events are 8 segment starts, all of them picture starts, 24 context initializations and restores, 24 saves, 120 CTUs, 16 substream ends, 8 segment ends, 2,154 CUs and 569 blocks whose last position has a suffix. At the rates of the table they cost about 1,700 cycles before the node loads, and at most 2,154 more for those, well inside the 14,669 allowed. The run measures 2,878 bubbles, of which 1,130 are node loads, because the residual decoder hides the load after about half the CUs. The I picture still carries 47% of the bits, more than in a long broadcast group of pictures, so the workload's bypass share is above a long-run average and its figure is somewhat optimistic. ``BYPASS_LANES`` stays at 4 unless a lower count comes nearer the planned size and still clears 1.25 bins a cycle on the workload.
 
 The bench's workload run also reports each picture and each picture type. A picture's cycles run from the last output of the picture before it to its own last output, so its slice start counts with it and the pictures add up to the whole run. Bits are the slice data as sent, emulation prevention bytes included. Parameter sets and slice segment headers, about 1% of the stream, are left out, so the bins per bit are slightly high and the coverage slightly low. Coverage is the bins a second that the block gives at 850 MHz (850e6 times bins a cycle) over the bins a second that an 800 Mbit/s stream of that type needs (800e6 times its bins per bit).
 
@@ -172,7 +215,7 @@ The bench's workload run also reports each picture and each picture type. A pict
      - 1.136
      - 1.25
 
-P and B pictures alone fall below 1.25 bins a cycle, with 1.206 and 1.170. At their own bins per bit an 800 Mbit/s stream needs 1.107 bins a cycle of P pictures and 1.086 of B pictures at 850 MHz, which each type still covers, by 9% and 8%. Their shortfall against 1.25 comes from the bin mix rather than from bubbles, because four lanes without any bubble give only 1.239 (P) and 1.225 (B). The whole workload clears 1.25 because its I picture carries 47% of the bits at a bypass share of 0.51. The slowest single picture, the last B picture, gives 1.106 bins a cycle and covers 800 Mbit/s by 1%. The goal stays on the whole workload, as the specification sets it.
+P and B pictures alone fall below 1.25 bins a cycle, with 1.206 and 1.170. At their own bins per bit an 800 Mbit/s stream needs 1.107 bins a cycle of P pictures and 1.086 of B pictures at 850 MHz, which each type still covers, by 9% and 8%. Their shortfall against 1.25 comes from the bin mix rather than from bubbles, because four lanes without any bubble give only 1.228 (P) and 1.209 (B) by field. The whole workload clears 1.25 because its I picture carries 47% of the bits at a bypass share of 0.51. The slowest single picture, the last B picture, gives 1.106 bins a cycle and covers 800 Mbit/s by 1%. The goal stays on the whole workload, as the specification sets it.
 
 Memories
 --------
