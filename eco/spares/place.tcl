@@ -314,7 +314,22 @@ for {set column 0} {$column < $columns} {incr column} {
             puts "Cluster $cluster dropped: no room for its tie cells within reach"
             continue
         }
-        dict set placed $cluster $cells
+
+        # A tie cell whose kinds all lacked room would drive a net with no load, so it goes too.
+        set used {}
+        foreach cell $cells {
+            dict set used [lindex $cell 2] 1
+        }
+        set kept {}
+        foreach cell $cells {
+            set kind [lindex $cell 0]
+            if {[string match tie* $kind] && ![dict exists $used [string range $kind 3 end]]} {
+                puts "Cluster $cluster: no spare on its tie net [string range $kind 3 end], tie cell left out"
+                continue
+            }
+            lappend kept $cell
+        }
+        dict set placed $cluster $kept
     }
 }
 
@@ -349,6 +364,9 @@ dict for {cluster cells} $placed {
         incr count
     }
     foreach tie {lo hi} {
+        if {![dict exists $instances tie$tie]} {
+            continue
+        }
         set net [odb::dbNet_create $block spare_${cluster}_tie_$tie]
         $net setSigType SIGNAL
         set driver [dict get $instances tie$tie]
