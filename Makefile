@@ -57,23 +57,20 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl flow/clock.tcl flow/re
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl flow/clock.tcl flow/reports.tcl flow/checks.tcl $(PNR_HOOKS)
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb flow/eco.tcl flow/extract.tcl flow/clock.tcl flow/reports.tcl flow/checks.tcl $(PNR_HOOKS)
 
-# The 950 MHz grade takes its pins from a table of the release's floorplan, which is built first
-# where it is missing.
+# Both grades place their pins from the pin table of release 1.2's 850 MHz floorplan (commit
+# 8672ab9), so that later releases keep its abstract. The pin placer orders the pins by the
+# netlist, and another synthesis moves most of them. The table is written from a floorplan
+# database by `make pin-table PIN_SOURCE=ODB`.
 RELEASE_BUILD_DIR := build
-ifeq ($(GRADE),950)
-export RELEASE_PINS := $(RELEASE_BUILD_DIR)/floorplan_pins.txt
+export RELEASE_PINS := flow/release_pins.txt
 
 $(BUILD_DIR)/floorplan.odb: $(RELEASE_PINS)
 
-$(RELEASE_PINS): $(RELEASE_BUILD_DIR)/floorplan.odb scripts/write_pins.tcl | $(LOG_DIR)
-	PINS_INPUT=$< PINS_OUTPUT=$@ $(PNR_RUN) scripts/write_pins.tcl > $(LOG_DIR)/release_pins.log 2>&1 \
-		|| { tail -20 $(LOG_DIR)/release_pins.log; exit 1; }
-
-$(RELEASE_BUILD_DIR)/floorplan.odb: FORCE
-	$(MAKE) --no-print-directory GRADE=850 BUILD_DIR=$(RELEASE_BUILD_DIR) $@
-endif
-
-FORCE:
+.PHONY: pin-table
+pin-table: | $(LOG_DIR)
+	@test -n "$(PIN_SOURCE)" || { echo "pin-table: PIN_SOURCE names no floorplan database FAIL"; exit 1; }
+	PINS_INPUT=$(PIN_SOURCE) PINS_OUTPUT=$(RELEASE_PINS) $(PNR_RUN) scripts/write_pins.tcl > $(LOG_DIR)/pin_table.log 2>&1 \
+		|| { tail -20 $(LOG_DIR)/pin_table.log; exit 1; }
 
 # Each stage starts from the database of the one before and writes its own. A stage also writes
 # its DEF, whose date is set again after the stage, so that the steps that read it run again.

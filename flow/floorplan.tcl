@@ -212,8 +212,8 @@ for {set x [expr {0.016 + $reserved_pitch / 2}]} {$x < $die_width} {set x [expr 
 if {$release_pins eq ""} {
     place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$excluded
 } else {
-    # The pin placer places by the netlist, which synthesis at another clock changes, so a grade
-    # that must drop into the release's place takes the release's pins as they are.
+    # The pin placer places by the netlist, which another synthesis changes, so a layout that must
+    # drop into a release's place takes the release's pins as they are.
     set file [open $release_pins]
     set lines [lsearch -all -inline -not -regexp [split [read $file] \n] {^(#|\s*$)}]
     close $file

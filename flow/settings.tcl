@@ -81,7 +81,8 @@ set pin_groups {
     bottom {core_clk core_rst_n scan_*}
 }
 set pin_edge_space 2.0                  ;# pins stay this far from a macro's edge
-set release_pins ""                     ;# a pin table to place the pins from, in place of the pin placer
+# The pins come from a table (make names it), in place of the pin placer, where one is given.
+set release_pins [expr {[info exists ::env(RELEASE_PINS)] ? $::env(RELEASE_PINS) : ""}]
 set finger_pin_space 0.2                ;# pins stay this far from the via stacks of an M9 finger to the edge rails
 
 # Signals stay below the supply layers, and M1 is left to the cells' pins.
@@ -176,8 +177,4 @@ if {$grade == 950} {
     # The snapshot banks draw the grade's worst drop, through the M4 stripes to the stacks at the
     # fingers and wide straps above (run R21). Their stripes take stacks along their whole length.
     set stripe_stack_masters {fakeram7_64x28}
-
-    # Both grades drop into the same place, so the grade takes its pins from the release's
-    # floorplan (make writes the table).
-    set release_pins $::env(RELEASE_PINS)
 }
