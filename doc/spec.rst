@@ -284,7 +284,7 @@ The macros take 2,156.9 um2: five 128x64 macros of 16.72 by 21.60 um (361.2 um2 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL was frozen at commit eb2f5ea. From then on an RTL change needs a reason from a report, a review or a failing test. The outline was fixed from that RTL's netlist:
+The RTL was frozen at commit eb2f5ea. From then on an RTL change needs a reason from a report, a review or a failing test. Release 1.3 is the one such change so far: five faults seen at the ports (a stale merge_idx, an inferred transform split below depth 0, a segment without its parameter words, an out-of-range MVD, a counter snapshot across a core reset), each with a bench case that fails without its mend (run R33). The outline was fixed from the frozen RTL's netlist, and release 1.3 keeps it:
 
 .. list-table::
    :header-rows: 1
@@ -309,6 +309,7 @@ The die is the core, with no ring around it, so the die is also 163.296 x 116.64
 - North-east: the two above-row macros stacked flush to the north edge, pins facing west to the sequencer. The ring node sits on the north edge next to its pins.
 - South-east: the coefficient FIFO macros stacked flush to the east edge, pins facing west, with the residual decoder west of them. Coefficient pins are on the east edge above them and syntax pins north of those, with the output stages against the pins.
 - Macros keep a halo for hold buffers at their pins (all on M4, on the west side in R0) and sit flush to an edge or at least 15 um from one, so no narrow rows are left.
+- The pins of both grades come from the pin table of release 1.2's floorplan (``flow/release_pins.txt``), which the pin placer drew for that release's netlist. A later netlist keeps the same abstract, since the pin placer would move most pins with it.
 
 The product's manufacturability rules are designed in from the first floorplan:
 
@@ -355,7 +356,7 @@ Derived budgets
 Speed grade 950 MHz
 -------------------
 
-The block is also built as a faster speed grade at 950 MHz. The grade is the same frozen RTL and bench, with the same outline of 163.296 x 116.640 um, the same pins (names, layers and positions), the same reserved M7 tracks, the same supply feed and the same modes, so that chip integration can put either grade into the same place. Only the figures that follow from the clock and from that drop-in change. The sign-off configuration of the grade holds its limits, and ``make GRADE=950`` builds it in a folder of its own.
+The block is also built as a faster speed grade at 950 MHz. The grade is the same RTL and bench as the 850 MHz grade, with the same outline of 163.296 x 116.640 um, the same pins (names, layers and positions), the same reserved M7 tracks, the same supply feed and the same modes, so that chip integration can put either grade into the same place. Only the figures that follow from the clock and from that drop-in change. The sign-off configuration of the grade holds its limits, and ``make GRADE=950`` builds it in a folder of its own.
 
 .. list-table::
    :header-rows: 1
@@ -499,7 +500,8 @@ A cluster's cells go into the free places nearest the grid point, within 7 um (r
 distance added). Free places are runs of fillers and decaps less one site at each end. They keep 2 um
 from every macro, 5 um from every macro pin (the hold buffers at the pin edges) and 4 um from every die
 pin. The flip-flop has M2 pins of its own, so it goes only where no released M2 wire crosses the row
-within 40 nm of it. A grid point with no room for both tie cells within reach is dropped. A spare
+within 40 nm of it. A grid point with no room for both tie cells within reach is dropped, and a tie
+cell that no spare of its cluster needs is left out. A spare
 whose pins the router can't reach, or whose tie wiring can't be drawn without a violation, is left
 out and its sites stay empty, and the placement runs again (at most 12 rounds).
 
