@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that decided something. runs/signoff.csv holds the main figures as ``signoff run ... --record`` wrote them for R09, with the bench's figures written again at commit 9f2efc1 after the register test added reads, the 950 MHz grade's rows as written on R23's layout, and the spare configurations' rows as written by runs R27 and R28; each whole run's record check holds its own figures to them. From R18 on, slack and hold are the final timing's, on sign-off's timer. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the specification's uncertainty; before the clock tree, clocks are ideal. Area is standard-cell area after scan, without macros.
+One row a run that decided something. runs/signoff.csv holds the main figures as ``signoff run ... --record --only`` wrote them on release 1.3's layouts in run R34, for each grade's release and spare configurations, with the bench's figures as written at commit 9f2efc1; each whole run's record check holds its own figures to them. From R18 on, slack and hold are the final timing's, on sign-off's timer. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the specification's uncertainty; before the clock tree, clocks are ideal. Area is standard-cell area after scan, without macros.
 
 .. list-table::
    :header-rows: 1
