@@ -337,6 +337,10 @@ Bitstream front end
      - out, in, out
      - 1, 1, 64
      - parameter words in stream order
+   * - ``data_start``
+     - out
+     - 1
+     - pulse, registered: the segment's first data word went to the window, so no parameter word of the segment follows. The parameter intake raises PARAMETER if it still waits for one
    * - ``win_bits``, ``win_valid``, ``win_phase``, ``win_consume``
      - out, out, out, in
      -
@@ -463,7 +467,7 @@ Signals keep their names from one unit to the next, so the top level is plain wi
    * - ``clk``, ``reset``, ``test_enable``
      - in
      - top
-   * - ``param_valid``, ``param_data[63:0]``; ``param_ready``
+   * - ``param_valid``, ``param_data[63:0]``, ``data_start``; ``param_ready``
      - in; out
      - front end
    * - ``early_param``, ``overrun``; ``seg_drop``

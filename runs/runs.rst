@@ -337,3 +337,23 @@ One row a run that decided something. runs/signoff.csv holds the main figures as
      - 0
      - 50,709
      - 7,804.1
+   * - R33
+     - 61ad08c to ad09157
+     - bench with the new cases on release 1.2's RTL (11 of 16 items, the five fault cases failing), on the mended RTL (16 of 16, coverage and mutants passing) and with each mend taken out in turn (each fault's run fails)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+   * - R34
+     - 61ad08c to 76ee19b
+     - both grades of the mended RTL to GDS with spares: the pin placer moved 409 of 467 pins and one cluster's tie net had no load, so both grades take release 1.2's pin table and unloaded tie cells go; figures of the four configurations recorded; release 1.2 rebuilt at 8672ab9 for comparison
+     - +24.1 / +4.7
+     - 0.0
+     - +22.4 / +26.8 SS, +9.0 / +9.1 FF
+     - 0
+     - 0
+     - 51,155 / 50,870
+     - 7,626.3 / 7,596.9
