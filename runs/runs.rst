@@ -357,3 +357,23 @@ One row a run that decided something. runs/signoff.csv holds the main figures as
      - 0
      - 51,155 / 50,870
      - 7,626.3 / 7,596.9
+   * - R35
+     - 76ee19b
+     - release 1.3 at 850 MHz: ``make signoff RELEASE=1`` with spares from a clean checkout, SIGNOFF PASS, 30 passed, every own check, views and spare check passing; layouts equal to R34's; abstract equal to release 1.2's
+     - +24.1
+     - 0.0
+     - +22.4 SS, +9.0 FF
+     - 0
+     - 0
+     - 51,155
+     - 7,626.3
+   * - R36
+     - 76ee19b
+     - release 1.3 at 950 MHz: ``make signoff GRADE=950 RELEASE=1`` with spares from a clean checkout, SIGNOFF PASS, 30 passed, every own check, views and spare check passing; layouts equal to R34's
+     - +4.7
+     - 0.0
+     - +26.8 SS, +9.1 FF
+     - 0
+     - 0
+     - 50,870
+     - 7,596.9
