@@ -23,7 +23,7 @@ The reserved tracks are every third track of the M7 track grid from its first tr
 Result
 ------
 
-Counts from the release runs, on the routed databases that the hand-off views come from (run R20 for 850 MHz, run R25 for 950 MHz):
+Counts from the release runs of release 1.3, on the spare layouts that the hand-off views come from (run R35 for 850 MHz, run R36 for 950 MHz):
 
 .. list-table::
    :header-rows: 1
@@ -34,18 +34,18 @@ Counts from the release runs, on the routed databases that the hand-off views co
      - Checked, 950 MHz
      - Faults
    * - clock trunks on M6 and M7
-     - 228 trunk nets, 5,986.1 um on M6 and M7, 11,731 pin-access stubs (228.0 um)
-     - 224 trunk nets, 6,673.3 um on M6 and M7, 11,913 pin-access stubs (235.6 um)
+     - 240 trunk nets, 5,454.3 um on M6 and M7, 9,968 pin-access stubs (198.9 um)
+     - 225 trunk nets, 5,402.4 um on M6 and M7, 9,696 pin-access stubs (192.4 um)
      - 0 and 0
    * - padding
-     - 13,209 padded cells, both sides
-     - 13,237 padded cells, both sides
+     - 13,192 padded cells, both sides
+     - 13,180 padded cells, both sides
      - 0 and 0
    * - reserved M7 tracks
-     - 113,720 M7 shapes against 851 reserved tracks
-     - 123,045 M7 shapes against 851 reserved tracks
+     - 113,629 M7 shapes against 851 reserved tracks
+     - 123,046 M7 shapes against 851 reserved tracks
      - 0 and 0
 
-The spare layouts of release 1.2 (runs R31 and R32) give the same counts as the release layouts under them. The spares add no clock net and no wire above M5, and no spare has six or more signal pins or is a clock gate, so the padding rule asks nothing of them.
+Release 1.2's spare layouts (runs R31 and R32) gave 228 and 224 trunk nets, 13,209 and 13,237 padded cells and 113,720 and 123,045 M7 shapes, with no fault, the same counts as the release layouts under them. The spares add no clock net and no wire above M5, and no spare has six or more signal pins or is a clock gate, so the padding rule asks nothing of them.
 
 Each of the three checks was seen to fail once on a planted fault (a trunk wire moved to M4, a padded cell's neighbour moved against it, and a wire laid on a reserved track), as the run record of run R19 describes.

@@ -3,7 +3,7 @@ Sagaing-CABAC integration notes
 
 The SoC carries two instances of ``sagaing_cabac``, one in each decode pipe. Each is a hard block of 163.296 by 116.640 um with its supplies on M9, its signal pins on M4 and M5, and every third M7 track left open for the video partition's feedthroughs. The block comes in two speed grades, 850 MHz and 950 MHz, built from the same RTL with the same outline, pins, reserved tracks and supply feed, so that either drops into the same place. These notes give what the parent needs to place, feed, clock, time and test it, with each grade's figures where they differ. What is seen at the ports and in the registers is in the interface note (Sagaing-CABAC interface), and the files handed over are listed in the specification (Sagaing-CABAC block specification, section Hand-off views).
 
-Figures of the 850 MHz grade come from run R20, its release run, and those of the 950 MHz grade from run R25, unless another run is named. Power and IR drop rest on the abstract SRAM models, so they are estimates.
+These notes describe release 1.3. It keeps release 1.2's abstract (outline, pins, reserved tracks, supply pins) but is a new layout of the mended RTL, so its timing views, insertion delays, routed netlist and chain order are new, and a parent that had release 1.2 takes them. Figures of release 1.3 come from its release runs, R35 (850 MHz) and R36 (950 MHz), and those of release 1.2 beside them from runs R31 and R32, unless another run is named. Power and IR drop rest on the abstract SRAM models, so they are estimates.
 
 Placement
 ---------
@@ -42,13 +42,13 @@ Supplies
 
 VDD and VSS are pins on M9, in two kinds of stripe that run the full height of the die. Narrow fingers, 0.064 um wide, come in pairs every 2.304 um, with VSS centred at x = 0.112 + 2.304 k um and VDD at x = 0.304 + 2.304 k um (71 of each). Their via stacks go down to the M1 and M2 rails and to the macros' M4 supply pins, between the reserved M7 tracks. Wide straps, 0.96 um wide, lie between the pairs, VDD centred at x = 1.360 + 4.608 k um (36) and VSS at x = 3.664 + 4.608 k um (35). M8 straps over the rails, and over each macro between its M4 stripes, tie the fingers to the wide straps. Each macro stripe also has single via stacks up to every wide strap of its net that crosses it, one on each free M7 track under the strap. The parent joins the stripes from its Pad-layer grid with V9 vias.
 
-The parent must tap every M9 stripe of each net, fingers and wide straps alike, in rows at most 20 um apart along the die. Sign-off feeds the supplies at exactly such rows (VDD from 10 um and VSS from 0.5 um above the south edge), and reads a static drop at SS on the workload of 1.32% on VDD and 1.23% on VSS at 850 MHz, and of 1.12% and 1.14% at 950 MHz. The parent's own grid and bumps add their drop on top, so the specification's 3% a rail is shared. We take 1.5% of it for the block, fed this way, which leaves 1.5% for the parent, and the 950 MHz grade is held to that 1.5% by its own limit. Both grades use the same taps. Below M9 the 950 MHz grade's grid differs only over the four snapshot banks, whose stripes take stacks along their whole length (run R22), and its pins are placed from a table of the release's floorplan (run R23). Other pitches, for the 850 MHz grade on the same grid (run R16, whose grid and macros R20 keeps; not run again, and not run for the 950 MHz grade):
+The parent must tap every M9 stripe of each net, fingers and wide straps alike, in rows at most 20 um apart along the die. Sign-off feeds the supplies at exactly such rows (VDD from 10 um and VSS from 0.5 um above the south edge), and reads a static drop at SS on the workload of 1.32% on VDD and 1.23% on VSS at 850 MHz and of 1.12% on VDD and 1.14% on VSS at 950 MHz (the same to two decimals as release 1.2). The parent's own grid and bumps add their drop on top, so the specification's 3% a rail is shared. We take 1.5% of it for the block, fed this way, which leaves 1.5% for the parent, and the 950 MHz grade is held to that 1.5% by its own limit. Both grades use the same taps. Below M9 the 950 MHz grade's grid differs only over the four snapshot banks, whose stripes take stacks along their whole length (run R22). Both grades place their pins from release 1.2's pin table. Other pitches, for the 850 MHz grade on the same grid (run R16, whose grid and macros R20 keeps; not run again, and not run for the 950 MHz grade):
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Rows of taps
+   * - Rows of taps, release 1.0's layout (runs R16, R20)
      - VDD
      - VSS
    * - every 10 um
@@ -68,17 +68,17 @@ The worst point in both grades is at the four snapshot banks, which stand in one
    :widths: 50 25 25
 
    * - Power at SS 0.63 V 100 C, on the sustained workload (mW)
-     - 850 MHz (R20)
-     - 950 MHz (R25)
+     - 850 MHz (R35)
+     - 950 MHz (R36)
    * - block total
-     - 36.6
-     - 41.0
+     - 36.55
+     - 41.00
    * - of which the nine SRAM macros (Liberty figures and the specification's estimates, 1.5 and 0.6 mW at 850 MHz, 1.68 and 0.67 mW at 950 MHz)
-     - 31.7
-     - 35.3
+     - 31.66
+     - 35.27
    * - of which leakage
-     - 1.5
-     - 1.7
+     - 1.48
+     - 1.67
 
 Clocks
 ------
@@ -93,29 +93,29 @@ Clocks
      - SS
      - TT
      - FF
-   * - ``core_clk``, 850 MHz
-     - 193.0 ps
-     - 144.6 ps
-     - 117.4 ps
-   * - ``ring_clk``, 850 MHz
-     - 115.3 ps
+   * - ``core_clk``, 850 MHz (1.2: 193.0, 144.6, 117.4 ps)
+     - 193.6 ps
+     - 145.4 ps
+     - 118.4 ps
+   * - ``ring_clk``, 850 MHz (1.2: 115.3, 84.7, 67.8 ps)
+     - 115.2 ps
      - 84.7 ps
-     - 67.8 ps
-   * - ``core_clk``, 950 MHz
-     - 192.2 ps
-     - 144.2 ps
-     - 117.2 ps
-   * - ``ring_clk``, 950 MHz
-     - 114.4 ps
-     - 84.3 ps
-     - 67.6 ps
+     - 67.7 ps
+   * - ``core_clk``, 950 MHz (1.2: 192.2, 144.2, 117.2 ps)
+     - 220.7 ps
+     - 164.2 ps
+     - 132.8 ps
+   * - ``ring_clk``, 950 MHz (1.2: 114.4, 84.3, 67.6 ps)
+     - 117.3 ps
+     - 86.2 ps
+     - 68.9 ps
 
-The nine SRAM macros hang on the register tree of ``core_clk``. The spread of arrivals over every ``core_clk`` sink, macros included, is 55.9 ps (850 MHz) and 50.3 ps (950 MHz) at SS on extracted parasitics. A parent that takes either grade balances its tree to that grade's figures, which differ by under 1 ps on ``core_clk``.
+The nine SRAM macros hang on the register tree of ``core_clk``. The spread of arrivals over every ``core_clk`` sink, macros included, is 52.2 ps (850 MHz) and 30.8 ps (950 MHz) at SS on extracted parasitics. In release 1.3 the grades' ``core_clk`` trees differ by 27.1 ps at SS (15.0 ps at FF), so a parent balances its tree to the figures of the grade that it takes, and a parent built for release 1.2's 950 MHz grade moves its own tree by 28.5 ps at SS.
 
 Timing at the boundary
 ----------------------
 
-The port budgets are the specification's for each grade, counted from the mean clock arrival above. Every output comes straight from a flip-flop. Inputs are timed with a BUFx4 driving them and outputs with a load of 10 fF. The timing models carry these arcs at SS, TT and FF for both modes. The per-mode constraints in the views give each budget as the specification's number with ``-reference_pin`` on the clock pin of the register whose arrival is nearest the mean (``u_res/u_parse/u_run/g_slot[4].slot_suffix[9]$_DFF_P_/CLK`` in run R20; the 950 MHz views name their own), which holds for flat timing with the routed netlist. For timing against an ideal clock edge at the pin, add the mean insertion delay of the corner to each budget: an input budget of 530 ps at 850 MHz, for example, becomes 723.0 ps at SS, 674.6 ps at TT and 647.4 ps at FF on ``core_clk``, and one of 475 ps at 950 MHz becomes 667.2, 619.2 and 592.2 ps.
+The port budgets are the specification's for each grade, counted from the mean clock arrival above. Every output comes straight from a flip-flop. Inputs are timed with a BUFx4 driving them and outputs with a load of 10 fF. The timing models carry these arcs at SS, TT and FF for both modes. The per-mode constraints in the views give each budget as the specification's number with ``-reference_pin`` on the clock pin of the register whose arrival is nearest the mean (``u_res/u_coef_fifo/coef_out_data[80]$_DFF_P_/CLK`` at 850 MHz and ``u_res/u_coef_fifo/coef_out_data[6]$_DFF_P_/CLK`` at 950 MHz in release 1.3), which holds for flat timing with the routed netlist. For timing against an ideal clock edge at the pin, add the mean insertion delay of the corner to each budget: an input budget of 530 ps at 850 MHz, for example, becomes 723.6 ps at SS, 675.4 ps at TT and 648.4 ps at FF on ``core_clk``, and one of 475 ps at 950 MHz becomes 695.7, 639.2 and 607.8 ps.
 
 .. list-table::
    :header-rows: 1
@@ -146,62 +146,62 @@ The port budgets are the specification's for each grade, counted from the mean c
      - 3 ns in and out, shift mode only
      -
 
-Minimum input and output delays are 0 ps from the mean arrival, and the block meets hold at FF with them. The parent's least input delay may go below 0 by no more than the least hold slack of that input at FF, with the constraints' BUFx4 driving every input, the clock pins included. The table gives that slack by interface and grade for release 1.2 (the spare layouts of the release runs R31 and R32) beside release 1.1 (runs R20 and R25), from the final timing (``build/spares/reports/final_port_hold_MODE_FF.rpt`` and ``build/950/spares/reports/final_port_hold_MODE_FF.rpt`` list every port). It is the same in both modes, and at SS every input has at least 11.7 ps at 850 MHz and 33.1 ps at 950 MHz. The parent's least input delay is the larger of the two grades' where it must take either. ``scan_en`` and ``scan_mode`` are constant in each mode and are not timed.
+Minimum input and output delays are 0 ps from the mean arrival, and the block meets hold at FF with them. The parent's least input delay may go below 0 by no more than the least hold slack of that input at FF, with the constraints' BUFx4 driving every input, the clock pins included. The table gives that slack by interface and grade for release 1.3 (the spare layouts of the release runs R35 and R36) beside release 1.2 (runs R31 and R32), from the final timing (``build/spares/reports/final_port_hold_MODE_FF.rpt`` and ``build/950/spares/reports/final_port_hold_MODE_FF.rpt`` list every port). It is the same in both modes, and at SS every input has at least 22.4 ps at 850 MHz and 33.8 ps at 950 MHz. The parent's least input delay is the larger of the two grades' where it must take either. ``scan_en`` and ``scan_mode`` are constant in each mode and are not timed.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 16 16 16 16 20
 
    * - Inputs
+     - 850 MHz, 1.3
      - 850 MHz, 1.2
-     - 850 MHz, 1.1
+     - 950 MHz, 1.3
      - 950 MHz, 1.2
-     - 950 MHz, 1.1
-     - Least input delay the parent must keep in 1.2, 850 / 950 MHz
+     - Least input delay the parent must keep in 1.3, 850 / 950 MHz
    * - ``scan_in[21:1]``
-     - +8.7 ps (``scan_in[12]``)
-     - +8.8 ps
-     - +13.9 ps (``scan_in[8]``)
-     - +12.7 ps
-     - -8.7 / -13.9 ps
+     - +10.0 ps (``scan_in[18]``)
+     - +8.7 ps
+     - +11.4 ps (``scan_in[17]``)
+     - +13.9 ps
+     - -10.0 / -11.4 ps
    * - ``bs_in_*``
-     - +8.8 ps (``bs_in_data[58]``)
-     - +8.9 ps
-     - +13.1 ps (``bs_in_data[47]``)
-     - +12.0 ps
-     - -8.8 / -13.1 ps
+     - +10.4 ps (``bs_in_valid``)
+     - +8.8 ps
+     - +15.9 ps (``bs_in_data[23]``)
+     - +13.1 ps
+     - -10.4 / -15.9 ps
    * - ``syn_out_ready``
+     - +14.3 ps
      - +9.6 ps
-     - +9.7 ps
+     - +18.4 ps
      - +26.9 ps
-     - +25.7 ps
-     - -9.6 / -26.9 ps
+     - -14.3 / -18.4 ps
    * - ``coef_out_ready``
+     - +17.6 ps
      - +10.8 ps
-     - +10.9 ps
-     - +29.0 ps
-     - +27.6 ps
-     - -10.8 / -29.0 ps
-   * - ``ring_in_*``
-     - +10.8 ps (``ring_in_addr[5]``)
-     - +11.8 ps
-     - +9.4 ps (``ring_in_node[5]``)
-     - +10.3 ps
-     - -10.8 / -9.4 ps
-   * - ``ring_node_id``
-     - +17.9 ps
-     - +18.9 ps
-     - +19.2 ps
-     - +20.2 ps
-     - -17.9 / -19.2 ps
-   * - ``scan_in[0]``
-     - +22.8 ps
-     - +23.8 ps
      - +23.4 ps
-     - +24.3 ps
-     - -22.8 / -23.4 ps
+     - +29.0 ps
+     - -17.6 / -23.4 ps
+   * - ``ring_in_*``
+     - +10.4 ps (``ring_in_node[3]``)
+     - +10.8 ps
+     - +9.4 ps (``ring_in_data[13]``)
+     - +9.4 ps
+     - -10.4 / -9.4 ps
+   * - ``ring_node_id``
+     - +45.3 ps
+     - +17.9 ps
+     - +48.2 ps
+     - +19.2 ps
+     - -45.3 / -48.2 ps
+   * - ``scan_in[0]``
+     - +21.1 ps
+     - +22.8 ps
+     - +12.7 ps
+     - +23.4 ps
+     - -21.1 / -12.7 ps
 
-These slacks count from the budgets' reference register, the one whose clock arrival lies nearest the mean at every corner. For ``core_clk`` the spare layouts chose other ones (850 MHz: ``u_frontend/stage1[0]$_DFF_P_/CLK`` in place of ``u_res/u_parse/u_run/g_slot[4].slot_suffix[9]$_DFF_P_/CLK``; 950 MHz: ``u_res/u_parse/s[115]$_SDFF_PP0_/CLK`` in place of ``u_seq/u_intra/left_mode[9][3]$_DFFE_PP_/CLK``), and for ``ring_clk`` the same ones (``u_ring/snap_ring[4]`` and ``u_ring/snap_ring[69]``). The timing models' own hold arcs at the inputs, which count from the clock pins, moved by 0.06 ps at most at 850 MHz and 0.31 ps at 950 MHz. On the 950 MHz grade the ``core_clk`` inputs gained up to 1.34 ps of hold slack, more than the 1 ps that a drop-in allows, so its release 1.2 is not a drop-in for 1.1 by the input hold figures, and a parent takes the values above.
+These slacks count from the budgets' reference register, the one whose clock arrival lies nearest the mean at every corner: in release 1.3 ``u_res/u_coef_fifo/coef_out_data[80]`` (850 MHz) and ``u_res/u_coef_fifo/coef_out_data[6]`` (950 MHz) for ``core_clk``, and ``u_ring/snap_ring[100]`` and ``u_ring/pic_width[5]`` for ``ring_clk``. The layout is new, so every input's hold and every output's clock-to-output delay moved against release 1.2: at FF the largest move of an input's hold is +37.6 ps (``scan_in[1]``) at 850 MHz and +30.5 ps (``ring_node_id[4]``) at 950 MHz, and at SS the largest move of a clock-to-output delay is +74.4 ps (``coef_out_info[4]``) and +108.9 ps (``coef_out_data[116]``). The port budgets hold in both grades, and the parent takes 1.3's timing models and the figures above.
 
 Since these margins are a few picoseconds, the parent should time the boundary paths flat once its own tree is built. The crossings between the two clocks are inside the block and carry their own bounds. None of them reaches a port.
 
@@ -229,11 +229,11 @@ Every flip-flop is a scan flip-flop on one of 22 chains, and no chain mixes cloc
      - ``ring_clk``
      - 294
      - true
-   * - 1
+   * - 3, 6, 8, 11, 14, 16, 19, 21
      - ``core_clk``
-     - 437
+     - 439 each
      - inverted
-   * - 2 to 21
+   * - the other 13 of 1 to 21
      - ``core_clk``
      - 438 each
      - true
@@ -245,28 +245,28 @@ A test session sets ``scan_mode`` high first, so that the resets bypass their sy
 Spare cells and metal-only ECOs
 -------------------------------
 
-From release 1.2 each grade carries spare cells: clusters of 16 RVT cells (inverters and buffers of two drives, NAND2, NOR2, NAND3, AOI21, OAI21, AOI22, OAI22, XOR2, XNOR2, a tie-high and a tie-low cell and a scan flip-flop) on a grid of about 15 um, every input on the cluster's own tie nets and every output open. They switch nothing and draw no clock, and the flip-flops are on no chain. The hand-off views list every spare in ``sagaing_cabac_spares.csv`` (instance, cell, origin, orientation, cluster), which the views check compares with the final DEF. The spares were added by an ECO on the release database that moved no released cell and rerouted no released net, so the abstract, the pins and the reserved tracks are those of release 1.1.
+From release 1.2 each grade carries spare cells: clusters of 16 RVT cells (inverters and buffers of two drives, NAND2, NOR2, NAND3, AOI21, OAI21, AOI22, OAI22, XOR2, XNOR2, a tie-high and a tie-low cell and a scan flip-flop) on a grid of about 15 um, every input on the cluster's own tie nets and every output open. They switch nothing and draw no clock, and the flip-flops are on no chain. The hand-off views list every spare in ``sagaing_cabac_spares.csv`` (instance, cell, origin, orientation, cluster), which the views check compares with the final DEF. The spares are added by an ECO on the release database that moves no released cell and reroutes no released net, so the abstract, the pins and the reserved tracks are those of the release layout, which in release 1.3 are release 1.2's.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 27 27
 
-   * - Release 1.2 against 1.1 (runs R31, R32)
-     - 850 MHz
-     - 950 MHz
+   * - Spare layout against its own release layout
+     - 850 MHz, 1.3 (R35) and 1.2 (R31)
+     - 950 MHz, 1.3 (R36) and 1.2 (R32)
    * - spares, clusters
-     - 1,278 in 83 (run R31)
-     - 1,286 in 83 (run R32)
+     - 1,286 in 82; 1,278 in 83
+     - 1,285 in 83; 1,286 in 83
    * - largest move of an input's hold at FF
-     - -0.98 ps (``ring_in_data[26]``)
-     - +1.34 ps (``coef_out_ready``, and 93 other ``core_clk`` inputs over 1 ps)
+     - -1.65 ps (``scan_in[18]``, and 93 other ``core_clk`` inputs over 1 ps); -0.98 ps
+     - +0.11 ps (``scan_in[5]``); +1.34 ps
    * - largest move of an output's clock-to-output delay (SS, TT, FF)
-     - +0.79 ps (``syn_out_data[62]``, SS)
-     - +0.61 ps (``coef_out_valid``, SS)
+     - +0.45 ps (``coef_out_data[65]``, SS); +0.79 ps
+     - +1.03 ps (``coef_out_data[117]``, SS); +0.61 ps
    * - largest move of a clock's mean or extreme insertion delay
-     - +0.10 ps
-     - +0.04 ps
+     - +0.01 ps; +0.10 ps
+     - +0.02 ps; +0.04 ps
 
-At 850 MHz every move is within 1 ps, so release 1.2 drops into release 1.1's place. At 950 MHz the clock-to-output delays and insertion delays hold within 1 ps, but the hold slack of the ``core_clk`` inputs at FF grew by up to 1.34 ps, because the register that the port budgets count from changed (section Timing at the boundary). That is more margin, not less, but it is more than 1 ps, so the 950 MHz grade of 1.2 is not a drop-in for 1.1 by that measure, and the table of input hold in that section gives its figures. The per-mode constraints in the views name each layout's own reference register, which the flat timing with the routed netlist follows. Against the mean arrival nothing moved by more than 0.1 ps.
+In release 1.3 the spare ECO moved the timing models' arcs and the insertion delays of both grades by well under 1 ps, but for one clock-to-output delay at 950 MHz (+1.03 ps at SS). At 850 MHz the inputs' hold at FF moved by up to 1.65 ps, because the register that the port budgets count from changed (section Timing at the boundary). The figures in these notes are the spare layouts', which are what the parent takes. The per-mode constraints in the views name each layout's own reference register, which the flat timing with the routed netlist follows.
 
-A fix after tape-out is made as a metal-only ECO (Sagaing-CABAC block specification, section Spare cells and ECOs). The change comes as an RTL patch and a list of the spare pins to disconnect and connect. ``make metal-eco ECO=NAME`` applies it to the spare layout, synthesizes the patched RTL again for the proofs, and routes only the changed nets on M2 to M6. Sign-off then proves the changed netlist against the patched RTL, checks that no cell or base layer moved and that M7 to M9 and their vias are unchanged, and runs the routing, drc, lvs and timing checks on the result. A metal-only ECO leaves the abstract, the pins and the supply grid as they are, but the block's timing views, netlist and parasitics change with it, and the parent takes the new ones.
+A fix after tape-out is made as a metal-only ECO (Sagaing-CABAC block specification, section Spare cells and ECOs). The change comes as an RTL patch and a list of the spare pins to disconnect and connect. The netlist change names the cells, nets and spare cluster of the layout that it was derived on (``eco/revision2``, the dry run, names those of release 1.2's 850 MHz spare layout), so a change is derived again for each layout. ``make metal-eco ECO=NAME`` applies it to the spare layout, synthesizes the patched RTL again for the proofs, and routes only the changed nets on M2 to M6. Sign-off then proves the changed netlist against the patched RTL, checks that no cell or base layer moved and that M7 to M9 and their vias are unchanged, and runs the routing, drc, lvs and timing checks on the result. A metal-only ECO leaves the abstract, the pins and the supply grid as they are, but the block's timing views, netlist and parasitics change with it, and the parent takes the new ones.

@@ -1,6 +1,101 @@
 Sagaing-CABAC release notes
 ===========================
 
+Release 1.3
+-----------
+
+Release 1.3 mends five faults of the RTL that were found at the ports, and lays both grades out again from the mended RTL, with release 1.2's pins and with spare cells:
+
+- A skipped CU with MaxNumMergeCand 1 sent a stale merge_idx in its PU record. merge_idx is now taken in the step that ends its PU and is 0 where the stream does not code it.
+- A transform node below depth 0 whose split is inferred (log2TrafoSize above MaxTbLog2SizeY) and whose parent's chroma flags were 0 read cbf_luma, and the rest of the CTU was misparsed. Such a node now goes straight to its first descendant at the largest transform size.
+- A segment without its SEQUENCE word, its tile words or its TILE_ROWS word hung the decoder until a core reset. The segment's first data word, met while the intake still waits for a parameter word, now raises PARAMETER.
+- An MVD outside 16 bits was reported only after the following mvp_lX_flag, behind PU and MVD records that carried a wrapped value. The range is now checked after each component's sign, before the next operation, and the unit sends no PU or MVD record.
+- A core reset that met a counter snapshot on its way to the ring left every counter at 0, or could mix two captures. The core half's held copy is no longer clocked in core reset, so the ring reads the previous snapshot or the one that the core took before its reset, whole.
+
+Each fault has a case in the bench that fails without its mend and passes with it (run R33). The workload's cycles and bins are those of release 1.2, so the throughput figures stand. NODE_INFO still reads revision 1, which the locked register case reads, so software can't tell release 1.3 from 1.2 by that register.
+
+The layout is new, since the netlist is. Both grades take their pins from release 1.2's pin table (``flow/release_pins.txt``), so the abstract is 1.2's pin for pin, but the timing at the boundary, the insertion delays and the chains' order are new: 1.3 goes into 1.2's place, and the parent times it again with 1.3's views. The spare ECO is 1.2's, with one change: a tie cell with no spare on its net is left out. Run R35, ``make signoff RELEASE=1`` from a clean checkout of commit 76ee19b, ended with ``SIGNOFF PASS sagaing_cabac_spares: 30 passed``, and run R36, ``make signoff GRADE=950 RELEASE=1`` from a clean checkout of the same commit, with ``SIGNOFF PASS sagaing_cabac_950_spares: 30 passed``. In both every check of the project's own, the views check and the spare check passed. Release 1.2 is rebuilt from its own commit, 8672ab9 (run R34 did so and got R31's and R32's figures).
+
+Figures of 1.3 come from the release runs R35 and R36, whose layouts equal byte for byte those of run R34, and those of 1.2 from runs R31 and R32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - 850 MHz, 1.3
+     - 850 MHz, 1.2
+     - 950 MHz, 1.3
+     - 950 MHz, 1.2
+   * - sign-off, release run
+     - PASS, 30 checks (R35)
+     - PASS, 30 checks (R31)
+     - PASS, 30 checks (R36)
+     - PASS, 30 checks (R32)
+   * - worst setup, func at SS / FF
+     - +24.1 / +205.8 ps
+     - +32.8 / +198.1 ps
+     - +4.7 / +173.6 ps
+     - +14.4 / +165.5 ps
+   * - worst hold at SS / FF, both modes
+     - +22.4 / +9.0 ps
+     - +11.7 / +8.7 ps
+     - +26.8 / +9.1 ps
+     - +33.1 / +9.0 ps
+   * - least hold at an input at FF
+     - +10.0 ps (``scan_in[18]``)
+     - +8.7 ps (``scan_in[12]``)
+     - +9.4 ps (``ring_in_data[13]``)
+     - +9.4 ps (``ring_in_node[5]``)
+   * - mean ``core_clk`` insertion delay at SS / FF
+     - 193.6 / 118.4 ps
+     - 193.0 / 117.4 ps
+     - 220.7 / 132.8 ps
+     - 192.2 / 117.2 ps
+   * - cells after synthesis (sign-off's count); spares, clusters
+     - 51,155; 1,286 in 82
+     - 50,734; 1,278 in 83
+     - 50,870; 1,285 in 83
+     - 50,709; 1,286 in 83
+   * - utilization at placement, and of the final die with spares
+     - 52.46%, 55.29%
+     - 52.23%, 55.27%
+     - 52.56%, 55.35%
+     - 52.30%, 55.33%
+   * - power at SS on the workload, leakage
+     - 36.55 mW, 1.48 mW
+     - 36.60 mW, 1.47 mW
+     - 41.00 mW, 1.67 mW
+     - 41.02 mW, 1.64 mW
+   * - static IR drop at SS, VDD / VSS
+     - 1.32% / 1.23%
+     - 1.32% / 1.23%
+     - 1.12% / 1.14%
+     - 1.12% / 1.14%
+   * - SLVT share, clock skew
+     - 4.4%, 52.2 ps
+     - 4.1%, 55.9 ps
+     - 8.8%, 30.8 ps
+     - 8.1%, 50.3 ps
+   * - audit: trunk, padding, reserved-track faults
+     - 0, 0, 0
+     - 0, 0, 0
+     - 0, 0, 0
+     - 0, 0, 0
+   * - coverage, mutants (run R33)
+     - lines 99.61%, branches 99.00%; 27 of 30 and 20 of 20
+     - lines 99.6%, branches 98.9%; 27 of 30 and 19 of 20
+     - the same bench
+     - the same bench
+
+Release 1.2's weaknesses stand, with these changes:
+
+- The 950 MHz grade's worst setup slack is +4.7 ps, a clock gating check into the coefficient FIFO's ``u_gate_hold`` from the bit window through the engine and the residual decoder's run decoder. The mended logic is not on it.
+- The boundary timing, the insertion delays (28.5 ps more at SS on the 950 MHz grade's ``core_clk``) and the chain order are those of a new layout, so the parent times 1.3 again with its views. The abstract is 1.2's.
+- NODE_INFO reads revision 1, as in 1.2.
+- The metal-only ECO's dry run (``eco/revision2``) belongs to release 1.2's layout and was not derived again for 1.3.
+- The snapshot case tries two delays a bench run, set by the seed.
+
 Release 1.2
 -----------
 

@@ -510,22 +510,22 @@ out and its sites stay empty, and the placement runs again (at most 12 rounds).
    :widths: 52 24 24
 
    * - Figure (the project's spare check)
-     - 850 MHz (run R27)
-     - 950 MHz (run R28)
+     - 850 MHz (run R35)
+     - 950 MHz (run R36)
    * - clusters, of 88 grid points
-     - 83
+     - 82
      - 83
    * - spares, and their share of the placed cells
-     - 1,278, 2.22% of 57,559
-     - 1,286, 2.23% of 57,694
+     - 1,286, 2.24% of 57,356
+     - 1,285, 2.23% of 57,554
    * - largest distance from a placed cell to its nearest cluster's centre
-     - 10.62 um
-     - 10.55 um
+     - 10.69 um
+     - 10.59 um
    * - utilization of the die with spares, without (fill, decaps and taps not counted)
-     - 55.27%, 54.47%
-     - 55.33%, 54.52%
+     - 55.29%, 54.49%
+     - 55.35%, 54.55%
 
-A straight line of 10.6 um is at most 15 um of routed wire, about 2.6 fF on M2 to M4. An x1 inverter
+A straight line of 10.7 um is at most 15 um of routed wire, about 2.6 fF on M2 to M4. An x1 inverter
 at SS takes about 17 ps longer to drive that than no wire (the Liberty's 6.4 ps/fF), an x2 about
 half of that, and the wire's own RC adds under 1 ps. A fix between two registers of one cycle at
 850 MHz can spend that.
