@@ -377,3 +377,13 @@ One row a run that decided something. runs/signoff.csv holds the main figures as
      - 0
      - 50,870
      - 7,596.9
+   * - R37
+     - d912ed1
+     - the throughput rule's missing costs measured with a probe on 22 bench runs: a node after a CU of one bin costs 2 bubbles, 7 cycles outside BUSY_COUNT between segments of three words, at most 2 cycles of intra hand-over wait a TU and 3 a CU
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
