@@ -113,9 +113,9 @@ The ideal cycle count of a stream is its regular and terminate bins plus the cyc
    * - CTU start
      - 1 or 2
      - address update, and the history read where it is not yet ready
-   * - coding quadtree node after a CU
-     - 1
-     - load of the node's first context, skipped where the residual decoder still works on the CU before it
+   * - coding quadtree node, or end_of_slice_segment_flag, after a CU
+     - 1, or 2 after a CU of one bin
+     - load of the node's first context, skipped where the residual decoder still works on the CU before it. After a CU of one bin (a skipped CU with MaxNumMergeCand 1) the node first waits a cycle for that CU's neighbour history
    * - end of a substream (tile or WPP row)
      - 1
      - alignment, followed by a CTU start and a context initialization or restore
@@ -129,14 +129,16 @@ The ideal cycle count of a stream is its regular and terminate bins plus the cyc
      - 2 plus one a sample
      - alignment, raw reads, INIT
    * - 4x4 or 8x8 intra TU
-     - until ready
-     - its scan order waits for the intra mode derivation at the hand-over to the residual decoder
+     - until ready: at most 2 a TU, 3 a CU
+     - its scan order waits for the intra mode derivation at the hand-over to the residual decoder. Only the TUs of an NxN CU wait: its four PU modes are derived one after another, the fourth 7 cycles after the first
    * - FIFO space
      - as needed
      - a block starts only when the coefficient FIFO has room for every sub-block up to its last one, and an element with records only when the syntax FIFO has room for them. Without back-pressure, a block with many coded sub-blocks waits for the blocks ahead of it to leave, about one cycle a coded sub-block for a 32x32 block with all 64 coded
    * - output back-pressure
      - as imposed
      - the FIFOs fill and the waits above follow. Not present in the workload run
+
+Between segments the sequencer is idle, outside BUSY_COUNT, while it takes the next segment's parameter words, two in three cycles. With the words waiting at the input, a segment of w words starts 3 + w + floor((w - 1) / 2) cycles after the segment before it ends: 7 for the three words of a segment without tiles, one less where dependent slice segments are enabled. A stream's first busy cycle comes 6 + 2w cycles after its first word is taken (12 for three words), and its last record 3 cycles after its last busy cycle (2 where dependent slice segments are enabled). Run R37 measured these figures and the table's costs of a node after a CU and of an intra TU.
 
 The workload is a stream at the 800 Mbit/s operating point, 0.40 bits a luma sample for 8K at 60 frames a second, coded by an independent encoder (x265) from pictures that the project generates: eight pictures of 320x192 in the order I P B B B P B B, with WPP. model/workload.py made it and prints its figures (tests/cases/workload/report.txt):
 
@@ -166,7 +168,7 @@ The workload is a stream at the 800 Mbit/s operating point, 0.40 bits a luma sam
      - 177,484
      - 14,669 cycles of bubbles at 4 lanes
 
-The model's report counts whole runs. The count by field comes from the same decode with a field boundary at each row of the field table, and it equals the cycles with a bin that the bench's workload run measures (BUSY_COUNT 165,693 less BUBBLE_COUNT 2,878). Splitting the runs into fields costs 1,345 cycles. Two lanes cannot reach 1.25 even without bubbles. At four lanes the workload's events are 8 segment starts, all of them picture starts, 24 context initializations and restores, 24 saves, 120 CTUs, 16 substream ends, 8 segment ends, 2,154 CUs and 569 blocks whose last position has a suffix. At the rates of the table they cost about 1,700 cycles before the node loads, and at most 2,154 more for those, well inside the 14,669 allowed. The run measures 2,878 bubbles, of which 1,130 are node loads, because the residual decoder hides the load after about half the CUs. The I picture still carries 47% of the bits, more than in a long broadcast group of pictures, so the workload's bypass share is above a long-run average and its figure is somewhat optimistic. ``BYPASS_LANES`` stays at 4 unless a lower count comes nearer the planned size and still clears 1.25 bins a cycle on the workload.
+The model's report counts whole runs. The count by field comes from the same decode with a field boundary at each row of the field table, and it equals the cycles with a bin that the bench's workload run measures (BUSY_COUNT 165,693 less BUBBLE_COUNT 2,878). Splitting the runs into fields costs 1,345 cycles. Two lanes cannot reach 1.25 even without bubbles. At four lanes the workload's events are 8 segment starts, all of them picture starts, 24 context initializations and restores, 24 saves, 120 CTUs, 16 substream ends, 8 segment ends, 2,154 CUs and 569 blocks whose last position has a suffix. At the rates of the table they cost about 1,700 cycles before the node loads, and at most 2,154 more for those, well inside the 14,669 allowed. The run measures 2,878 bubbles, of which 1,130 are node loads, because the residual decoder hides the load after about half the CUs. Its 165,756 cycles, from the first word taken to the last record, are BUSY_COUNT, 7 gaps of 7 cycles between its 8 segments, the 12 cycles before the first busy one and the 2 between the last busy one and the last record. The I picture still carries 47% of the bits, more than in a long broadcast group of pictures, so the workload's bypass share is above a long-run average and its figure is somewhat optimistic. ``BYPASS_LANES`` stays at 4 unless a lower count comes nearer the planned size and still clears 1.25 bins a cycle on the workload.
 
 The bench's workload run also reports each picture and each picture type. A picture's cycles run from the last output of the picture before it to its own last output, so its slice start counts with it and the pictures add up to the whole run. Bits are the slice data as sent, emulation prevention bytes included. Parameter sets and slice segment headers, about 1% of the stream, are left out, so the bins per bit are slightly high and the coverage slightly low. Coverage is the bins a second that the block gives at 850 MHz (850e6 times bins a cycle) over the bins a second that an 800 Mbit/s stream of that type needs (800e6 times its bins per bit).
 
