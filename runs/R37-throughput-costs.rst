@@ -6,7 +6,7 @@ RTL, bench and cases of commit d912ed1 (the RTL of release 1.3), run from a copy
 How it was run
 --------------
 
-The probe below was bound into ``sagaing_cabac`` and built with the RTL and the bench files of design.json as the claim checkers' bench is (tools/claims.mk), since the team's simulator fails the bench (tools/README.rst)::
+The probe below was bound into ``sagaing_cabac`` and built with the RTL and the bench files of design.json as the claim checkers' bench is (tools/claims.mk), since the team's simulator fails the bench (Tools, section Notes)::
 
    verilator --binary --timing --assert --timescale 1ns/1ps -j 8 --build-jobs 8 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
      --x-initial unique --x-assign unique --top-module sagaing_cabac_tb -o probe_bench RTL_FILES BENCH_FILES throughput_probe.sv
