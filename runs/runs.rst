@@ -387,3 +387,13 @@ One row a run that decided something. runs/signoff.csv holds the main figures as
      - not run
      - not run
      - not measured
+   * - R38
+     - e1e34d1
+     - the claim proofs' PDR engine run 24 times on each proof's model: with SymbiYosys's anytime schedule the drain proof went past 15 s on 3 runs, with it off on none; the proofs now run without it
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
