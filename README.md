@@ -106,7 +106,7 @@ Closed:
 - Hold correlation (run R18): the flow's hold at FF had read 4.6 ps above sign-off's, because the router's extraction gave 11% more capacitance than sign-off's extractor and the constraints were read before the parasitics. The ECO stage and the final extraction now use OpenROAD's extractor and read the constraints after it, the timing of record runs each mode and corner on sign-off's timer, and the ECO pads to its 8 ps margin plus a 1 ps allowance. Flow and sign-off now agree to 0.1 ps in both modes at SS and FF.
 - Worst paths on record (run R20): the worst setup path of each group at SS, the worst of `shift` and the worst hold paths at FF, with their depth and cell and wire delay, the context loop and the `coef_out_ready` path.
 - drc coverage (run R20): sign-off's own sample and four further seeds on the release GDS checked 124 of the die's 204 windows, among them windows over every macro, every macro's pin edge and every die edge with pins, with no marker.
-- The unreachability claims of three surviving mutants (a Rice parameter above 4, the coefficient drain ending while a sealed record waits, the sequencer's bin-of-1 logic in WALK_WAIT) are checked on every CI run by checkers bound into the RTL over all twelve bench runs and by proofs (`make claims`). The mutants stay.
+- The unreachability claims of three surviving mutants (a Rice parameter above 4, the coefficient drain ending while a sealed record waits, the sequencer's bin-of-1 logic in WALK_WAIT) are checked on every CI run by checkers bound into the RTL over all twelve bench runs and by proofs (`make claims`). The mutants stay. The proofs run ABC's PDR without its anytime schedule, whose time slices had made the drain proof run past its timeout on some runs of the same model and failed a CI run of commit e1e34d1; without it, none of 78 runs of the drain model went past 15 s (run R38).
 - Every own check was seen to fail on a planted fault (run R19), and a gap found that way in the reserved-track audit (a shape touching the track passed) is closed.
 - The second review's four cases (doc/design_review.rst, DR-14 to DR-17), the error-path faults found by a search of OVERRUN and EARLY_PARAM cuts, the final 0x03 after two zero bytes, and `coef_out_ready` reaching the coefficient FIFO's walk: fixed or shown handled, with cases in tests/cases.
 - Power grid and supply feed: wide M9 straps, M8 straps over the macros and via stacks from the macros' M4 stripes (runs R15 and R16); sign-off feeds the supplies at rows of taps every 20 um, the feed that the integration notes ask of the parent.
