@@ -397,3 +397,13 @@ One row a run that decided something. runs/signoff.csv holds the main figures as
      - not run
      - not run
      - not measured
+   * - R39
+     - eada2b8
+     - the node's second bubble measured with the probe of R37 on skipped CUs of one and two bins and PCM CUs of one and two bins: it follows every skipped CU with MaxNumMergeCand 1 (374 bubbles with one bin or two) and no PCM CU
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
