@@ -114,8 +114,8 @@ The ideal cycle count of a stream is its regular and terminate bins plus the cyc
      - 1 or 2
      - address update, and the history read where it is not yet ready
    * - coding quadtree node, or end_of_slice_segment_flag, after a CU
-     - 1, or 2 after a CU of one bin
-     - load of the node's first context, skipped where the residual decoder still works on the CU before it. After a CU of one bin (a skipped CU with MaxNumMergeCand 1) the node first waits a cycle for that CU's neighbour history
+     - 1, or 2 after a skipped CU with MaxNumMergeCand 1
+     - load of the node's first context, skipped where the residual decoder still works on the CU before it. After a skipped CU with MaxNumMergeCand 1 the node first waits a cycle for that CU's neighbour history
    * - end of a substream (tile or WPP row)
      - 1
      - alignment, followed by a CTU start and a context initialization or restore
@@ -138,7 +138,7 @@ The ideal cycle count of a stream is its regular and terminate bins plus the cyc
      - as imposed
      - the FIFOs fill and the waits above follow. Not present in the workload run
 
-Between segments the sequencer is idle, outside BUSY_COUNT, while it takes the next segment's parameter words, two in three cycles. With the words waiting at the input, a segment of w words starts 3 + w + floor((w - 1) / 2) cycles after the segment before it ends: 7 for the three words of a segment without tiles, one less where dependent slice segments are enabled. A stream's first busy cycle comes 6 + 2w cycles after its first word is taken (12 for three words), and its last record 3 cycles after its last busy cycle (2 where dependent slice segments are enabled). Run R37 measured these figures and the table's costs of a node after a CU and of an intra TU.
+Between segments the sequencer is idle, outside BUSY_COUNT, while it takes the next segment's parameter words, two in three cycles. With the words waiting at the input, a segment of w words starts 3 + w + floor((w - 1) / 2) cycles after the segment before it ends: 7 for the three words of a segment without tiles, one less where dependent slice segments are enabled. A stream's first busy cycle comes 6 + 2w cycles after its first word is taken (12 for three words), and its last record 3 cycles after its last busy cycle (2 where dependent slice segments are enabled). Run R37 measured these figures and the table's cost of an intra TU, and runs R37 and R39 that of a node after a CU.
 
 The workload is a stream at the 800 Mbit/s operating point, 0.40 bits a luma sample for 8K at 60 frames a second, coded by an independent encoder (x265) from pictures that the project generates: eight pictures of 320x192 in the order I P B B B P B B, with WPP. model/workload.py made it and prints its figures (tests/cases/workload/report.txt):
 

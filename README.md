@@ -92,7 +92,7 @@ The grade's targets are the specification's with the clock and what follows from
 
 Closed:
 - Decoding fixes (release 1.3): a stale merge_idx on an uncoded PU with MaxNumMergeCand 1, a transform split inferred below depth 0 that was lost when the parent's chroma flags were 0, a hang on a segment without a parameter word, an MVD out of range reported one operation late behind wrapped records, and a counter snapshot that a core reset turned into zeros. Each has a case in the bench (`inter`, `intra`, `errors` and `resolution` runs) that fails on release 1.2's RTL and with its own mend taken out, and passes on the mended RTL, with coverage and mutants (run R33). Both grades were laid out again with release 1.2's pin table, the spare ECO applied and signed off (runs R34, R35, R36).
-- Throughput rule (Sagaing-CABAC block specification, section Throughput): the engine decodes bypass runs field by field, and the field table, counted on the workload, gives exactly the 162,815 cycles with a bin that the bench's workload run measures (BUSY_COUNT less BUBBLE_COUNT). The bubble table lists the design's events and costs, and the workload's 2,878 bubbles are derived from it. It gives the second bubble of a node after a CU of one bin (a skipped CU with MaxNumMergeCand 1) and the most that an intra TU waits for its modes (2 cycles a TU, 3 an NxN CU), and the section gives the cycles between segments that BUSY_COUNT leaves out (7 for a segment of three parameter words), measured with a probe in run R37. The interface now states the ERROR_STATUS crossing of two causes, the picture size copy's completion and eleven other rules that were open.
+- Throughput rule (Sagaing-CABAC block specification, section Throughput): the engine decodes bypass runs field by field, and the field table, counted on the workload, gives exactly the 162,815 cycles with a bin that the bench's workload run measures (BUSY_COUNT less BUBBLE_COUNT). The bubble table lists the design's events and costs, and the workload's 2,878 bubbles are derived from it. It gives the second bubble of a node after a skipped CU with MaxNumMergeCand 1 and the most that an intra TU waits for its modes (2 cycles a TU, 3 an NxN CU), and the section gives the cycles between segments that BUSY_COUNT leaves out (7 for a segment of three parameter words), measured with a probe in runs R37 and R39. The interface now states the ERROR_STATUS crossing of two causes, the picture size copy's completion and eleven other rules that were open.
 - Spare cells (release 1.2): `make spares` adds 83 clusters of 16 RVT kinds (inverters and buffers of two drives, NAND2, NOR2, NAND3, AOI21, OAI21, AOI22, OAI22, XOR2, XNOR2, tie cells and an `SDFHx1` scan flip-flop) on a 15 um grid to the final layout of either grade, into the sites of fillers and decaps, with every input on the cluster's tie nets and every output open. Only the tie nets are routed, on M2 to M5, in a scratch session that holds every other net as fixed wiring, and their wiring is spliced into the DEF. 1,278 spares at 850 MHz and 1,286 at 950 MHz (2.2% of the placed cells), every placed cell within 10.62 um of a cluster, no released cell moved and no released net rerouted (runs R27, R28, and the release runs R31, R32). Each grade's spare configuration holds a `[frozen]` table against the release's final DEF. `make spare-check` measures the ECO's targets, and the views add the spare map, which the views check compares with the final DEF (seen to fail on a spare moved by one site and on a missing row).
 - Drop-in: `make port-comparison` compares each input's hold at FF, each output's clock-to-output delay, the timing models' input arcs and each clock's insertion delay of the spare layout with the release layout of the same commit (seen to fail on the other grade's views). In release 1.3 the timing models and insertion delays moved by under 1 ps but for one clock-to-output delay at 950 MHz (+1.03 ps at SS), and at 850 MHz the inputs' hold at FF moved by up to 1.65 ps because the budgets' reference register changed (runs R35, R36). Against release 1.2 the abstract is the same pin for pin (`scripts/check_views.py --compare` with 1.2's abstract, run R35), but the boundary timing is a new layout's (run R34), as the integration notes say.
 - The metal-only ECO flow (`make metal-eco ECO=NAME`, either grade) and its dry run, revision 2 of the ID register on the 850 MHz grade with one spare NAND2 and one spare tie-high net (run R29): sign-off's frozen, structure, equiv, rtl, routing, lvs, parasitics, slack, corners, electrical and drc checks all passed, with drc seeds added until every window under a changed wire had been checked. The change touched 5 nets on M2 to M5 and their vias, no cell and nothing on M6 to M9, and proved equal to the patched RTL synthesized again. It is not released.
