@@ -120,4 +120,4 @@ A PCM CU of one bin costs no wait, and transquant bypass changes nothing in the 
 
 The cause is in the look-up's validity (``look_skip == ctrl.skip`` in ``rtl/syntax_seq.sv``). A CU's skip flag is cleared when the CU starts and set only by a cu_skip_flag equal to 1, and the look-up registers it one cycle late. The node after a CU therefore waits a cycle exactly where cu_skip_flag equal to 1 is the CU's last bin, that is after a skipped CU with MaxNumMergeCand 1, whose merge_idx is not coded. R37's one-bin CUs were all of that kind. The Sagaing-CABAC block specification's bubble table (section Throughput) and the README now name the skipped CU with MaxNumMergeCand 1 instead of a CU of one bin.
 
-Not checked: "only those" rests on reading the skip flag's assignments in ``rtl/syntax_seq.sv`` and on these five streams, not on a proof. B slices, larger skipped CUs and streams with gaps at the input or back-pressure were not run.
+Not checked: "only those" rests on reading the skip flag's assignments in ``rtl/syntax_seq.sv`` and on these five streams and R37's, not on a proof. Skipped CUs larger than 8x8 and streams with gaps at the input or back-pressure were not run here.

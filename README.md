@@ -124,7 +124,7 @@ Open:
   - The snapshot case tries two delays from the SNAPSHOT answer to the core reset a bench run, set by the seed. It sees a mix of two captures only through the counters' bounds and the bins-busy-bubbles rule, so a mix in which SEGMENT_COUNT and CTU_COUNT happen to agree would pass.
   - The bench's workload run prints its last-position suffixes as the model's report counts them, 32x32 blocks only (65), while the design's bubble comes with every block that has a suffix (569 in the workload).
   - The `errors` case holds 94,671 bins against the generator's limit of 100,000 a case.
-  - The throughput rule's costs of an intra TU (at most 2 cycles a TU and 3 a CU) and between segments come from a probe on 22 bench runs and streams made for them (run R37), with the pipeline's order as the reason that they don't grow; no proof was run, and streams with gaps at the input or back-pressure were not measured. No bench item checks these costs one by one; a change to them would show only in the workload's cycles.
+  - The throughput rule's costs of an intra TU (at most 2 cycles a TU and 3 a CU) and between segments come from a probe on 22 bench runs and streams made for them (run R37), with the pipeline's order as the reason that they don't grow. That the node's second bubble follows skipped CUs with MaxNumMergeCand 1 and no others rests on the RTL's skip flag as read and on the probe's runs (R37, R39). No proof was run, and streams with gaps at the input or back-pressure were not measured. No bench item checks these costs one by one; a change to them would show only in the workload's cycles.
   - After a picture start whose parameter words fail, the model keeps the previous picture's state, so an independent segment that is not a picture start, sent next, would be decoded against the older picture. The interface does not say what the block does then, and no case sends it.
   - Both grades' pins come from release 1.2's 850 MHz floorplan, so their order was chosen for that netlist, not for release 1.3's or for the 950 MHz grade's.
   - The 950 MHz grade's grid over the snapshot banks differs from the release's below M9. Sign-off's drc sampled windows over it in runs R22 and R25, not all of it, and the drop at tap pitches other than 20 um was not run for the grade.
