@@ -112,7 +112,7 @@ Closed:
 - Power grid and supply feed: wide M9 straps, M8 straps over the macros and via stacks from the macros' M4 stripes (runs R15 and R16); sign-off feeds the supplies at rows of taps every 20 um, the feed that the integration notes ask of the parent.
 - Equivalence: `make equiv-rtl` proves the synthesized netlist equal to the RTL and `make equiv-layout` the placed netlist equal to the synthesized one, both in CI.
 - Hand-off (releases 1.0 to 1.3): `make views` builds the GDS, the LEF abstract with the reserved M7 tracks open, timing models for both modes at SS, TT and FF with each clock's insertion delay, per-mode SDC, netlists, SPEF, the audit report and the ring register map, and checks them. The audit's method is in doc/audit.rst, and the integration notes give the hold that each input needs from the parent, the supply feed and the block's share of the drop, the reserved tracks, the insertion delays and the reset and test sequences. The spare layouts' views add the spare map, and the integration notes give release 1.2's input hold beside 1.1's and how a metal-only ECO is made and signed off.
-- CI (model tests, bench with coverage and mutants, both equivalence proofs, the claim checkers and proofs, flow through global placement with the floorplan check, early sign-off, then the 950 MHz grade's synthesis, placement with the floorplan check and early sign-off) passed on commit 9bee091 in 12 minutes (`.ci/run` in a clean clone with an empty HOME). Since the release commit 76ee19b, where it passed in 10 minutes, only the claim proofs' PDR engine has changed in it (run R38). It leaves out the spare ECO, the metal-only ECO and their sign-off, which the release runs (R35, R36) and the dry run (R29) cover, as well as the grade's equivalence proofs, its bench on netlists and everything after placement.
+- CI (model tests, bench with coverage and mutants, both equivalence proofs, the claim checkers and proofs, flow through global placement with the floorplan check, early sign-off, then the 950 MHz grade's synthesis, placement with the floorplan check and early sign-off) passed on commit d643bec in 11 minutes (`.ci/run` in a clean clone with an empty HOME). Since the release commit 76ee19b, where it passed in 10 minutes, only the claim proofs' PDR engine has changed in it (run R38). It leaves out the spare ECO, the metal-only ECO and their sign-off, which the release runs (R35, R36) and the dry run (R29) cover, as well as the grade's equivalence proofs, its bench on netlists and everything after placement.
 
 Open:
 - Nothing of the specification's targets in either grade. signoff/pending is empty.
